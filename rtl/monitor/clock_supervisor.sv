@@ -204,6 +204,17 @@ module clock_supervisor #(
     else if (return_end)
       good_windows <= return_good ? (returned ? good_windows : good_windows + 1'b1) : '0;
 
+  // LINK PLL STATUS
+  // clock_gen sits at the far side of the die, so its status is registered
+  // here before it reaches the step logic.
+  logic link_locked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      link_locked <= 1'b0;
+    else
+      link_locked <= link_pll_locked;
+
   // SWITCH STEPS
   localparam int TIMER_BITS = $clog2(DRAIN_CYCLES + RESET_CYCLES + SETTLE_CYCLES + 1);
 
@@ -253,12 +264,12 @@ module clock_supervisor #(
               link_pll_reset <= 1'b0;
             end
           RELOCK:
-            if (link_pll_locked) begin
+            if (link_locked) begin
               state <= RUN;
               timer <= '0;
             end
           default: begin
-            if (!link_pll_locked)
+            if (!link_locked)
               timer <= '0;
             else if (timer == TIMER_BITS'(SETTLE_CYCLES)) begin
               timer <= timer;
