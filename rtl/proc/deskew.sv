@@ -36,10 +36,16 @@ module deskew (
 
   typedef enum logic [1:0] {IDLE, ARMED, RUNNING} state_t;
 
+  // Adding 4096 - ORBIT is the same modulo 4096 as subtracting the orbit, so
+  // the wrap needs no multiplexer. For a constant step it is found from a alone.
   function automatic logic [11:0] orbit_add(input logic [11:0] a, input logic [11:0] b);
     logic [12:0] sum;
     sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 13'(ORBIT)) ? 12'(sum - 13'(ORBIT)) : sum[11:0];
+    return sum[11:0] + ((sum >= 13'(ORBIT)) ? 12'(4096 - ORBIT) : 12'd0);
+  endfunction
+
+  function automatic logic [11:0] orbit_step(input logic [11:0] a, input int step);
+    return a + ((a >= 12'(ORBIT - step)) ? 12'(4096 - ORBIT + step) : 12'(step));
   endfunction
 
   logic phase0;
@@ -75,7 +81,8 @@ module deskew (
   logic        release_parity;
 
   // LANE SIGNALS
-  logic [31:0][11:0] lane_tower;
+  logic [31:0]       lane_buffer_write;
+  logic [31:0][3:0]  lane_buffer_slot;
   logic [31:0]       lane_tower_valid;
   logic [31:0]       lane_present, lane_crc_error, lane_mismatch, lane_rx_match;
   logic [31:0]       lane_anchor, lane_stray;
@@ -86,7 +93,7 @@ module deskew (
 
   logic [11:0] next_event;
   logic [12:0] distance_raw;
-  logic [11:0] distance_wrap;
+  logic [11:0] distance_next;
   logic        release_now, skip_now, start_now, abort_now, confirm_now;
 
   logic [31:0] header_now, header_pass;
@@ -107,7 +114,7 @@ module deskew (
   logic        start_header;
 
   assign sched_active  = state != IDLE;
-  assign next_event    = orbit_add(last_event, 12'(TMUX_PERIOD));
+  assign next_event    = orbit_step(last_event, TMUX_PERIOD);
 
   // LATENCY
   always_ff @(posedge clk or posedge rst) begin
@@ -115,14 +122,14 @@ module deskew (
       latency_orbit <= 12'd0;
       latency_base  <= 12'(TMUX_PERIOD - 1);
     end else begin
-      latency_orbit <= (latency >= 12'(ORBIT)) ? latency - 12'(ORBIT) : latency;
-      latency_base  <= orbit_add(latency_orbit, 12'(TMUX_PERIOD - 1));
+      latency_orbit <= latency + ((latency >= 12'(ORBIT)) ? 12'(4096 - ORBIT) : 12'd0);
+      latency_base  <= orbit_step(latency_orbit, TMUX_PERIOD - 1);
     end
   end
 
   // DISTANCE TO THE NEXT RELEASE
   assign distance_raw   = {1'b0, release_bx} - {1'b0, bx};
-  assign distance_wrap  = 12'(distance_raw + 13'(ORBIT));
+  assign distance_next  = distance_raw[11:0] + (distance_raw[12] ? 12'(ORBIT) : 12'd0);
 
   // The release of the next crossing is settled here, in phase 0, because
   // phase 1 fans it out to every lane.
@@ -134,7 +141,7 @@ module deskew (
       valid_due     <= 1'b0;
       parity_due    <= 1'b0;
     end else if (phase0) begin
-      distance      <= distance_raw[12] ? distance_wrap : distance_raw[11:0];
+      distance      <= distance_next;
       distance_zero <= distance_raw == 13'd0;
       release_due   <= state == RUNNING && distance_raw == 13'd0;
       if (state == RUNNING && distance_raw == 13'd0) begin
@@ -239,7 +246,7 @@ module deskew (
       // release_bx is one crossing before the release of the next event
       if (release_now || skip_now) begin
         last_event  <= next_event;
-        release_bx  <= orbit_add(release_bx, 12'(TMUX_PERIOD));
+        release_bx  <= orbit_step(release_bx, TMUX_PERIOD);
         next_parity <= ~next_parity;
       end else begin
         release_bx  <= orbit_add(last_event, latency_base);
@@ -335,14 +342,93 @@ module deskew (
     end
   end
 
-  // Towers are cleared through the register's synchronous reset, which
-  // leaves no room for the asynchronous one.
+  // TOWER BUFFERS
+  // Each lane has one block RAM port, which writes the lane's rings in phase
+  // 0 and reads the next ring in phase 1, so a port never reads and writes
+  // at one edge. The read lands in the port's output latch, which is the
+  // tower register, and the reset of phase 1 zeroes a tower that is not
+  // valid. The latch keeps its value through phase 0 because the port is
+  // disabled there except for a write, which leaves the output unchanged.
+  logic [31:0] port_enable, port_clear;
+  logic [3:0]  port_slot;
+
+  assign port_slot   = phase0 ? release_slot : slot + 4'd1;
+  assign port_enable = lane_buffer_write | {32{!phase0}};
+  assign port_clear  = {32{!phase0}} & ~({32{valid_due}} & lane_tower_valid);
+
+`ifdef SYNTHESIS
+  // Two lanes share one DP16KD in 1024 x 18, lane 2k on port A in words 0
+  // to 15 and lane 2k + 1 on port B in words 16 to 31.
+  for (genvar k = 0; k < 16; k++) begin : g_block
+    logic [13:0] address_a, address_b;
+    logic [17:0] data_a, data_b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] out_a, out_b;           // 12 bits used
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign address_a = {5'd0, 1'b0, lane_buffer_slot[2 * k], 4'b0011};
+    assign address_b = {5'd0, 1'b1, lane_buffer_slot[2 * k + 1], 4'b0011};
+    assign data_a    = {6'd0, lane_word[2 * k][11:0]};
+    assign data_b    = {6'd0, lane_word[2 * k + 1][11:0]};
+    assign ring_tower[2 * k]     = out_a[11:0];
+    assign ring_tower[2 * k + 1] = out_b[11:0];
+
+    DP16KD #(
+      .DATA_WIDTH_A        (18),
+      .DATA_WIDTH_B        (18),
+      .REGMODE_A           ("NOREG"),
+      .REGMODE_B           ("NOREG"),
+      .WRITEMODE_A         ("NORMAL"),
+      .WRITEMODE_B         ("NORMAL"),
+      .RESETMODE           ("SYNC"),
+      .ASYNC_RESET_RELEASE ("SYNC"),
+      .GSR                 ("DISABLED")
+    ) u_block (
+      .CLKA (clk), .CEA (port_enable[2 * k]), .OCEA (1'b1), .RSTA (port_clear[2 * k]),
+      .WEA (lane_buffer_write[2 * k]), .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+      .ADA13 (address_a[13]), .ADA12 (address_a[12]), .ADA11 (address_a[11]), .ADA10 (address_a[10]),
+      .ADA9 (address_a[9]), .ADA8 (address_a[8]), .ADA7 (address_a[7]), .ADA6 (address_a[6]),
+      .ADA5 (address_a[5]), .ADA4 (address_a[4]), .ADA3 (address_a[3]), .ADA2 (address_a[2]),
+      .ADA1 (address_a[1]), .ADA0 (address_a[0]),
+      .DIA17 (data_a[17]), .DIA16 (data_a[16]), .DIA15 (data_a[15]), .DIA14 (data_a[14]), .DIA13 (data_a[13]),
+      .DIA12 (data_a[12]), .DIA11 (data_a[11]), .DIA10 (data_a[10]), .DIA9 (data_a[9]), .DIA8 (data_a[8]),
+      .DIA7 (data_a[7]), .DIA6 (data_a[6]), .DIA5 (data_a[5]), .DIA4 (data_a[4]), .DIA3 (data_a[3]),
+      .DIA2 (data_a[2]), .DIA1 (data_a[1]), .DIA0 (data_a[0]),
+      .DOA17 (out_a[17]), .DOA16 (out_a[16]), .DOA15 (out_a[15]), .DOA14 (out_a[14]), .DOA13 (out_a[13]),
+      .DOA12 (out_a[12]), .DOA11 (out_a[11]), .DOA10 (out_a[10]), .DOA9 (out_a[9]), .DOA8 (out_a[8]),
+      .DOA7 (out_a[7]), .DOA6 (out_a[6]), .DOA5 (out_a[5]), .DOA4 (out_a[4]), .DOA3 (out_a[3]),
+      .DOA2 (out_a[2]), .DOA1 (out_a[1]), .DOA0 (out_a[0]),
+      .CLKB (clk), .CEB (port_enable[2 * k + 1]), .OCEB (1'b1), .RSTB (port_clear[2 * k + 1]),
+      .WEB (lane_buffer_write[2 * k + 1]), .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+      .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]), .ADB10 (address_b[10]),
+      .ADB9 (address_b[9]), .ADB8 (address_b[8]), .ADB7 (address_b[7]), .ADB6 (address_b[6]),
+      .ADB5 (address_b[5]), .ADB4 (address_b[4]), .ADB3 (address_b[3]), .ADB2 (address_b[2]),
+      .ADB1 (address_b[1]), .ADB0 (address_b[0]),
+      .DIB17 (data_b[17]), .DIB16 (data_b[16]), .DIB15 (data_b[15]), .DIB14 (data_b[14]), .DIB13 (data_b[13]),
+      .DIB12 (data_b[12]), .DIB11 (data_b[11]), .DIB10 (data_b[10]), .DIB9 (data_b[9]), .DIB8 (data_b[8]),
+      .DIB7 (data_b[7]), .DIB6 (data_b[6]), .DIB5 (data_b[5]), .DIB4 (data_b[4]), .DIB3 (data_b[3]),
+      .DIB2 (data_b[2]), .DIB1 (data_b[1]), .DIB0 (data_b[0]),
+      .DOB17 (out_b[17]), .DOB16 (out_b[16]), .DOB15 (out_b[15]), .DOB14 (out_b[14]), .DOB13 (out_b[13]),
+      .DOB12 (out_b[12]), .DOB11 (out_b[11]), .DOB10 (out_b[10]), .DOB9 (out_b[9]), .DOB8 (out_b[8]),
+      .DOB7 (out_b[7]), .DOB6 (out_b[6]), .DOB5 (out_b[5]), .DOB4 (out_b[4]), .DOB3 (out_b[3]),
+      .DOB2 (out_b[2]), .DOB1 (out_b[1]), .DOB0 (out_b[0])
+    );
+  end
+`else
+  // SIMULATION EQUIVALENT
+  logic [11:0] buffer [32][16];
+
   for (genvar p = 0; p < 32; p++) begin : g_tower
     always_ff @(posedge clk) begin
-      if (!phase0)
-        ring_tower[p] <= (valid_due && lane_tower_valid[p]) ? lane_tower[p] : 12'd0;
+      if (lane_buffer_write[p])
+        buffer[p][lane_buffer_slot[p]] <= lane_word[p][11:0];
+      if (port_enable[p] && port_clear[p])
+        ring_tower[p] <= 12'd0;
+      else if (port_enable[p] && !lane_buffer_write[p])
+        ring_tower[p] <= buffer[p][lane_buffer_slot[p]];
     end
   end
+`endif
 
   // LANES
   // Buffers are addressed by slot and not by crossing number modulo 16. The
@@ -356,15 +442,15 @@ module deskew (
       .word_valid     (lane_strobe && phase0),
       .sched_active   (sched_active),
       .window_open    (window_open),
-      .release_slot   (release_slot),
       .release_slot_next (release_slot_next),
       .slot_next      (slot_next),
       .next_parity    (next_parity),
       .compare_value  (compare_value),
       .flush          (flush),
-      .read_slot      (slot + 4'd1),
+      .port_slot      (port_slot),
+      .buffer_write   (lane_buffer_write[p]),
+      .buffer_slot    (lane_buffer_slot[p]),
       .read_parity    (parity_due),
-      .tower          (lane_tower[p]),
       .tower_valid    (lane_tower_valid[p]),
       .emit_parity    (release_parity),
       .clear_en       (emit),
@@ -391,7 +477,7 @@ module deskew (
   // the anchor, to keep both off the release paths.
   logic [12:0] arrival_raw;
   logic [11:0] arrival_wrap;
-  logic [12:0] arrival_gap;
+  logic [7:0]  arrival_gap;       // low bits only, a LATENCY above 127 is never usable
 
   /* verilator lint_off PROCASSINIT */
   logic        arrival_seen = 1'b0;
@@ -404,23 +490,21 @@ module deskew (
   /* verilator lint_on PROCASSINIT */
 
   assign arrival_raw  = {1'b0, arrival_bx} - {1'b0, arrival_event};
-  assign arrival_wrap = 12'(arrival_raw + 13'(ORBIT));
-  assign arrival_gap  = {1'b0, latency_orbit} - {7'd0, arrival_offset};
+  assign arrival_wrap = arrival_raw[11:0] + (arrival_raw[12] ? 12'(ORBIT) : 12'd0);
+  assign arrival_gap  = {1'b0, latency_orbit[6:0]} - {2'd0, arrival_offset};
 
   always_ff @(posedge clk) begin
     arrival_seen  <= !phase0 && !crystal && !crystal_schedule && state == RUNNING && |(lane_anchor & reference);
     arrival_bx    <= bx;
     arrival_event <= next_event;
     if (arrival_seen) begin
-      if (arrival_raw[12] && arrival_wrap < 12'd64) begin
+      if (arrival_wrap < 12'd64) begin
         arrival_offset <= arrival_wrap[5:0];
-        arrival_known  <= 1'b1;
-      end else if (!arrival_raw[12] && arrival_raw < 13'd64) begin
-        arrival_offset <= arrival_raw[5:0];
         arrival_known  <= 1'b1;
       end
     end
-    arrival_usable <= arrival_known && !arrival_gap[12] && arrival_gap != 13'd0 && arrival_gap <= 13'd15;
+    arrival_usable <= arrival_known && latency_orbit[11:7] == 5'd0 && !arrival_gap[7] && arrival_gap != 8'd0
+                      && arrival_gap <= 8'd15;
     if (arrival_usable)
       anchor_step <= 12'(TMUX_PERIOD + 1) + {6'd0, arrival_offset};
     else if (latency_orbit >= 12'd2)

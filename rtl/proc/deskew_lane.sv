@@ -1,4 +1,4 @@
-// Frame tracking and 16-crossing buffer of one deskew lane.
+// Frame tracking and buffer port of one deskew lane.
 module deskew_lane (
   input  logic        clk,
   input  logic        rst,
@@ -8,16 +8,16 @@ module deskew_lane (
 
   input  logic        sched_active,
   input  logic        window_open,     // next event released 1 to 15 crossings ahead
-  input  logic [3:0]  release_slot,    // slot of that release
-  input  logic [3:0]  release_slot_next,
+  input  logic [3:0]  release_slot_next, // slot after that release
   input  logic [3:0]  slot_next,
   input  logic        next_parity,     // event slot of that release
   input  logic [11:0] compare_value,   // last released event in phase 0
   input  logic        flush,
 
-  input  logic [3:0]  read_slot,
+  input  logic [3:0]  port_slot,       // release slot in phase 0, read slot in phase 1
+  output logic        buffer_write,
+  output logic [3:0]  buffer_slot,
   input  logic        read_parity,
-  output logic [11:0] tower,
   output logic        tower_valid,
 
   input  logic        emit_parity,
@@ -36,6 +36,11 @@ module deskew_lane (
   localparam logic [1:0] TYPE_RING0  = 2'd2;
   localparam logic [1:0] TYPE_HEADER = 2'd3;
 
+  // The ring count steps through a maximal 5-bit LFSR, which needs no carry
+  // chain. Ring 24 is the state 23 steps after ring 1.
+  localparam logic [4:0] RING_FIRST = 5'b00001;
+  localparam logic [4:0] RING_LAST  = 5'b01110;
+
   logic [11:0] data;
   logic        crc_checked, crc_failed, locked;
   logic        ring0, ring, header, idle, lost;
@@ -53,7 +58,7 @@ module deskew_lane (
 
   // FRAME STATE
   logic        in_frame;
-  logic [4:0]  ring_count;     // next ring, 24 once ring 23 is in
+  logic [4:0]  ring_count;     // next ring as an LFSR state, RING_LAST once ring 23 is in
   logic [3:0]  write_slot;     // slot of the next ring's release
   logic        frame_parity;
   logic [1:0]  good;           // per event slot: accepted, no ring missed
@@ -71,7 +76,7 @@ module deskew_lane (
   logic write_ring, overdue, cut;
 
   assign rx_equal     = rx == compare_value;
-  assign expecting    = in_frame && ring_count != 5'd24;
+  assign expecting    = in_frame && ring_count != RING_LAST;
   assign current_good = good[frame_parity];
 
   assign verdict  = word_valid && locked && crc_checked && (header || header_wait);
@@ -87,18 +92,13 @@ module deskew_lane (
   assign cut        = ((ring0 || lost) && in_frame) || (header && expecting)
                       || (ring && in_frame && !expecting);
 
-  // BUFFER
+  // BUFFER PORT
   // An entry is valid while its frame holds good for its event slot, so the
-  // entries carry no tag.
-  logic [11:0] buffer [16];
-
-  always_ff @(posedge clk) begin
-    if ((ring0 && accept) || write_ring)
-      buffer[ring0 ? release_slot : write_slot] <= data;
-  end
-
-  assign tower       = buffer[read_slot];
-  assign tower_valid = good[read_parity];
+  // entries carry no tag. Ring 0 goes to the release slot, and in phase 1
+  // the port reads the next ring.
+  assign buffer_write = (ring0 && accept) || write_ring;
+  assign buffer_slot  = (word_valid && !ring0) ? write_slot : port_slot;
+  assign tower_valid  = good[read_parity];
 
   // EVENT VERDICTS
   assign present   = good[emit_parity] && verdict_in && header_parity == emit_parity;
@@ -131,12 +131,12 @@ module deskew_lane (
       frame_parity <= 1'b0;
     end else if (ring0) begin
       in_frame     <= 1'b1;
-      ring_count   <= 5'd1;
+      ring_count   <= RING_FIRST;
       write_slot   <= release_slot_next;
       frame_parity <= next_parity;
     end else begin
       if (ring && expecting)
-        ring_count <= ring_count + 5'd1;
+        ring_count <= {ring_count[3:0], ring_count[4] ^ ring_count[2]};
       if (write_ring)
         write_slot <= write_slot + 4'd1;
       if (header || lost || (ring && !expecting))

@@ -6,8 +6,14 @@ OUT=${BUILD:-$ROOT/build}/deskew_ooc
 SEED=${SEED:-1}
 mkdir -p "$OUT"
 
+# DP16KD is declared only in the simulation library, which is read after the
+# black-box one, so the tower buffers stay black boxes as in the full-device run.
+CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
+MODELS=$(yosys-config --datdir)/ecp5/cells_sim.v
+
 yosys -q -l "$OUT/yosys.log" -p "
-  read_slang -D SYNTHESIS --top deskew_ooc_top \
+  read_slang -D SYNTHESIS -v $CELLS -v $MODELS --allow-lib-module-redef --blackboxed-module DP16KD \
+    --top deskew_ooc_top \
     $ROOT/rtl/proc/bx_counter.sv $ROOT/rtl/proc/handoff_in.sv \
     $ROOT/rtl/proc/deskew_lane.sv $ROOT/rtl/proc/deskew_window_count.sv \
     $ROOT/rtl/proc/deskew.sv $ROOT/sim/deskew/ooc_top.sv

@@ -21,14 +21,25 @@ if ! verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAM
   exit 1
 fi
 
+# The synthesized tower buffers are DP16KD instances, so the scenarios are
+# built a second time on them, with the model of the 1024 x 18 mode.
+if ! verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -DSYNTHESIS \
+       --top-module tb_deskew -Mdir "$OUT/obj_block" "$ROOT/sim/spy/DP16KD.sv" "${SOURCES[@]}" \
+       > "$OUT/build_block.log" 2>&1; then
+  cat "$OUT/build_block.log"
+  echo "FAIL: testbench does not build on the block RAM instances"
+  exit 1
+fi
+
 failures=0
+binary="$OUT/obj/Vtb_deskew"
 
 # Each run must exit cleanly and print its PASS line.
 run() {
   local name=$1
   shift
   local log="$OUT/$name.log"
-  "$OUT/obj/Vtb_deskew" "$@" > "$log" 2>&1
+  "$binary" "$@" > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -q "^PASS" "$log"; then
     echo "pass  $name  $(grep -m 1 " rings, " "$log")"
@@ -73,6 +84,15 @@ run_bad slip_assertion "handoff_in: hold register" +scenario=slip +offset_left=2
 run_bad slip_check "handoff side 0" +scenario=slip +offset_left=2079 +verilator+error+limit+1000
 run_bad latency_check "expected ring" +scenario=latency
 run_bad crystal_check "crystal: 0 renumberings" +scenario=crystal +no_anchor
+
+# The handoff assertion is left out of this build, so the planted slip is not
+# repeated here.
+binary="$OUT/obj_block/Vtb_deskew"
+for scenario in skew0 skew12 skew14 late16 wrongbx crc unlock partial gap startfail startlost toolate \
+                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip; do
+  run "block_$scenario" +scenario=$scenario
+done
+run "block_handoff_1_4158" +scenario=handoff +side_lag=1 +offset_left=4158 +offset_right=$(( (4158 * 5 + 1234) % 8316 ))
 
 if [ $failures -ne 0 ]; then
   echo "deskew unit tests: $failures failed"
