@@ -39,16 +39,17 @@ module eth_registers (
     for (int index = 0; index < COUNTERS; index++)
       clear[index] = access && bus_write && offset == 8'(index);
 
-  // A clear and a count in the same cycle leave the counter at zero.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      counter <= '0;
-    else
-      for (int index = 0; index < COUNTERS; index++)
-        if (clear[index])
-          counter[index] <= '0;
-        else if (increment[index])
-          counter[index] <= counter[index] + 1'b1;
+  // A clear and a count in the same cycle leave the counter at zero. The
+  // counters take the bus reset at the clock edge, so that reset and clear
+  // share the flip-flops' own set/reset input. The bus answer below is reset
+  // at once, and the reset lasts more than one edge, so no read sees the
+  // difference.
+  always_ff @(posedge clk)
+    for (int index = 0; index < COUNTERS; index++)
+      if (rst || clear[index])
+        counter[index] <= '0;
+      else if (increment[index])
+        counter[index] <= counter[index] + 1'b1;
 
   // BUS SLAVE
   // Every access is answered in the next cycle, so none is ever left behind

@@ -16,24 +16,32 @@ module eth_sum (
     value_in  <= value;
   end
 
-  // High and low bytes are summed apart and folded later, so the per-byte
-  // path is one short carry chain. 2,048 additions cannot overflow 19 bits.
-  logic [18:0] high_sum, low_sum;
-  logic [26:0] total;
-  logic [16:0] folded;
+  // END-AROUND CARRY
+  // The carry out of each addition is added back with the next value, so
+  // the register pair holds the sum less a pending carry.
+  logic [15:0] partial;
+  logic        carry;
+  logic [15:0] base;
+  logic        base_carry;
+
+  assign base       = clear_in ? 16'd0 : partial;
+  assign base_carry = !clear_in && carry;
+
+  always_ff @(posedge clk)
+    if (clear_in && !enable_in)
+      {carry, partial} <= '0;
+    else if (enable_in)
+      {carry, partial} <= {1'b0, base} + {1'b0, value_in} + {16'd0, base_carry};
+
+  // The pending carry is added last. Only an all-ones partial sum can carry
+  // out again, and the result is then 1, so the carry is OR-ed into bit 0.
+  logic [15:0] final_sum;
+  logic [15:0] delayed;
 
   always_ff @(posedge clk) begin
-    if (clear_in) begin
-      high_sum <= enable_in ? 19'(value_in[15:8]) : '0;
-      low_sum  <= enable_in ? 19'(value_in[7:0]) : '0;
-    end else if (enable_in) begin
-      high_sum <= high_sum + 19'(value_in[15:8]);
-      low_sum  <= low_sum + 19'(value_in[7:0]);
-    end
-
-    total  <= {high_sum, 8'h00} + 27'(low_sum);
-    folded <= {1'b0, total[15:0]} + 17'(total[26:16]);
-    sum    <= folded[15:0] + 16'(folded[16]);
+    final_sum <= (partial + 16'(carry)) | {15'd0, carry && partial == '1};
+    delayed   <= final_sum;
+    sum       <= delayed;
   end
 
 endmodule

@@ -70,82 +70,81 @@ module eth_tx (
   logic        no_checksum;
   logic [7:0]  protocol;
   logic [15:0] identification;
+  logic        is_arp, is_echo;              // kind, decoded at selection
 
   // HEADER CHECKSUMS
-  // Summed one word per cycle from the start of the preamble. The words are
-  // picked in two registered halves to keep the step decode and the field
-  // select in separate cycles. Both sums are ready after 16 cycles, long
-  // before their header bytes at 32 and 48 cycles.
-  logic [3:0]  sum_step;
-  logic [15:0] ip_early, ip_late, udp_early, udp_late;
-  logic        sum_clear, sum_enable;
-  logic [15:0] ip_sum, udp_sum;
+  // One accumulator takes the IPv4 header words in steps 0 to 6 and the UDP
+  // words in steps 7 to 15, one word per cycle from the start of the
+  // preamble. The result depends only on the integer sum of the words, so
+  // the constant IPv4 words are added as one (0x4500 + 0x4000 + 0x4000) and
+  // the UDP length, which the pseudo-header and the UDP header both carry,
+  // as one word of twice its value. The addresses come first in both sums,
+  // at the same low step bits, and three registered picks on those bits are
+  // joined at the input register of the accumulator. The IPv4 sum is final
+  // only in cycle 12, and the UDP sum from cycle 21, long before their
+  // header bytes at 32 and 48 cycles.
+  logic [4:0]  sum_step;
+  logic [15:0] address_word, ip_word, udp_word, sum_word;
+  logic [2:0]  word_select;
+  logic        sum_clear, sum_enable, take_ip, take_udp;
+  logic [15:0] sum;
   logic [15:0] ip_checksum, udp_checksum;
 
   always_ff @(posedge clk) begin
-    sum_clear  <= sum_step == 4'd0;
-    sum_enable <= sum_step <= 4'd9;
+    sum_clear   <= sum_step == 5'd0 || sum_step == 5'd7;
+    sum_enable  <= !sum_step[4];
+    take_ip     <= sum_step == 5'd11;
+    take_udp    <= sum_step == 5'd20;
+    word_select <= sum_step[4:2];
 
-    case (sum_step)
-      4'd0:    begin ip_early <= 16'h4500;           udp_early <= client_checksum;  end
-      4'd1:    begin ip_early <= ip_total;           udp_early <= own_ip[31:16];    end
-      4'd2:    begin ip_early <= identification;     udp_early <= own_ip[15:0];     end
-      4'd3:    begin ip_early <= 16'h4000;           udp_early <= dest_ip[31:16];   end
-      4'd4:    begin ip_early <= {8'd64, protocol};  udp_early <= dest_ip[15:0];    end
-      default: begin ip_early <= 16'h0000;           udp_early <= 16'h0000;         end
-    endcase
-
-    case (sum_step)
-      4'd5:    begin ip_late <= own_ip[31:16];       udp_late <= 16'h0011;          end
-      4'd6:    begin ip_late <= own_ip[15:0];        udp_late <= udp_length;        end
-      4'd7:    begin ip_late <= dest_ip[31:16];      udp_late <= source_port;       end
-      4'd8:    begin ip_late <= dest_ip[15:0];       udp_late <= dest_port;         end
-      4'd9:    begin ip_late <= 16'h0000;            udp_late <= udp_length;        end
-      default: begin ip_late <= 16'h0000;            udp_late <= 16'h0000;          end
+    case (sum_step[1:0])
+      2'd0: begin
+        address_word <= own_ip[31:16];
+        ip_word      <= {8'hC5, protocol};
+        udp_word     <= {udp_length[14:0], 1'b0};
+      end
+      2'd1: begin
+        address_word <= own_ip[15:0];
+        ip_word      <= ip_total;
+        udp_word     <= 16'h0011;
+      end
+      2'd2: begin
+        address_word <= dest_ip[31:16];
+        ip_word      <= identification;
+        udp_word     <= source_port;
+      end
+      default: begin
+        address_word <= dest_ip[15:0];
+        ip_word      <= client_checksum;
+        udp_word     <= dest_port;
+      end
     endcase
   end
 
-  eth_sum u_ip_sum (
-    .clk    (clk),
-    .clear  (sum_clear),
-    .enable (sum_enable),
-    .value  (ip_early | ip_late),
-    .sum    (ip_sum)
-  );
+  // word of the step
+  always_comb
+    case (word_select)
+      3'b000, 3'b010: sum_word = address_word;
+      3'b001:         sum_word = ip_word;
+      3'b011:         sum_word = udp_word;
+      default:        sum_word = 16'h0000;
+    endcase
 
-  eth_sum u_udp_sum (
+  eth_sum u_sum (
     .clk    (clk),
     .clear  (sum_clear),
     .enable (sum_enable),
-    .value  (udp_early | udp_late),
-    .sum    (udp_sum)
+    .value  (sum_word),
+    .sum    (sum)
   );
 
   // A computed UDP checksum of zero is sent as 0xFFFF, because zero means none.
   always_ff @(posedge clk) begin
-    ip_checksum  <= ~ip_sum;
-    udp_checksum <= no_checksum ? 16'h0000 : (udp_sum == 16'hFFFF ? 16'hFFFF : ~udp_sum);
+    if (take_ip)
+      ip_checksum <= ~sum;
+    if (take_udp)
+      udp_checksum <= no_checksum ? 16'h0000 : (sum == 16'hFFFF ? 16'hFFFF : ~sum);
   end
-
-  // HEADER BYTES
-  // Byte 0 of the header is in the top bits.
-  logic [335:0] header, arp_header, echo_header, udp_header;
-  logic [383:0] header_slots;
-  logic [271:0] ip_header;
-  logic         is_arp, is_echo;             // kind, decoded at selection
-
-  assign arp_header  = {dest_mac, own_mac, 16'h0806, 64'h0001_0800_0604_0002, own_mac, own_ip,
-                        dest_mac, dest_ip};
-  assign ip_header   = {dest_mac, own_mac, 16'h0800, 16'h4500, ip_total, identification, 16'h4000,
-                        8'd64, protocol, ip_checksum, own_ip, dest_ip};
-  assign echo_header = {ip_header, 16'h0000, icmp_checksum, 32'h0000_0000};
-  assign udp_header  = {ip_header, source_port, dest_port, udp_length, udp_checksum};
-  assign header = is_arp ? arp_header : is_echo ? echo_header : udp_header;
-
-  // The kind select is registered apart from the byte select. Its inputs
-  // settle with the checksums, 17 cycles into the preamble.
-  always_ff @(posedge clk)
-    header_slots <= {header, 48'h0};
 
   // SELECTION AND FRAME SEQUENCE
   // Each state runs for its length, counted down in remaining. The loads are
@@ -169,7 +168,7 @@ module eth_tx (
       is_echo         <= 1'b0;
       count           <= '0;
       remaining       <= 11'd10;
-      sum_step        <= 4'd15;
+      sum_step        <= 5'd31;
       own_mac         <= '0;
       own_ip          <= '0;
       dest_mac        <= '0;
@@ -199,7 +198,7 @@ module eth_tx (
       arp_taken  <= 1'b0;
       echo_taken <= 1'b0;
       frame_sent <= 1'b0;
-      if (sum_step != 4'd15)
+      if (sum_step != 5'd31)
         sum_step <= sum_step + 1'b1;
 
       count     <= last_in_state ? '0 : count + 1'b1;
@@ -211,7 +210,7 @@ module eth_tx (
           if (arp_pending || echo_pending || ctl_tx_request || ro_tx_request) begin
             state     <= PREAMBLE;
             remaining <= 11'd7;
-            sum_step  <= 4'd0;
+            sum_step  <= 5'd0;
             own_mac   <= mac_address;
             own_ip    <= ip_address;
             if (arp_pending) begin
@@ -314,13 +313,21 @@ module eth_tx (
   assign echo_read_address = state == HEADER ? 11'd4 : count + 11'd5;
 
   // BYTE PIPELINE
-  // The slot stage picks the header byte within its group of eight. The byte
-  // stage picks the group or takes the payload byte that answers the read,
-  // and the output stage adds the CRC and the FCS.
-  logic            slot_enable, slot_header, slot_payload, slot_last_payload, slot_crc, slot_fcs;
-  logic            slot_preamble, slot_sfd;
-  logic [2:0]      slot_group;
-  logic [5:0][7:0] slot_bytes;
+  // The slot stage takes the byte of each header field that belongs to the
+  // position in count, a one-hot select of the field that the position
+  // holds, and the constant byte of the position or of the preamble. The
+  // byte stage ORs them together or takes the payload byte that answers the
+  // read, and the output stage adds the CRC and the FCS.
+  logic            slot_enable, slot_payload, slot_last_payload, slot_crc, slot_fcs;
+  logic            slot_preamble;
+  logic [5:0]      position;
+  logic [2:0]      own_mac_index, own_ip_index, dest_ip_index;
+  logic [15:0]     word;
+  logic [4:0]      field, slot_field;          // dest_mac, own_mac, own_ip, dest_ip, word
+  logic [7:0]      constant;
+  logic [4:0][7:0] slot_bytes;
+  logic [7:0]      slot_constant;
+  logic [7:0]      header_byte;
   logic            byte_enable, byte_crc, byte_fcs, byte_start;
   logic [7:0]      byte_value;
   logic [7:0]      payload_data;
@@ -333,6 +340,73 @@ module eth_tx (
       default:  payload_data = echo_read_data;
     endcase
 
+  // Byte k of a field is bits 8k and up from its top. Own MAC and IPv4
+  // addresses start at positions that are not multiples of their length, so
+  // their index is offset.
+  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input logic [2:0] index);
+    case (index)
+      3'd0:    return mac[47:40];
+      3'd1:    return mac[39:32];
+      3'd2:    return mac[31:24];
+      3'd3:    return mac[23:16];
+      3'd4:    return mac[15:8];
+      default: return mac[7:0];
+    endcase
+  endfunction
+
+  assign position      = count[5:0];
+  assign own_mac_index = position[2:0] + 3'd2;
+  assign own_ip_index  = {1'b0, position[1] ^ !is_arp, position[0]};
+  assign dest_ip_index = {1'b0, !position[1], position[0]};
+
+  always_comb begin
+    case (position[5:1])
+      5'd8:    word = ip_total;
+      5'd9:    word = identification;
+      5'd11:   word = {8'd64, protocol};
+      5'd12:   word = ip_checksum;
+      5'd17:   word = is_echo ? 16'h0000 : source_port;
+      5'd18:   word = is_echo ? icmp_checksum : dest_port;
+      5'd19:   word = udp_length;
+      default: word = udp_checksum;
+    endcase
+
+    field    = '0;
+    constant = 8'h00;
+    if (state == PREAMBLE)
+      constant = last_in_state ? 8'hD5 : 8'h55;
+    else if (state == HEADER)
+      case (position)
+        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       field = 5'b00001;
+        6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     field = 5'b00010;
+        6'd12:   constant = 8'h08;
+        6'd13:   constant = is_arp ? 8'h06 : 8'h00;
+        6'd14:   constant = is_arp ? 8'h00 : 8'h45;
+        6'd15:   constant = is_arp ? 8'h01 : 8'h00;
+        6'd16, 6'd17, 6'd18, 6'd19:
+          if (is_arp)
+            constant = position[0] ? (position[1] ? 8'h04 : 8'h00) : (position[1] ? 8'h06 : 8'h08);
+          else
+            field = 5'b10000;
+        6'd20:   constant = is_arp ? 8'h00 : 8'h40;
+        6'd21:   constant = is_arp ? 8'h02 : 8'h00;
+        6'd22, 6'd23, 6'd24, 6'd25:               field = is_arp ? 5'b00010 : 5'b10000;
+        6'd26, 6'd27:                             field = is_arp ? 5'b00010 : 5'b00100;
+        6'd28, 6'd29:                             field = 5'b00100;
+        6'd30, 6'd31:                             field = is_arp ? 5'b00100 : 5'b01000;
+        6'd32, 6'd33:                             field = is_arp ? 5'b00001 : 5'b01000;
+        6'd34, 6'd35, 6'd36, 6'd37:               field = is_arp ? 5'b00001 : 5'b10000;
+        6'd38, 6'd39, 6'd40, 6'd41:               field = is_arp ? 5'b01000 : 5'b10000;
+        default: ;
+      endcase
+  end
+
+  always_comb begin
+    header_byte = slot_constant;
+    for (int index = 0; index < 5; index++)
+      header_byte = header_byte | (slot_bytes[index] & {8{slot_field[index]}});
+  end
+
   eth_crc_byte u_crc (
     .crc  (crc),
     .data (byte_value),
@@ -342,15 +416,14 @@ module eth_tx (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       slot_enable       <= 1'b0;
-      slot_header       <= 1'b0;
       slot_payload      <= 1'b0;
       slot_last_payload <= 1'b0;
       slot_crc          <= 1'b0;
       slot_fcs          <= 1'b0;
       slot_preamble     <= 1'b0;
-      slot_sfd          <= 1'b0;
-      slot_group        <= '0;
+      slot_field        <= '0;
       slot_bytes        <= '0;
+      slot_constant     <= '0;
       byte_enable       <= 1'b0;
       byte_crc          <= 1'b0;
       byte_fcs          <= 1'b0;
@@ -363,16 +436,18 @@ module eth_tx (
       tx_byte           <= '0;
     end else begin
       slot_enable       <= state != IDLE && state != GAP;
-      slot_header       <= state == HEADER;
       slot_payload      <= state == PAYLOAD;
       slot_last_payload <= state == PAYLOAD && last_in_state;
       slot_crc          <= state == HEADER || state == PAYLOAD || state == PAD;
       slot_fcs          <= state == FCS;
       slot_preamble     <= state == PREAMBLE;
-      slot_sfd          <= state == PREAMBLE && last_in_state;
-      slot_group        <= count[5:3];
-      for (int group = 0; group < 6; group++)
-        slot_bytes[group] <= header_slots[383 - 64 * group - 8 * count[2:0] -: 8];
+      slot_field        <= field;
+      slot_constant     <= constant;
+      slot_bytes[0]     <= mac_byte(dest_mac, position[2:0]);
+      slot_bytes[1]     <= mac_byte(own_mac, own_mac_index);
+      slot_bytes[2]     <= own_ip[31 - 8 * own_ip_index -: 8];
+      slot_bytes[3]     <= dest_ip[31 - 8 * dest_ip_index -: 8];
+      slot_bytes[4]     <= position[0] ? word[7:0] : word[15:8];
 
       ctl_tx_done       <= slot_last_payload && kind == KIND_CTL;
       ro_tx_done        <= slot_last_payload && kind == KIND_RO;
@@ -381,9 +456,7 @@ module eth_tx (
       byte_crc    <= slot_crc;
       byte_fcs    <= slot_fcs;
       byte_start  <= slot_preamble;
-      byte_value  <= slot_payload ? payload_data
-                     : slot_header ? slot_bytes[slot_group]
-                     : slot_sfd ? 8'hD5 : slot_preamble ? 8'h55 : 8'h00;
+      byte_value  <= slot_payload ? payload_data : header_byte;
 
       tx_enable <= byte_enable;
       tx_byte   <= byte_fcs ? ~crc[7:0] : byte_value;
