@@ -24,13 +24,21 @@ module readout_l1a (
   localparam int TMUX_PERIOD = 26;
   localparam int AHEAD       = 8;      // events ahead of the newest that still divide cleanly
   localparam int SLOTS       = 32;
-  localparam int STEPS       = 8;      // quotient bits, 3563 / 26 < 256
+  localparam int STAGES      = 8;      // after the distance, as the match latency needs
 
   // CROSSING OF THE EVENT
   logic        named_valid, named_any;
   logic [11:0] named_event, named_newest;
   logic [15:0] named_orbit;
   logic [4:0]  named_slot;
+
+  // The orbit moves by one at most, up with a wrap and down when the named
+  // crossing lies in the orbit before, so one adder takes both.
+  logic [12:0] back_bx;
+  logic        behind;
+
+  assign back_bx = {1'b0, bx} - 13'(l1a_latency);
+  assign behind  = back_bx[12];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -43,13 +51,8 @@ module readout_l1a (
     end else begin
       named_valid <= l1a;
       if (l1a) begin
-        if (bx >= 12'(l1a_latency)) begin
-          named_event <= bx - 12'(l1a_latency);
-          named_orbit <= orbit_wrap ? orbit + 16'd1 : orbit;
-        end else begin
-          named_event <= bx + 12'(ORBIT) - 12'(l1a_latency);
-          named_orbit <= orbit_wrap ? orbit : orbit - 16'd1;
-        end
+        named_event  <= back_bx[11:0] + (behind ? 12'(ORBIT) : 12'd0);
+        named_orbit  <= orbit + {{15{behind && !orbit_wrap}}, behind ^ orbit_wrap};
         named_any    <= any_event;
         named_newest <= newest_event;
         named_slot   <= newest_slot;
@@ -59,70 +62,74 @@ module readout_l1a (
 
   // DISTANCE FROM THE NEWEST EVENT
   // distance = newest + 8 events - named, modulo the orbit. An event of this
-  // board gives a multiple of 26, and the quotient says where it is.
+  // board gives a multiple of 26, and the quotient says where it is. The
+  // difference is taken here without the reduction modulo the orbit, which
+  // the table below applies to each entry.
   logic [12:0] distance_raw;
-  logic [11:0] distance;
 
   assign distance_raw = {1'b0, named_newest} + 13'(AHEAD * TMUX_PERIOD) - {1'b0, named_event};
-  assign distance     = distance_raw[12]           ? 12'(distance_raw + 13'(ORBIT))
-                      : distance_raw >= 13'(ORBIT) ? 12'(distance_raw - 13'(ORBIT))
-                      :                              distance_raw[11:0];
 
-  // DIVISION BY 26
-  logic [STEPS:0]             stage_valid, stage_any;
-  logic [STEPS:0][11:0]       stage_rest, stage_event;
-  logic [STEPS:0][15:0]       stage_orbit;
-  logic [STEPS:0][4:0]        stage_slot;
-  logic [STEPS:0][STEPS-1:0]  stage_quotient;
+  // QUOTIENT TABLE
+  // The quotient by 26 and the remainder check come from a table in two
+  // blocks, indexed by the difference without its lowest bit. The orbit and
+  // the period are even, so an odd difference has the quotient of the even
+  // one below it and is never on the schedule. The table is read in the
+  // first stage, and the other stages only delay the result to keep the
+  // latency of the match.
+  function automatic logic [6:0] quotient_entry(input int index);
+    logic [12:0] raw;
+    int          distance, quotient;
+    raw = 13'(2 * index);
+    if (raw[12])
+      distance = int'(12'(raw + 13'(ORBIT)));
+    else if (raw >= 13'(ORBIT))
+      distance = int'(12'(raw - 13'(ORBIT)));
+    else
+      distance = int'(raw);
+    quotient = distance / TMUX_PERIOD;
+    return {distance % TMUX_PERIOD == 0,
+            quotient >= AHEAD && quotient < AHEAD + SLOTS,
+            5'(quotient - AHEAD)};
+  endfunction
+
+  logic [6:0] quotient_table [4096];   // on schedule, in buffer, events back
+
+  // Two loops, because the Yosys front end unrolls at most 4000 steps.
+  initial begin
+    for (int i = 0; i < 2048; i++)
+      quotient_table[i] = quotient_entry(i);
+    for (int i = 2048; i < 4096; i++)
+      quotient_table[i] = quotient_entry(i);
+  end
+
+  logic [6:0] table_entry;
+
+  always_ff @(posedge clk)
+    table_entry <= quotient_table[distance_raw[12:1]];
+
+  logic [STAGES:0]       stage_valid, stage_any, stage_odd;
+  logic [STAGES:0][11:0] stage_event;
+  logic [STAGES:0][15:0] stage_orbit;
+  logic [STAGES:0][4:0]  stage_slot;
+  logic [STAGES:1][6:0]  stage_entry;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stage_valid[0]    <= 1'b0;
-      stage_any[0]      <= 1'b0;
-      stage_rest[0]     <= '0;
-      stage_event[0]    <= '0;
-      stage_orbit[0]    <= '0;
-      stage_slot[0]     <= '0;
-      stage_quotient[0] <= '0;
+      stage_valid <= '0;
+      stage_any   <= '0;
+      stage_odd   <= '0;
+      stage_event <= '0;
+      stage_orbit <= '0;
+      stage_slot  <= '0;
+      stage_entry <= '0;
     end else begin
-      stage_valid[0]    <= named_valid;
-      stage_any[0]      <= named_any;
-      stage_rest[0]     <= distance;
-      stage_event[0]    <= named_event;
-      stage_orbit[0]    <= named_orbit;
-      stage_slot[0]     <= named_slot;
-      stage_quotient[0] <= '0;
-    end
-  end
-
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
-    localparam int BIT = STEPS - 1 - s;
-    localparam logic [11:0] DIVISOR = 12'(TMUX_PERIOD << BIT);
-
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        stage_valid[s+1]    <= 1'b0;
-        stage_any[s+1]      <= 1'b0;
-        stage_rest[s+1]     <= '0;
-        stage_event[s+1]    <= '0;
-        stage_orbit[s+1]    <= '0;
-        stage_slot[s+1]     <= '0;
-        stage_quotient[s+1] <= '0;
-      end else begin
-        stage_valid[s+1] <= stage_valid[s];
-        stage_any[s+1]   <= stage_any[s];
-        stage_event[s+1] <= stage_event[s];
-        stage_orbit[s+1] <= stage_orbit[s];
-        stage_slot[s+1]  <= stage_slot[s];
-        if (stage_rest[s] >= DIVISOR) begin
-          stage_rest[s+1]          <= stage_rest[s] - DIVISOR;
-          stage_quotient[s+1]      <= stage_quotient[s];
-          stage_quotient[s+1][BIT] <= 1'b1;
-        end else begin
-          stage_rest[s+1]     <= stage_rest[s];
-          stage_quotient[s+1] <= stage_quotient[s];
-        end
-      end
+      stage_valid <= {stage_valid[STAGES-1:0], named_valid};
+      stage_any   <= {stage_any[STAGES-1:0], named_any};
+      stage_odd   <= {stage_odd[STAGES-1:0], distance_raw[0]};
+      stage_event <= {stage_event[STAGES-1:0], named_event};
+      stage_orbit <= {stage_orbit[STAGES-1:0], named_orbit};
+      stage_slot  <= {stage_slot[STAGES-1:0], named_slot};
+      stage_entry <= {stage_entry[STAGES-1:1], table_entry};
     end
   end
 
@@ -130,18 +137,18 @@ module readout_l1a (
   // Quotients below 8 are events not yet released, 8 is the newest event and
   // 39 the oldest one the buffer can hold. Before the first event every L1A
   // counts as missed, because no crossing can be told apart.
-  logic [STEPS-1:0] quotient;
-  logic             on_schedule, in_buffer;
+  logic on_schedule, in_buffer;
+  logic [4:0] back;              // events back from the newest
 
-  assign quotient     = stage_quotient[STEPS];
-  assign on_schedule  = stage_rest[STEPS] == 12'd0;
-  assign in_buffer    = quotient >= STEPS'(AHEAD) && quotient < STEPS'(AHEAD + SLOTS);
+  assign on_schedule = stage_entry[STAGES][6] && !stage_odd[STAGES];
+  assign in_buffer   = stage_entry[STAGES][5];
+  assign back        = stage_entry[STAGES][4:0];
 
-  assign result_valid  = stage_valid[STEPS];
-  assign result_found  = stage_any[STEPS] && on_schedule && in_buffer;
-  assign result_missed = !stage_any[STEPS] || (on_schedule && !in_buffer);
-  assign result_event  = stage_event[STEPS];
-  assign result_orbit  = stage_orbit[STEPS];
-  assign result_slot   = stage_slot[STEPS] - 5'(quotient - STEPS'(AHEAD));
+  assign result_valid  = stage_valid[STAGES];
+  assign result_found  = stage_any[STAGES] && on_schedule && in_buffer;
+  assign result_missed = !stage_any[STAGES] || (on_schedule && !in_buffer);
+  assign result_event  = stage_event[STAGES];
+  assign result_orbit  = stage_orbit[STAGES];
+  assign result_slot   = stage_slot[STAGES] - back;
 
 endmodule

@@ -84,6 +84,14 @@ module readout_proc_regs (
   assign clear_others    = access && bus_write && mapped && offset == 8'h05;
   assign clear_busy_time = access && bus_write && mapped && offset == 8'h06;
 
+  // Read data as an AND-OR on one-hot selects, which maps into fewer LUTs
+  // than a case.
+  logic [7:0] read_select;
+
+  always_comb
+    for (int k = 0; k < 8; k++)
+      read_select[k] = access && !bus_write && offset == 8'(k);
+
   always_ff @(posedge clk) begin
     if (access && bus_write && mapped && offset == 8'h00)
       enable_value <= bus_write_data[0];
@@ -99,19 +107,14 @@ module readout_proc_regs (
     end else begin
       bus_ready     <= access;
       bus_error     <= access && (!mapped || (bus_write && (offset == 8'h02 || offset == 8'h07)));
-      bus_read_data <= '0;
-      if (access && !bus_write)
-        case (offset)
-          8'h00: bus_read_data <= {31'd0, enable};
-          8'h01: bus_read_data <= {22'd0, l1a_latency};
-          8'h02: bus_read_data <= {8'd0, event_count};
-          8'h03: bus_read_data <= missed;
-          8'h04: bus_read_data <= overflows;
-          8'h05: bus_read_data <= others;
-          8'h06: bus_read_data <= busy_time;
-          8'h07: bus_read_data <= {26'd0, ready, busy, occupancy};
-          default: bus_read_data <= '0;
-        endcase
+      bus_read_data <= ({31'd0, enable} & {32{read_select[0]}})
+                     | ({22'd0, l1a_latency} & {32{read_select[1]}})
+                     | ({8'd0, event_count} & {32{read_select[2]}})
+                     | (missed & {32{read_select[3]}})
+                     | (overflows & {32{read_select[4]}})
+                     | (others & {32{read_select[5]}})
+                     | (busy_time & {32{read_select[6]}})
+                     | ({26'd0, ready, busy, occupancy} & {32{read_select[7]}});
     end
   end
 

@@ -160,6 +160,7 @@ module readout_write (
   logic        list_writing;
   logic [4:0]  list_slot;
   logic [3:0]  list_word;
+  logic [15:0] list_select;             // list_word, one-hot
   logic [15:0][31:0] list_words;
   logic [11:0] mismatch_event;
   logic [31:0] mismatch_mask;
@@ -186,14 +187,18 @@ module readout_write (
 
   assign list_offset = newest_slot - list_slot;
 
+  logic [1:0] list_hit_back;           // newest hit, counted back
+
   always_comb begin
-    list_hit_slot = recent_newest;
+    list_hit_back = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       list_hit[k] = recent_open[k] && recent_event[k] == list_event_held;
       if (list_hit[k])
-        list_hit_slot = recent_newest - 5'(k);
+        list_hit_back = 2'(k);
     end
   end
+
+  assign list_hit_slot = recent_newest - 5'(list_hit_back);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -227,10 +232,12 @@ module readout_write (
       list_pending    <= 1'b0;
       list_slot       <= '0;
       list_word       <= '0;
+      list_select     <= '0;
     end else begin
       list_pending <= list_strobe && !list_writing;
       if (list_writing) begin
-        list_word <= list_word + 4'd1;
+        list_word   <= list_word + 4'd1;
+        list_select <= list_select << 1;
         if (list_word == 4'd15) begin
           list_writing             <= 1'b0;
           slot_complete[list_slot] <= 1'b1;
@@ -241,6 +248,7 @@ module readout_write (
         list_writing <= 1'b1;
         list_slot    <= list_hit_slot;
         list_word    <= '0;
+        list_select  <= 16'd1;
       end
 
       if (ring_take) begin
@@ -285,11 +293,21 @@ module readout_write (
         list_words[4 + c] <= list_cand[c];
   end
 
+  // The word to write is an AND-OR on the one-hot select, which maps into
+  // fewer LUTs than an indexed read.
+  logic [31:0] list_data;
+
+  always_comb begin
+    list_data = '0;
+    for (int k = 0; k < 16; k++)
+      list_data = list_data | (list_words[k] & {32{list_select[k]}});
+  end
+
   readout_ram #(.WIDTH (32), .DEPTH (SLOTS * 16)) header_block (
     .write_clk     (clk),
     .write_enable  (list_writing),
     .write_address ({list_slot, list_word}),
-    .write_data    (list_words[list_word]),
+    .write_data    (list_data),
     .read_clk      (clk),
     .read_enable   (header_read),
     .read_address  ({header_read_slot, header_read_word}),
@@ -302,7 +320,7 @@ module readout_write (
   logic         upper_pending;
   logic [10:0]  upper_address;
   logic [191:0] upper_row;
-  logic [10:0]  newest_base, new_base, take_base;
+  logic [10:0]  newest_base, new_base, take_base, lower_address;
 
   logic         latency_read;
   logic [10:0]  latency_read_address;
@@ -319,7 +337,9 @@ module readout_write (
       new_base    <= (new_base == 11'(SLOTS * ROWS - ROWS)) ? 11'd0 : new_base + 11'(ROWS);
     end
 
-  assign take_base = ring_new ? new_base : newest_base;
+  // Slot bases are multiples of 48, so the upper row only sets bit 0.
+  assign take_base     = ring_new ? new_base : newest_base;
+  assign lower_address = take_base + 11'({ring_index, 1'b0});
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -330,13 +350,13 @@ module readout_write (
   always_ff @(posedge clk)
     if (ring_take) begin
       upper_row     <= ring_half(ring_tower, 16);
-      upper_address <= take_base + 11'({ring_index, 1'b1});
+      upper_address <= {lower_address[10:1], 1'b1};
     end
 
   readout_ram #(.WIDTH (192), .DEPTH (SLOTS * ROWS), .ADDRESS_BITS (11), .OUTPUT_REGISTER (1'b1)) latency_buffer (
     .write_clk     (clk),
     .write_enable  (ring_take || upper_pending),
-    .write_address (ring_take ? take_base + 11'({ring_index, 1'b0}) : upper_address),
+    .write_address (ring_take ? lower_address : upper_address),
     .write_data    (ring_take ? ring_half(ring_tower, 0) : upper_row),
     .read_clk      (clk),
     .read_enable   (latency_read),

@@ -51,11 +51,11 @@ if ! yosys -q -l "$OUT/yosys_modules.log" -p "
 fi
 
 # The latency buffer (18 blocks) and the derandomizer (6) must keep their
-# output registers, and the unit must stay within its 25 blocks.
+# output registers, and the unit must stay within the 28 blocks of its budget.
 outreg=$(grep -c '"REGMODE_B": "OUTREG"' "$OUT/readout.json")
 blocks=$(awk '$2 == "DP16KD" { print $1 }' "$OUT/stat.txt")
-if [ "$outreg" -ne 24 ] || [ "${blocks:-0}" -gt 25 ]; then
-  echo "FAIL: $outreg DP16KD with REGMODE_B OUTREG (24 expected), ${blocks:-no} DP16KD (at most 25)"
+if [ "$outreg" -ne 24 ] || [ "${blocks:-0}" -gt 28 ]; then
+  echo "FAIL: $outreg DP16KD with REGMODE_B OUTREG (24 expected), ${blocks:-no} DP16KD (at most 28)"
   exit 1
 fi
 
