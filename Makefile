@@ -48,7 +48,10 @@ sim-smoke:
 	$(PYTHON) tools/check_misses.py --list tests/known_misses.txt $(BUILD)/smoke.log
 
 sim-full:
-	BUILD=$(abspath $(BUILD)) bash sim/top/run.sh full
+	@mkdir -p $(BUILD)
+	BUILD=$(abspath $(BUILD)) JOBS=$(SMOKE_JOBS) bash sim/top/run.sh full > $(BUILD)/full.log 2>&1 || true
+	cat $(BUILD)/full.log
+	$(PYTHON) tools/check_misses.py --list tests/known_misses.txt $(BUILD)/full.log
 
 # SYNTHESIS
 # Stages are keyed on the content of their inputs, so a restored build

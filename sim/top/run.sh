@@ -96,7 +96,8 @@ if [ "$coverage" = 1 ]; then
   flags+=(--coverage-line)
 fi
 objects=$build/obj_$variant
-key=$( { verilator --version; echo "${flags[*]}"; sha256sum $sources sim/top/eth_host.sv sim/top/tb_top.sv; } | sha256sum | cut -c1-16)
+bench_files="sim/monitor/spi_flash_model.sv sim/monitor/bus_models.sv sim/top/eth_host.sv sim/top/tb_top.sv"
+key=$( { verilator --version; echo "${flags[*]}"; sha256sum $sources $bench_files; } | sha256sum | cut -c1-16)
 if [ -x "$objects/tb_top" ] && [ "$(cat "$objects/key" 2> /dev/null)" = "$key" ]; then
   echo "verilator model $variant is up to date"
 else
@@ -105,7 +106,7 @@ else
   mkdir -p "$objects"
   build_start=$(date +%s)
   if ! verilator "${flags[@]}" --top-module tb_top -Mdir "$objects" -o tb_top -j "${BUILD_JOBS:-2}" \
-       $sources sim/top/eth_host.sv sim/top/tb_top.sv > "$build/build_$variant.log" 2>&1; then
+       $sources $bench_files > "$build/build_$variant.log" 2>&1; then
     tail -20 "$build/build_$variant.log"
     echo "FAIL build (see $build/build_$variant.log)"
     echo "0 passed, 1 failed"
@@ -118,15 +119,26 @@ fi
 # SCENARIOS
 # Each file in tests/cases/top/ holds one scenario as "key value" lines.
 # modes, set, generate, derive, expect, must_fail and timeout are read here,
-# every other key goes to the testbench as +key=value.
+# every other key goes to the testbench as +key=value. The full run takes
+# every scenario, its own long ones first, because the release coverage is
+# that of the whole testbench.
 select_scenarios() {
   local file name
+  if [ "$mode" = full ]; then
+    for file in tests/cases/top/*.scn; do
+      grep -qE '^modes( .*)? full( |$)' "$file" && basename "$file" .scn
+    done
+    for file in tests/cases/top/*.scn; do
+      grep -qE '^modes( .*)? full( |$)' "$file" && continue
+      grep -qE '^modes( .*)? (smoke|all)( |$)' "$file" && basename "$file" .scn
+    done
+    return
+  fi
   for file in tests/cases/top/*.scn; do
     name=$(basename "$file" .scn)
     case "$mode" in
       smoke) grep -qE '^modes( .*)? smoke( |$)' "$file" && echo "$name" ;;
       all)   grep -qE '^modes( .*)? (smoke|all)( |$)' "$file" && echo "$name" ;;
-      full)  grep -qE '^modes( .*)? full( |$)' "$file" && echo "$name" ;;
       *)     [ "$name" = "$mode" ] && echo "$name" ;;
     esac
   done
@@ -250,9 +262,13 @@ done
 echo "wall time $(( $(date +%s) - started )) s"
 
 # LINE COVERAGE OF THE RTL
-# The full run must reach the release target, other runs only report.
+# The full run must reach the release target, other runs only report. Only
+# the scenarios of this run count, never data left by earlier runs.
 if [ "$coverage" = 1 ]; then
-  data=$(ls "$build"/runs/*/coverage.dat 2> /dev/null)
+  data=""
+  for name in $scenarios; do
+    [ -f "$build/runs/$name/coverage.dat" ] && data="$data $build/runs/$name/coverage.dat"
+  done
   report=$build/coverage
   target=0
   [ "$mode" = full ] && target=90

@@ -105,14 +105,60 @@ module tb_top;
   wire         i2c_sda;
   logic        flash_cs_n;
   logic        flash_mosi;
-  logic        flash_miso = 1'b1;
+  logic        flash_miso;
   logic        board_reset_n = 1'b0;
   logic        busy;
-  logic        reboot_n;
+  wire         reboot_n;
   logic [3:0]  led;
   logic [4:0]  slot_id = 5'd7;
 
   trigger_top dut (.*);
+
+  // FLASH, SENSOR AND PHY
+  // The flash clock leaves through the USRMCLK model. The open-drain lines
+  // and PROGRAMN have their pull-ups on the board.
+  localparam logic [23:0] FLASH_JEDEC_ID = 24'hEF_4016;
+  localparam logic [6:0]  SENSOR_DEVICE  = 7'h48;
+  localparam logic [4:0]  PHY_ADDRESS    = 5'd1;
+
+  wire  flash_clock = dut.u_flash_clock.pin;
+  logic sensor_scl_low;
+  logic sensor_sda_low;
+  logic phy_drive;
+  logic phy_value;
+
+  spi_flash_model #(
+    .ERASE_PS   (100_000_000),
+    .PROGRAM_PS (5_000_000),
+    .JEDEC_ID   (FLASH_JEDEC_ID)
+  ) flash_model (
+    .cs_n (flash_cs_n),
+    .sck  (flash_clock),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
+  );
+
+  i2c_slave_model #(.ADDRESS(SENSOR_DEVICE)) sensor_model (
+    .scl     (i2c_scl),
+    .sda     (i2c_sda),
+    .scl_low (sensor_scl_low),
+    .sda_low (sensor_sda_low)
+  );
+
+  mdio_phy_model #(.ADDRESS(PHY_ADDRESS)) phy_model (
+    .mdc   (phy_mdc),
+    .mdio  (phy_mdio),
+    .drive (phy_drive),
+    .value (phy_value)
+  );
+
+  assign i2c_scl  = sensor_scl_low ? 1'b0 : 1'bz;
+  assign i2c_sda  = sensor_sda_low ? 1'b0 : 1'bz;
+  assign phy_mdio = phy_drive ? phy_value : 1'bz;
+  pullup (i2c_scl);
+  pullup (i2c_sda);
+  pullup (phy_mdio);
+  pullup (reboot_n);
 
   // CLOCKS
   // The bunch clock keeps its grid through a stop, so BC0 and the lanes stay
@@ -1029,7 +1075,7 @@ module tb_top;
     host.add_write(0, READOUT_BUS + 2, host.HOST_MAC[31:0]);
     host.add_write(0, READOUT_BUS + 3, host.HOST_IP);
     host.add_write(0, READOUT_BUS + 4, {host.READOUT_PORT, host.READOUT_PORT});
-    host.add_write(0, READOUT_BUS + 0, 32'h1);
+    host.add_write(0, READOUT_BUS + 0, 32'($test$plusargs("hold_records") == 0));
     host_execute_until_done("readout set-up", 20, done);
   endtask
 
@@ -1107,6 +1153,7 @@ module tb_top;
       #(CROSSING * 26.0);
     while (host.records.size() != 0) begin
       host.wait_record(0, record, found);
+      check_held_record(record);
       check_record(record);
     end
     host_claim();
@@ -1293,6 +1340,754 @@ module tb_top;
   task automatic finish_lane_counters();
     if (lane_counters && !lane_counters_read) fail("the lane counters were not read before the end of the run");
   endtask
+
+  // REGISTER CHECKS
+  // Each check names what it reads and compares it with the value that the
+  // interface note gives. +bad_check=NAME expects the wrong answer for the
+  // check NAME, which must then fail the run.
+  localparam logic [31:0] FLASH_REGION  = 32'h0007_0000;
+  localparam logic [31:0] SENSOR_REGION = 32'h0008_0000;
+  localparam logic [31:0] SPY_START_BX  = 32'h0004_8001;
+  localparam logic [31:0] SPY_LANES     = 32'h0004_8003;
+  localparam logic [31:0] SPY_RECORDING = 32'h0004_8004;
+  localparam logic [31:0] SPY_STATUS    = 32'h0004_8020;
+
+  bit    flash_test;
+  bit    sensor_test;
+  bit    register_test;
+  bit    spy_test;
+  bit    hold_records;
+  bit    latency_change;
+  string bad_check;
+  int    checks_passed = 0;
+  bit    checks_done = 1'b1;
+
+  initial begin
+    flash_test = $test$plusargs("flash_test");
+    sensor_test = $test$plusargs("sensor_test");
+    register_test = $test$plusargs("register_test");
+    spy_test = $test$plusargs("spy_test");
+    hold_records = $test$plusargs("hold_records");
+    latency_change = $test$plusargs("latency_change");
+    if (!$value$plusargs("bad_check=%s", bad_check)) bad_check = "";
+    checks_done = !(flash_test || sensor_test || register_test || spy_test || hold_records);
+  end
+
+  // One process carries out every check access, because Verilator copies a
+  // task into every place that calls it. The tasks below only hand over.
+  localparam int CHECK_SINGLE     = 1;
+  localparam int CHECK_READ       = 2;
+  localparam int CHECK_ACCESS     = 3;
+  localparam int CHECK_WRITE_READ = 4;
+
+  int          check_kind = 0;
+  string       check_name;
+  bit          check_write;
+  bit          check_refuse;
+  logic [31:0] check_address;
+  logic [31:0] check_data;
+  logic [31:0] check_mask;
+  logic [31:0] check_want;
+  logic [31:0] check_restore;
+  logic [31:0] check_value_read;
+  int          check_code;
+
+  function automatic void check_value(input string what, input logic [31:0] value, input logic [31:0] mask,
+                                      input logic [31:0] want);
+    if (what == bad_check) want = ~want;
+    if ((value & mask) != (want & mask))
+      fail($sformatf("check %s: read %08h, the interface note gives %08h (bits %08h)", what, value & mask,
+                     want & mask, mask));
+    else
+      checks_passed++;
+  endfunction
+
+  task automatic serve_single(input bit write, input logic [31:0] address, input logic [31:0] data);
+    int outcome;
+    host.clear_operations(0);
+    if (write) host.add_write(0, address, data);
+    else host.add_read(0, address);
+    host_call(HOST_EXECUTE, outcome);
+    check_code = outcome == host.HOST_DONE ? host.result_code[0][0] : 10 + outcome;
+    check_value_read = host.result_data[0][0];
+  endtask
+
+  task automatic serve_read(input string what, input logic [31:0] address, input logic [31:0] mask,
+                            input logic [31:0] want);
+    serve_single(1'b0, address, 32'h0);
+    if (check_code != host.HOST_DONE)
+      fail($sformatf("check %s: the read of %08h answered with result %0d", what, address, check_code));
+    else
+      check_value(what, check_value_read, mask, want);
+  endtask
+
+  task automatic serve_access(input string what, input bit write, input logic [31:0] address,
+                              input logic [31:0] data, input bit refuse);
+    serve_single(write, address, data);
+    if (what == bad_check) refuse = !refuse;
+    if (refuse && check_code != host.HOST_BUS_ERROR)
+      fail($sformatf("check %s: the %s of %08h answered with result %0d, the interface note gives an error", what,
+                     write ? "write" : "read", address, check_code));
+    else if (!refuse && check_code != host.HOST_DONE)
+      fail($sformatf("check %s: the %s of %08h answered with result %0d, the interface note gives no error",
+                     what, write ? "write" : "read", address, check_code));
+    else
+      checks_passed++;
+  endtask
+
+  initial begin : check_server
+    forever begin
+      wait (check_kind != 0);
+      case (check_kind)
+        CHECK_SINGLE: serve_single(check_write, check_address, check_data);
+        CHECK_READ:   serve_read(check_name, check_address, check_mask, check_want);
+        CHECK_ACCESS: serve_access(check_name, check_write, check_address, check_data, check_refuse);
+        default: begin
+          serve_access({check_name, "_WRITE"}, 1'b1, check_address, check_data, 1'b0);
+          serve_read(check_name, check_address, check_mask, check_data);
+          serve_access({check_name, "_RESTORE"}, 1'b1, check_address, check_restore, 1'b0);
+        end
+      endcase
+      check_kind = 0;
+    end
+  end
+
+  task automatic check_call(input int kind);
+    check_kind = kind;
+    wait (check_kind == 0);
+  endtask
+
+  task automatic host_single(input bit write, input logic [31:0] address, input logic [31:0] data, output int code,
+                             output logic [31:0] value);
+    check_write = write;
+    check_address = address;
+    check_data = data;
+    check_call(CHECK_SINGLE);
+    code = check_code;
+    value = check_value_read;
+  endtask
+
+  task automatic check_read(input string what, input logic [31:0] address, input logic [31:0] mask,
+                            input logic [31:0] want, output logic [31:0] value);
+    check_name = what;
+    check_address = address;
+    check_mask = mask;
+    check_want = want;
+    check_call(CHECK_READ);
+    value = check_value_read;
+  endtask
+
+  // An access that must be carried out (refuse 0) or answered with an error (refuse 1)
+  task automatic check_access(input string what, input bit write, input logic [31:0] address,
+                              input logic [31:0] data, input bit refuse);
+    check_name = what;
+    check_write = write;
+    check_address = address;
+    check_data = data;
+    check_refuse = refuse;
+    check_call(CHECK_ACCESS);
+  endtask
+
+  // Writes a value, reads it back and writes the old value again
+  task automatic check_write_read(input string what, input logic [31:0] address, input logic [31:0] mask,
+                                  input logic [31:0] data, input logic [31:0] restore);
+    check_name = what;
+    check_address = address;
+    check_mask = mask;
+    check_data = data;
+    check_restore = restore;
+    check_call(CHECK_WRITE_READ);
+  endtask
+
+  // FLASH UPDATE
+  // The flash model erases in 100 us and programs a page in 5 us, so an
+  // erase is long enough to meet the refusals of a running command.
+  task automatic flash_poll(input string what, output bit busy_seen, output logic [31:0] status);
+    int code;
+    busy_seen = 1'b0;
+    status = '0;
+    for (int attempt = 0; attempt < 500; attempt++) begin
+      host_single(1'b0, FLASH_REGION + 2, 32'h0, code, status);
+      if (code != host.HOST_DONE) begin
+        fail($sformatf("check %s: FLASH_STATUS answered with result %0d", what, code));
+        return;
+      end
+      if (!status[0]) return;
+      busy_seen = 1'b1;
+      #1000000;
+    end
+    fail($sformatf("check %s: FLASH_STATUS still busy after 500 polls", what));
+  endtask
+
+  task automatic flash_page_buffer(input logic [31:0] first, input logic [31:0] step);
+    bit done;
+    for (int half = 0; half < 2; half++) begin
+      host.clear_operations(0);
+      for (int word = 32 * half; word < 32 * half + 32; word++)
+        host.add_write(0, FLASH_REGION + 32'h100 + 32'(word), first + step * 32'(word));
+      host_execute(done);
+      if (!done) fail("check PAGE_BUFFER_WRITE: the page buffer writes were not carried out");
+    end
+  endtask
+
+  task automatic flash_check_buffer(input string what, input logic [31:0] first, input logic [31:0] step);
+    bit done;
+    int differing;
+    differing = 0;
+    for (int half = 0; half < 2; half++) begin
+      host.clear_operations(0);
+      for (int word = 32 * half; word < 32 * half + 32; word++)
+        host.add_read(0, FLASH_REGION + 32'h100 + 32'(word));
+      host_execute(done);
+      if (!done) fail($sformatf("check %s: the page buffer reads were not carried out", what));
+      for (int word = 0; word < 32; word++)
+        if (host.result_data[0][word] != first + step * 32'(32 * half + word)) begin
+          if (differing == 0)
+            $display("CHECKS %s: page buffer word %0d is %08h, expected %08h", what, 32 * half + word,
+                     host.result_data[0][word], first + step * 32'(32 * half + word));
+          differing++;
+        end
+    end
+    check_value(what, 32'(differing), '1, 32'd0);
+  endtask
+
+  task automatic flash_checks();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          busy_seen;
+    int          commands;
+    int          erases;
+    int          programs;
+
+    check_read("FLASH_LAYOUT", FLASH_REGION + 5, '1, 32'h0000_4020, value);
+    check_read("FLASH_STATUS_IDLE", FLASH_REGION + 2, 32'hFFFF_0003, 32'h0, value);
+
+    // identification
+    check_access("FLASH_COMMAND_ID", 1'b1, FLASH_REGION + 1, 32'd4, 1'b0);
+    flash_poll("FLASH_ID_POLL", busy_seen, status);
+    check_read("FLASH_ID", FLASH_REGION + 3, '1, {8'h00, FLASH_JEDEC_ID}, value);
+    check_value("FLASH_COMMANDS_DONE", status, 32'hFFFF_0003, {16'd1, 16'd0});
+    commands = 1;
+
+    // page buffer
+    flash_page_buffer(32'h1357_9BDF, 32'h0102_0304);
+    flash_check_buffer("PAGE_BUFFER", 32'h1357_9BDF, 32'h0102_0304);
+
+    // erase of a user sector, with the refusals of a running command
+    check_write_read("FLASH_ADDRESS", FLASH_REGION + 0, 32'h00FF_FFFF, 32'h0021_8000, 32'h0021_8000);
+    check_access("FLASH_COMMAND_ERASE", 1'b1, FLASH_REGION + 1, 32'd1, 1'b0);
+    check_read("FLASH_STATUS_ERASING", FLASH_REGION + 2, 32'h3, 32'h1, value);
+    check_access("FLASH_ADDRESS_WHILE_BUSY", 1'b1, FLASH_REGION + 0, 32'h0021_0000, 1'b1);
+    check_access("FLASH_COMMAND_WHILE_BUSY", 1'b1, FLASH_REGION + 1, 32'd3, 1'b1);
+    check_access("PAGE_BUFFER_READ_WHILE_BUSY", 1'b0, FLASH_REGION + 32'h100, 32'h0, 1'b1);
+    check_access("PAGE_BUFFER_WRITE_WHILE_BUSY", 1'b1, FLASH_REGION + 32'h101, 32'h0, 1'b1);
+    check_access("REBOOT_WHILE_BUSY", 1'b1, FLASH_REGION + 4, 32'h5245_424F, 1'b1);
+    check_read("FLASH_ADDRESS_KEPT", FLASH_REGION + 0, 32'h00FF_FFFF, 32'h0021_8000, value);
+    flash_poll("FLASH_ERASE_POLL", busy_seen, status);
+    commands++;
+    check_value("FLASH_ERASE_BUSY_SEEN", 32'(busy_seen), '1, 32'd1);
+    check_value("FLASH_STATUS_AFTER_ERASE", status, 32'hFFFF_FF03, {16'(commands), 8'h00, 8'h00});
+    check_value("FLASH_MODEL_ERASES", 32'(flash_model.erases), '1, 32'd1);
+
+    // program one page from the buffer, then read it back over a cleared buffer
+    check_access("FLASH_ADDRESS_PROGRAM", 1'b1, FLASH_REGION + 0, 32'h0021_0140, 1'b0);
+    check_access("FLASH_COMMAND_PROGRAM", 1'b1, FLASH_REGION + 1, 32'd2, 1'b0);
+    flash_poll("FLASH_PROGRAM_POLL", busy_seen, status);
+    commands++;
+    check_value("FLASH_STATUS_AFTER_PROGRAM", status, 32'hFFFF_FF03, {16'(commands), 8'h00, 8'h00});
+    check_value("FLASH_MODEL_PROGRAMS", 32'(flash_model.programs), '1, 32'd1);
+    flash_page_buffer(32'h0, 32'h0);
+    check_access("FLASH_ADDRESS_READ", 1'b1, FLASH_REGION + 0, 32'h0021_01C4, 1'b0);
+    check_access("FLASH_COMMAND_READ", 1'b1, FLASH_REGION + 1, 32'd3, 1'b0);
+    flash_poll("FLASH_READ_POLL", busy_seen, status);
+    commands++;
+    flash_check_buffer("FLASH_PAGE_READ", 32'h1357_9BDF, 32'h0102_0304);
+
+    // an erased page reads as ones
+    check_access("FLASH_ADDRESS_ERASED", 1'b1, FLASH_REGION + 0, 32'h0021_FF00, 1'b0);
+    check_access("FLASH_COMMAND_READ_ERASED", 1'b1, FLASH_REGION + 1, 32'd3, 1'b0);
+    flash_poll("FLASH_READ_ERASED_POLL", busy_seen, status);
+    commands++;
+    flash_check_buffer("FLASH_ERASED_PAGE", 32'hFFFF_FFFF, 32'h0);
+
+    // refused outside the user slot, and the refused bit
+    erases = flash_model.erases;
+    programs = flash_model.programs;
+    check_access("FLASH_ADDRESS_GOLDEN", 1'b1, FLASH_REGION + 0, 32'h001F_FF00, 1'b0);
+    check_access("FLASH_PROGRAM_GOLDEN", 1'b1, FLASH_REGION + 1, 32'd2, 1'b1);
+    check_read("FLASH_REFUSED_PROGRAM", FLASH_REGION + 2, 32'hFFFF_0003, {16'(commands), 16'h2}, value);
+    check_access("FLASH_ERASE_GOLDEN", 1'b1, FLASH_REGION + 1, 32'd1, 1'b1);
+    check_access("FLASH_ADDRESS_ABOVE", 1'b1, FLASH_REGION + 0, 32'h0040_0000, 1'b0);
+    check_access("FLASH_ERASE_ABOVE", 1'b1, FLASH_REGION + 1, 32'd1, 1'b1);
+    check_access("FLASH_COMMAND_UNKNOWN", 1'b1, FLASH_REGION + 1, 32'd6, 1'b1);
+    check_access("FLASH_COMMAND_WIDE", 1'b1, FLASH_REGION + 1, 32'h0000_0104, 1'b1);
+    check_access("FLASH_COMMAND_ID_AFTER_REFUSAL", 1'b1, FLASH_REGION + 1, 32'd4, 1'b0);
+    flash_poll("FLASH_ID_AFTER_REFUSAL_POLL", busy_seen, status);
+    commands++;
+    check_value("FLASH_REFUSED_KEPT", status, 32'hFFFF_0003, {16'(commands), 16'h2});
+    check_value("FLASH_MODEL_UNTOUCHED", 32'(flash_model.erases - erases + flash_model.programs - programs), '1,
+                32'd0);
+    check_access("FLASH_ADDRESS_LAST_SECTOR", 1'b1, FLASH_REGION + 0, 32'h003F_FFFF, 1'b0);
+    check_access("FLASH_ERASE_LAST_SECTOR", 1'b1, FLASH_REGION + 1, 32'd1, 1'b0);
+    flash_poll("FLASH_ERASE_LAST_POLL", busy_seen, status);
+    commands++;
+    check_value("FLASH_REFUSED_CLEARED", status, 32'hFFFF_0003, {16'(commands), 16'h0});
+    check_value("FLASH_GOLDEN_UNTOUCHED", 32'(flash_model.golden_hits), '1, 32'd0);
+
+    // register modes
+    check_access("FLASH_STATUS_WRITE", 1'b1, FLASH_REGION + 2, 32'h0, 1'b1);
+    check_access("FLASH_ID_WRITE", 1'b1, FLASH_REGION + 3, 32'h0, 1'b1);
+    check_access("FLASH_LAYOUT_WRITE", 1'b1, FLASH_REGION + 5, 32'h0, 1'b1);
+    check_access("FLASH_COMMAND_READ_BACK", 1'b0, FLASH_REGION + 1, 32'h0, 1'b1);
+    check_access("REBOOT_READ_BACK", 1'b0, FLASH_REGION + 4, 32'h0, 1'b1);
+    check_access("FLASH_UNKNOWN_OFFSET", 1'b0, FLASH_REGION + 6, 32'h0, 1'b1);
+
+    // reboot: a wrong key is refused, the right one pulls reboot_n for 1 us
+    check_access("REBOOT_WRONG_KEY", 1'b1, FLASH_REGION + 4, 32'h5245_424E, 1'b1);
+    check_value("REBOOT_RELEASED", 32'(reboot_pulses), '1, 32'd0);
+    check_access("REBOOT", 1'b1, FLASH_REGION + 4, 32'h5245_424F, 1'b0);
+    #5000000;
+    check_value("REBOOT_PULSES", 32'(reboot_pulses), '1, 32'd1);
+    check_value("REBOOT_WIDTH_NS", 32'(int'(reboot_width / 1000.0)), 32'hFFFF_FFF0, 32'd1000);
+    check_value("REBOOT_LEVEL", 32'(reboot_n), '1, 32'd1);
+  endtask
+
+  int  reboot_pulses = 0;
+  real reboot_width = 0.0;
+
+  initial begin : reboot_watch
+    real fell;
+    forever begin
+      @(negedge reboot_n);
+      fell = $realtime;
+      @(posedge reboot_n);
+      reboot_pulses++;
+      reboot_width = $realtime - fell;
+      $display("CHECKS reboot_n low for %0.1f ns", reboot_width / 1000.0);
+    end
+  end
+
+  // SENSOR BUS AND PHY
+  // The sensor model holds 7 r + 3 in register r and stretches SCL for 3 us
+  // after every acknowledge. The PHY model holds 0x1000 + r, with the
+  // identifier 0x0022 0x1622 in registers 2 and 3.
+  task automatic i2c_run(input string what, input logic [31:0] command, input bit no_ack, input bit read_back,
+                         input logic [31:0] data);
+    int          code;
+    logic [31:0] status;
+    bit          busy_seen;
+    check_access({what, "_COMMAND"}, 1'b1, SENSOR_REGION + 32'h20, command, 1'b0);
+    busy_seen = 1'b0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      host_single(1'b0, SENSOR_REGION + 32'h22, 32'h0, code, status);
+      if (code != host.HOST_DONE || !status[0]) break;
+      if (!busy_seen) begin
+        check_access({what, "_COMMAND_WHILE_BUSY"}, 1'b1, SENSOR_REGION + 32'h20, command, 1'b1);
+        check_access({what, "_DATA_WHILE_BUSY"}, 1'b1, SENSOR_REGION + 32'h21, 32'h0000_FFFF, 1'b1);
+      end
+      busy_seen = 1'b1;
+      #20000000;
+    end
+    check_value({what, "_BUSY_SEEN"}, 32'(busy_seen), '1, 32'd1);
+    check_value({what, "_STATUS"}, status, 32'h3, {30'd0, no_ack, 1'b0});
+    if (read_back) check_read({what, "_DATA"}, SENSOR_REGION + 32'h21, '1, data, status);
+  endtask
+
+  function automatic logic [31:0] i2c_command(input logic [6:0] device, input bit read, input bit two,
+                                              input logic [7:0] register);
+    return {8'h00, register, 6'd0, two, read, 1'b0, device};
+  endfunction
+
+  task automatic mdio_run(input string what, input logic [31:0] command, input logic [15:0] want);
+    int          code;
+    logic [31:0] status;
+    bit          busy_seen;
+    check_access({what, "_COMMAND"}, 1'b1, SENSOR_REGION + 32'h24, command, 1'b0);
+    busy_seen = 1'b0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      host_single(1'b0, SENSOR_REGION + 32'h25, 32'h0, code, status);
+      if (code != host.HOST_DONE || !status[0]) break;
+      if (!busy_seen)
+        check_access({what, "_COMMAND_WHILE_BUSY"}, 1'b1, SENSOR_REGION + 32'h24, command, 1'b1);
+      busy_seen = 1'b1;
+      #2000000;
+    end
+    check_value({what, "_BUSY_SEEN"}, 32'(busy_seen), '1, 32'd1);
+    if (!command[10]) want = status[31:16];
+    check_value(what, status, 32'hFFFF_0001, {want, 16'h0000});
+  endtask
+
+  function automatic logic [31:0] mdio_command(input logic [4:0] address, input logic [4:0] register,
+                                               input bit read, input logic [15:0] data);
+    return {data, 5'd0, read, register, address};
+  endfunction
+
+  task automatic sensor_checks();
+    logic [31:0] value;
+
+    // I2C reads and writes of one and two bytes
+    i2c_run("I2C_READ_ONE", i2c_command(SENSOR_DEVICE, 1'b1, 1'b0, 8'h10), 1'b0, 1'b1, 32'h0000_0073);
+    i2c_run("I2C_READ_TWO", i2c_command(SENSOR_DEVICE, 1'b1, 1'b1, 8'h20), 1'b0, 1'b1, 32'h0000_E3EA);
+    check_access("I2C_DATA_WRITE_ONE", 1'b1, SENSOR_REGION + 32'h21, 32'h0000_005A, 1'b0);
+    i2c_run("I2C_WRITE_ONE", i2c_command(SENSOR_DEVICE, 1'b0, 1'b0, 8'h30), 1'b0, 1'b0, 32'h0);
+    check_value("I2C_SENSOR_BYTE", 32'(sensor_model.registers[8'h30]), '1, 32'h5A);
+    check_access("I2C_DATA_WRITE_TWO", 1'b1, SENSOR_REGION + 32'h21, 32'h0000_1234, 1'b0);
+    i2c_run("I2C_WRITE_TWO", i2c_command(SENSOR_DEVICE, 1'b0, 1'b1, 8'h40), 1'b0, 1'b0, 32'h0);
+    i2c_run("I2C_READ_BACK", i2c_command(SENSOR_DEVICE, 1'b1, 1'b1, 8'h40), 1'b0, 1'b1, 32'h0000_1234);
+
+    // a device that does not answer
+    i2c_run("I2C_NO_DEVICE", i2c_command(7'h50, 1'b1, 1'b0, 8'h00), 1'b1, 1'b0, 32'h0);
+    check_access("I2C_COMMAND_READ", 1'b0, SENSOR_REGION + 32'h20, 32'h0, 1'b1);
+    check_access("I2C_STATUS_WRITE", 1'b1, SENSOR_REGION + 32'h22, 32'h0, 1'b1);
+
+    // MDIO reads and a write read back
+    mdio_run("MDIO_PHY_STATUS", mdio_command(PHY_ADDRESS, 5'd1, 1'b1, 16'h0), 16'h1001);
+    mdio_run("MDIO_PHY_ID", mdio_command(PHY_ADDRESS, 5'd2, 1'b1, 16'h0), 16'h0022);
+    mdio_run("MDIO_WRITE", mdio_command(PHY_ADDRESS, 5'd16, 1'b0, 16'hBEEF), 16'h0);
+    check_value("MDIO_PHY_REGISTER", 32'(phy_model.registers[16]), '1, 32'h0000_BEEF);
+    mdio_run("MDIO_READ_BACK", mdio_command(PHY_ADDRESS, 5'd16, 1'b1, 16'h0), 16'hBEEF);
+    mdio_run("MDIO_NO_PHY", mdio_command(5'd5, 5'd1, 1'b1, 16'h0), 16'hFFFF);
+    check_access("MDIO_COMMAND_READ", 1'b0, SENSOR_REGION + 32'h24, 32'h0, 1'b1);
+    check_access("MDIO_STATUS_WRITE", 1'b1, SENSOR_REGION + 32'h25, 32'h0, 1'b1);
+
+    // monitor registers
+    check_read("LOCK_STATUS", SENSOR_REGION + 3, 32'hF, 32'hF, value);
+    check_read("SUPERVISOR_STATE", SENSOR_REGION + 0, 32'h0000_0057, 32'h0000_0040, value);
+    for (int offset = 4; offset < 7; offset++) begin
+      check_access($sformatf("LOCK_LOSSES_CLEAR_%0d", offset), 1'b1, SENSOR_REGION + 32'(offset), 32'h0, 1'b0);
+      check_read($sformatf("LOCK_LOSSES_%0d", offset), SENSOR_REGION + 32'(offset), '1, 32'h0, value);
+    end
+    check_read("SOFT_ERRORS", SENSOR_REGION + 7, '1, 32'h0, value);
+    check_access("SUPERVISOR_STATUS_WRITE", 1'b1, SENSOR_REGION + 0, 32'h0, 1'b1);
+    check_access("SENSOR_UNKNOWN_OFFSET", 1'b0, SENSOR_REGION + 32'h30, 32'h0, 1'b1);
+  endtask
+
+  // BOARD, PROCESSING AND READOUT REGISTERS
+  // Run while the lanes still send warm-up frames with zero towers, so that
+  // the changed settings meet no event.
+  task automatic register_checks();
+    logic [31:0] value;
+    logic [31:0] switches;
+    bit          ok;
+    logic [8*1600-1:0] payload;
+
+    // board region
+    check_read("BOARD_ID", 32'h0, '1, 32'h4547_5452, value);
+    check_access("FIRMWARE_VERSION", 1'b0, 32'h1, 32'h0, 1'b0);
+    check_read("SCRATCH_RESET", 32'h3, '1, 32'h0, value);
+    check_write_read("SCRATCH", 32'h3, '1, 32'hA5C3_0F96, 32'h0);
+    check_read("SLOT_ID", 32'h4, '1, 32'h7, value);
+    check_read("BOARD_STATUS", 32'h5, 32'h1F, 32'h17, value);
+    check_read("RESET_REQUEST", 32'h6, '1, 32'h0, value);
+    check_access("RESET_REQUEST_NONE", 1'b1, 32'h6, 32'h0, 1'b0);
+    check_read("CLOCK_CONTROL", 32'h8, '1, 32'h1, value);
+    check_read("SUPERVISOR_SWITCHES", SENSOR_REGION + 0, 32'h0, 32'h0, switches);
+    check_read("CLOCK_STATUS", 32'h9, 32'h0000_FF01, {16'd0, switches[31:24], 8'd0}, value);
+    check_read("MAC_ADDRESS_HIGH", 32'hA, '1, 32'h0000_0200, value);
+    check_read("MAC_ADDRESS_LOW", 32'hB, '1, 32'h0045_5007, value);
+    check_read("IP_ADDRESS", 32'hC, '1, BOARD_IP, value);
+    check_access("MAC_ADDRESS_HIGH_WRITE", 1'b1, 32'hA, 32'h0000_0200, 1'b0);
+    check_access("MAC_ADDRESS_LOW_WRITE", 1'b1, 32'hB, 32'h0045_5007, 1'b0);
+    check_access("IP_ADDRESS_WRITE", 1'b1, 32'hC, BOARD_IP, 1'b0);
+    check_read("CONTROL_DROPPED", 32'hD, '1, 32'h0, value);
+    check_read("CONTROL_SHORT", 32'hE, '1, 32'h0, value);
+    check_access("BOARD_ID_WRITE", 1'b1, 32'h0, 32'h0, 1'b1);
+    check_access("FIRMWARE_VERSION_WRITE", 1'b1, 32'h1, 32'h0, 1'b1);
+    check_access("SLOT_ID_WRITE", 1'b1, 32'h4, 32'h0, 1'b1);
+    check_access("BOARD_STATUS_WRITE", 1'b1, 32'h5, 32'h0, 1'b1);
+    check_access("CLOCK_STATUS_WRITE", 1'b1, 32'h9, 32'h0, 1'b1);
+    check_access("CONTROL_DROPPED_WRITE", 1'b1, 32'hD, 32'h0, 1'b1);
+    check_access("CONTROL_SHORT_WRITE", 1'b1, 32'hE, 32'h0, 1'b1);
+    check_access("BOARD_UNKNOWN_READ", 1'b0, 32'h2, 32'h0, 1'b1);
+    check_access("BOARD_UNKNOWN_WRITE", 1'b1, 32'h7, 32'h0, 1'b1);
+    check_access("BOARD_UNKNOWN_HIGH", 1'b0, 32'hF, 32'h0, 1'b1);
+    check_read("BOARD_ID_KEPT", 32'h0, '1, 32'h4547_5452, value);
+
+    // MAC counters and an echo request
+    check_read("MAC_STATUS", 32'h108, 32'h1, 32'h1, value);
+    check_access("DROP_FCS_CLEAR", 1'b1, 32'h101, 32'h0, 1'b0);
+    check_read("DROP_FCS", 32'h101, '1, 32'h0, value);
+    payload = '0;
+    payload[511:0] = {8{64'h0123_4567_89AB_CDEF}};
+    host.icmp_echo(BOARD_IP, payload, 64, ok);
+    check_value("ICMP_ECHO", 32'(ok), '1, 32'h1);
+
+    // processing region
+    check_read("LATENCY", PROC_BASE + 0, '1, 32'(latency_setting), value);
+    check_read("SEED_THRESHOLD", PROC_BASE + 1, '1, config_value[1], value);
+    check_read("PU_TOWER_CAP", PROC_BASE + 2, '1, config_value[2], value);
+    check_read("ISO_FRACTION", PROC_BASE + 3, '1, {16'd0, 8'(config_value[4]), 8'(config_value[3])}, value);
+    check_read("BC0_BX", PROC_BASE + 4, '1, 32'(bc0_bx_setting), value);
+    check_read("PROC_STATUS", PROC_BASE + 5, 32'hF000_FFFF, 32'h1, value);
+    check_value("PROC_STATUS_COUNTER", 32'(value[27:16] < 12'd3564), '1, 32'd1);
+    check_read("BC0_ERRORS", PROC_BASE + 6, '1, 32'h0, value);
+    check_read("LATE_ERRORS", PROC_BASE + 7, '1, 32'h0, value);
+    // LATENCY reaches the release logic only through a processing reset, so
+    // a change in running traffic must leave the events where they are.
+    if (latency_change)
+      check_write_read("LATENCY_SET", PROC_BASE + 0, '1, 32'h0000_0ABC, 32'(latency_setting));
+    else
+      check_write_read("LATENCY_SET", PROC_BASE + 0, '1, 32'(latency_setting), 32'(latency_setting));
+    check_write_read("SEED_THRESHOLD_SET", PROC_BASE + 1, '1, 32'h0000_0123, config_value[1]);
+    check_write_read("PU_TOWER_CAP_SET", PROC_BASE + 2, '1, 32'h0000_0456, config_value[2]);
+    check_write_read("ISO_FRACTION_SET", PROC_BASE + 3, '1, 32'h0000_7F21,
+                     {16'd0, 8'(config_value[4]), 8'(config_value[3])});
+    check_access("BC0_BX_SAME", 1'b1, PROC_BASE + 4, 32'(bc0_bx_setting), 1'b0);
+    check_access("BC0_ERRORS_CLEAR", 1'b1, PROC_BASE + 6, 32'h0, 1'b0);
+    check_access("LATE_ERRORS_CLEAR", 1'b1, PROC_BASE + 7, 32'h0, 1'b0);
+    check_access("PROC_STATUS_WRITE", 1'b1, PROC_BASE + 5, 32'h0, 1'b1);
+    check_access("PROC_UNKNOWN_READ", 1'b0, PROC_BASE + 8, 32'h0, 1'b1);
+    check_access("PROC_UNKNOWN_WRITE", 1'b1, PROC_BASE + 32'hFF, 32'h0, 1'b1);
+    check_read("GAIN_0", GAIN_BASE + 0, '1, 32'(gain[0]), value);
+    check_read("GAIN_400", GAIN_BASE + 400, '1, 32'(gain[400]), value);
+    check_write_read("GAIN_767", GAIN_BASE + 767, '1, 32'h0000_01A5, 32'(gain[767]));
+    check_access("GAIN_ABOVE_TABLE_READ", 1'b0, GAIN_BASE + 768, 32'h0, 1'b1);
+    check_access("GAIN_ABOVE_TABLE_WRITE", 1'b1, GAIN_BASE + 1023, 32'h100, 1'b1);
+
+    // readout region, processing side
+    check_read("RO_ENABLE", READOUT_PROC + 0, '1, 32'h0, value);
+    check_write_read("RO_ENABLE_SET", READOUT_PROC + 0, '1, 32'h1, 32'h0);
+    check_read("L1A_LATENCY", READOUT_PROC + 1, '1, 32'd160, value);
+    check_write_read("L1A_LATENCY_SET", READOUT_PROC + 1, '1, 32'd517, 32'd160);
+    for (int offset = 2; offset < 6; offset++)
+      check_read($sformatf("RO_COUNTER_%0d", offset), READOUT_PROC + 32'(offset), '1, 32'h0, value);
+
+    // The processing reset of the configuration holds BUSY for a few crossings.
+    check_read("RO_BUSY_TIME", READOUT_PROC + 6, 32'h0, 32'h0, value);
+    $display("CHECKS RO_BUSY_TIME %0d crossings after the configuration", value);
+    for (int offset = 3; offset < 7; offset++)
+      check_access($sformatf("RO_COUNTER_CLEAR_%0d", offset), 1'b1, READOUT_PROC + 32'(offset), 32'h0, 1'b0);
+    check_read("RO_BUSY_TIME_CLEARED", READOUT_PROC + 6, '1, 32'h0, value);
+    check_read("RO_STATUS", READOUT_PROC + 7, '1, 32'h20, value);
+    check_access("RO_ACCEPTED_WRITE", 1'b1, READOUT_PROC + 2, 32'h0, 1'b1);
+    check_access("RO_STATUS_WRITE", 1'b1, READOUT_PROC + 7, 32'h0, 1'b1);
+    check_access("READOUT_PROC_UNKNOWN", 1'b0, READOUT_PROC + 8, 32'h0, 1'b1);
+
+    // readout region, bus side
+    check_read("RO_SEND_ENABLE", READOUT_BUS + 0, '1, 32'h0, value);
+    check_read("RO_DEST_MAC_HIGH", READOUT_BUS + 1, '1, 32'h0, value);
+    check_read("RO_DEST_MAC_LOW", READOUT_BUS + 2, '1, 32'h0, value);
+    check_read("RO_DEST_IP", READOUT_BUS + 3, '1, 32'h0, value);
+    check_read("RO_PORTS", READOUT_BUS + 4, '1, {16'd50001, 16'd50001}, value);
+    check_read("RO_SENT", READOUT_BUS + 5, '1, 32'h0, value);
+    check_read("RO_SEND_STATUS", READOUT_BUS + 6, 32'h3F0, 32'h200, value);
+    check_write_read("RO_SEND_ENABLE_SET", READOUT_BUS + 0, '1, 32'h1, 32'h0);
+    check_write_read("RO_DEST_MAC_HIGH_SET", READOUT_BUS + 1, '1, 32'h0000_0A0B, 32'h0);
+    check_write_read("RO_DEST_MAC_LOW_SET", READOUT_BUS + 2, '1, 32'h0C0D_0E0F, 32'h0);
+    check_write_read("RO_DEST_IP_SET", READOUT_BUS + 3, '1, 32'hC0A8_0A63, 32'h0);
+    check_write_read("RO_PORTS_SET", READOUT_BUS + 4, '1, 32'hC000_C001, {16'd50001, 16'd50001});
+    check_access("RO_SENT_CLEAR", 1'b1, READOUT_BUS + 5, 32'h0, 1'b0);
+    check_access("RO_SEND_STATUS_WRITE", 1'b1, READOUT_BUS + 6, 32'h0, 1'b1);
+    check_access("READOUT_BUS_UNKNOWN", 1'b0, READOUT_BUS + 7, 32'h0, 1'b1);
+    check_access("RO_RECORD_EMPTY", 1'b0, READOUT_BUS + 32'h1000, 32'h0, 1'b1);
+    check_access("RO_RECORD_WRITE", 1'b1, READOUT_BUS + 32'h1000, 32'h0, 1'b1);
+  endtask
+
+  // SPY AND PLAYBACK
+  // Lanes 0 and 31 record the warm-up frames free-running and play them back
+  // in a loop, which leaves the zero towers as they are. Then every lane
+  // records events 2 to 4 from their crossing number.
+  task automatic spy_compare(input string what, input int lane, input int first_event, input int count);
+    bit          done;
+    int          differing;
+    logic [17:0] want;
+    logic [17:0] word;
+    int          crossing;
+    differing = 0;
+    for (int event_slot = 0; event_slot < count; event_slot++) begin
+      host.clear_operations(0);
+      for (int ring = 0; ring < 24; ring++)
+        host.add_read(0, SPY_BASE + 32'(1024 * lane + 24 * event_slot + ring));
+      host_execute(done);
+      if (!done) fail($sformatf("check %s: the buffer reads of lane %0d were not carried out", what, lane));
+      crossing = event_crossing[first_event + event_slot];
+      for (int ring = 0; ring < 24; ring++) begin
+        want = {6'd0, event_tower[(first_event + event_slot) * 768 + 32 * ring + lane]};
+        case (ring)
+          0: want[17:12] = 6'(crossing >> 6);
+          1: want[17:12] = 6'(crossing);
+          2: want[17:12] = {3'd0, 1'b1, 1'(expected(first_event + event_slot, 14) >> lane), 1'b1};
+          default: ;
+        endcase
+        if (what == bad_check && event_slot == 0 && ring == 0) want ^= 18'h1;
+        word = host.result_data[0][ring][17:0];
+        if (word != want || host.result_data[0][ring][31:18] != 0) begin
+          if (differing < 5)
+            $display("CHECKS %s: lane %0d word %0d is %05h, the record format gives %05h", what, lane,
+                     24 * event_slot + ring, host.result_data[0][ring], want);
+          differing++;
+        end
+      end
+    end
+    if (differing != 0) fail($sformatf("check %s: %0d buffer words of lane %0d differ", what, differing, lane));
+    else checks_passed++;
+  endtask
+
+  task automatic spy_checks();
+    logic [31:0] value;
+    logic [31:0] status;
+    int          slot;
+    int          newest;
+    int          oldest;
+    bit          done;
+
+    check_read("SPY_RECORDING_IDLE", SPY_RECORDING, '1, 32'h0, value);
+    check_read("SPY_PLAYING_IDLE", SPY_PLAYING, '1, 32'h0, value);
+    check_read("SPY_LANES", SPY_LANES, '1, 32'hFFFF_FFFF, value);
+    check_read("SPY_EVENTS", SPY_EVENTS, '1, 32'd42, value);
+    check_read("SPY_START_BX", SPY_START_BX, '1, 32'd0, value);
+    check_write_read("SPY_LANES_SET", SPY_LANES, '1, 32'h8000_0001, 32'h8000_0001);
+
+    // free-running record over more than 42 frames
+    check_access("SPY_RECORD_FREE", 1'b1, SPY_COMMAND, 32'd1, 1'b0);
+    check_read("SPY_RECORDING_FREE", SPY_RECORDING, '1, 32'h8000_0001, value);
+    host_release();
+    #(CROSSING * 26.0 * 46.0);
+    host_claim();
+    check_read("SPY_LANE_STATUS_WRAPPED", SPY_STATUS + 0, 32'h700, 32'h300, value);
+    check_read("SPY_LANE_STATUS_IDLE", SPY_STATUS + 1, 32'h7FF, 32'h0, value);
+    check_access("SPY_READ_WHILE_RECORDING", 1'b0, SPY_BASE + 0, 32'h0, 1'b1);
+    check_access("SPY_WRITE_WHILE_RECORDING", 1'b1, SPY_BASE + 32'(1024 * 31), 32'h0, 1'b1);
+    check_access("SPY_EVENTS_WHILE_BUSY", 1'b1, SPY_EVENTS, 32'd10, 1'b1);
+    check_access("SPY_LANES_WHILE_BUSY", 1'b1, SPY_LANES, 32'h1, 1'b1);
+    check_access("SPY_START_WHILE_BUSY", 1'b1, SPY_COMMAND, 32'd1, 1'b1);
+    check_access("SPY_READ_IDLE_LANE", 1'b0, SPY_BASE + 32'(1024 * 1), 32'h0, 1'b0);
+    check_access("SPY_STOP", 1'b1, SPY_COMMAND, 32'd5, 1'b0);
+    host_release();
+    #(CROSSING * 26.0 * 2.0);
+    host_claim();
+    check_read("SPY_RECORDING_STOPPED", SPY_RECORDING, '1, 32'h0, value);
+    for (int lane = 0; lane < 32; lane += 31) begin
+      check_read($sformatf("SPY_LANE_STATUS_%0d_STOPPED", lane), SPY_STATUS + 32'(lane), 32'h700, 32'h100, status);
+      slot = int'(status[5:0]);
+      check_value($sformatf("SPY_SLOT_%0d", lane), 32'(slot < 42), '1, 32'd1);
+      host.clear_operations(0);
+      for (int ring = 0; ring < 24; ring++) host.add_read(0, SPY_BASE + 32'(1024 * lane + 24 * slot + ring));
+      for (int ring = 0; ring < 3; ring++)
+        host.add_read(0, SPY_BASE + 32'(1024 * lane + 24 * ((slot + 1) % 42) + ring));
+      host_execute(done);
+      if (!done) fail("check SPY_WARMUP_RECORD: the buffer reads were not carried out");
+      newest = int'({host.result_data[0][0][17:12], host.result_data[0][1][17:12]});
+      oldest = int'({host.result_data[0][24][17:12], host.result_data[0][25][17:12]});
+      check_value($sformatf("SPY_WARMUP_WORD2_%0d", lane), host.result_data[0][2], '1, 32'h0_5000);
+      for (int ring = 3; ring < 24; ring++)
+        check_value($sformatf("SPY_WARMUP_RING_%0d_%0d", lane, ring), host.result_data[0][ring], '1, 32'h0);
+      check_value($sformatf("SPY_WARMUP_SPAN_%0d", lane), 32'((newest - oldest + ORBIT) % ORBIT), '1,
+                  32'((41 * 26) % ORBIT));
+    end
+
+    // playback of the recorded warm-up frames in a loop
+    check_access("SPY_PLAY_LOOP", 1'b1, SPY_COMMAND, 32'd4, 1'b0);
+    check_read("SPY_PLAYING_LOOP", SPY_PLAYING, '1, 32'h8000_0001, value);
+    host_release();
+    #(CROSSING * 26.0 * 3.0);
+    host_claim();
+    check_read("SPY_LANE_STATUS_PLAYING", SPY_STATUS + 31, 32'h600, 32'h400, value);
+    check_read("SPY_READ_WHILE_PLAYING", SPY_BASE + 32'(1024 * 31 + 5), '1, 32'h0, value);
+    check_access("SPY_WRITE_WHILE_PLAYING", 1'b1, SPY_BASE + 32'(1024 * 31 + 5), 32'h0, 1'b1);
+    check_access("SPY_PLAY_STOP", 1'b1, SPY_COMMAND, 32'd5, 1'b0);
+    host_release();
+    #(CROSSING * 26.0 * 2.0);
+    host_claim();
+    check_read("SPY_PLAYING_STOPPED", SPY_PLAYING, '1, 32'h0, value);
+
+    // counted record from the crossing number of event 2
+    check_access("SPY_COMMAND_WIDE", 1'b1, SPY_COMMAND, 32'h0000_0105, 1'b1);
+    check_access("SPY_EVENTS_ABOVE", 1'b1, SPY_EVENTS, 32'd43, 1'b1);
+    check_access("SPY_START_BX_ABOVE", 1'b1, SPY_START_BX, 32'd3564, 1'b1);
+    check_write_read("SPY_LANES_ALL", SPY_LANES, '1, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_write_read("SPY_EVENTS_SET", SPY_EVENTS, '1, 32'd3, 32'd3);
+    check_write_read("SPY_START_BX_SET", SPY_START_BX, '1, 32'(event_crossing[2]), 32'(event_crossing[2]));
+
+    // Frame numbers wrap at the orbit, so the warm-up frame 137 frames
+    // before event 2 also falls into its window. The record is armed after it.
+    host_release();
+    wait_until(crossing_time(first_event_crossing + 26 * (2 - 100)));
+    host_claim();
+    check_access("SPY_RECORD_FROM_BX", 1'b1, SPY_COMMAND, 32'd2, 1'b0);
+    check_read("SPY_RECORDING_ARMED", SPY_RECORDING, '1, 32'hFFFF_FFFF, value);
+    if ($realtime > crossing_time(first_event_crossing + 26))
+      fail("check SPY_ARMED_IN_TIME: the record was armed after event 1 had started");
+    host_release();
+    wait_until(crossing_time(first_event_crossing + 26 * 6));
+    host_claim();
+    check_read("SPY_RECORDING_DONE", SPY_RECORDING, '1, 32'h0, value);
+    check_read("SPY_LANE_STATUS_COUNTED", SPY_STATUS + 7, 32'h73F, 32'h2, value);
+    for (int lane = 0; lane < 32; lane += 5)
+      spy_compare("SPY_RECORD_WORDS", lane, 2, 3);
+    spy_compare("SPY_RECORD_WORDS", 31, 2, 3);
+  endtask
+
+  // HELD RECORDS
+  // With +hold_records the readout is set up with RO_SEND_ENABLE clear. Once
+  // the L1As are over, the host reads the oldest record through RO_RECORD
+  // and then lets the records go, and the first one sent must equal the
+  // words read.
+  logic [31:0] held_record [308];
+  int          held_records_read = 0;
+
+  task automatic held_record_checks();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          done;
+    int          waiting;
+    int          oldest;
+    wait_until(crossing_time(first_event_crossing + 26 * events + l1a_latency) + 20.0 * CROSSING);
+    host_claim();
+    check_read("RO_SEND_STATUS_HELD", READOUT_BUS + 6, 32'h300, 32'h200, status);
+    waiting = int'(status[7:4]);
+    oldest = int'(status[2:0]);
+    check_value("RO_RECORDS_WAITING", 32'(waiting), '1, 32'(l1a_sent.size() > 8 ? 8 : l1a_sent.size()));
+    check_read("RO_STATUS_HELD", READOUT_PROC + 7, 32'h1F, {27'd0, waiting >= 6, 4'(waiting)}, value);
+    check_value("BUSY_PIN", 32'(busy), '1, 32'(waiting >= 6));
+    for (int first = 0; first < 308; first += 62) begin
+      host.clear_operations(0);
+      for (int word = first; word < first + 62 && word < 308; word++)
+        host.add_read(0, READOUT_BUS + 32'h1000 + 32'(32'h200 * oldest + word));
+      host_execute(done);
+      if (!done) fail("check RO_RECORD_READ: the record reads were not carried out");
+      for (int word = first; word < first + 62 && word < 308; word++)
+        held_record[word] = host.result_data[0][word - first];
+    end
+    check_access("RO_RECORD_PAST_END", 1'b0, READOUT_BUS + 32'h1000 + 32'(32'h200 * oldest + 308), 32'h0, 1'b1);
+    check_access("RO_RECORD_FREE_SLOT", 1'b0, READOUT_BUS + 32'h1000 + 32'(32'h200 * ((oldest + 7) % 8)), 32'h0,
+                 1'b1);
+    held_records_read = 1;
+    check_access("RO_SEND_ENABLE_RELEASE", 1'b1, READOUT_BUS + 0, 32'h1, 1'b0);
+    host_release();
+  endtask
+
+  function automatic void check_held_record(input logic [32*308-1:0] record);
+    int differing;
+    if (held_records_read != 1) return;
+    held_records_read = 2;
+    differing = 0;
+    for (int word = 0; word < 308; word++)
+      if (record[32 * word +: 32] != (held_record[word] ^ (bad_check == "RO_RECORD_WORDS" && word == 7 ? 32'h1 : 32'h0)))
+        differing++;
+    if (differing != 0)
+      fail($sformatf("check RO_RECORD_WORDS: %0d words read through RO_RECORD differ from the record sent", differing));
+    else
+      checks_passed++;
+  endfunction
+
+  initial begin : register_checks_run
+    wait (config_done >= 0.0);
+    if (!checks_done) begin
+      if (counter_offset < 0.0) wait (counter_offset >= 0.0);
+      host_claim();
+      if (register_test) register_checks();
+      if (flash_test) flash_checks();
+      if (sensor_test) sensor_checks();
+      if (spy_test) spy_checks();
+      host_release();
+      if (hold_records) held_record_checks();
+      if (hold_records && held_records_read == 0) fail("check RO_RECORD_READ: no record was read");
+      $display("CHECKS %0.3f us: %0d register checks passed, first event at %0.3f us", $realtime / 1.0e6,
+               checks_passed, crossing_time(first_event_crossing) / 1.0e6);
+      checks_done = 1'b1;
+    end
+  end
 
   // MISSING LANES
   // A locked receiver keeps its frame position, and losing lock takes three
@@ -2094,7 +2889,7 @@ module tb_top;
       for (int word = 0; word < word_count; word++) begin
         if (!read_hex(lanes_fd, "lanes.hex", value)) return;
         lane_word[lane][word] = value;
-        if (l1a_every > 0 && word < 24)
+        if ((l1a_every > 0 || spy_test) && word < 24)
           event_tower[event_index * 768 + 32 * word + lane] =
             event_missing[event_index][lane] ? 12'd0 : 12'(value);
         // bad input for the record check: one tower of event 0 expected wrong
@@ -3046,7 +3841,7 @@ module tb_top;
     crystal_record = new[events];
     record_seen = new[events];
     event_output = new[events * 13];
-    if (l1a_every > 0) event_tower = new[events * 768];
+    if (l1a_every > 0 || spy_test) event_tower = new[events * 768];
 
     clkdiv_seed(longint'(seed));
     if (clkdiv_start >= 0) clkdiv_force_start(clkdiv_start);
@@ -3099,7 +3894,7 @@ module tb_top;
     while (!finishing) begin
       #(CROSSING);
       finishing = $realtime >= end_time && feeder_done && (!lane_counters || lane_counters_read) &&
-                  (late_lane < 0 || window_read_done);
+                  (late_lane < 0 || window_read_done) && checks_done;
       drain_pairs();
       group_frames(finishing);
     end
