@@ -213,8 +213,7 @@ runs the scenario ``full`` first and then every scenario of ``smoke`` and
 ``make sim-full`` judges its log with ``tools/check_misses.py`` as
 ``make sim-smoke`` does. A listed miss must fail with its listed failure and
 does not fail the target, while any other failure does, and so does a
-coverage below 90 %. ``latency_running`` belongs to no mode and runs only by
-name.
+coverage below 90 %.
 
 Each scenario is one file in ``tests/cases/top/``. ``modes``, ``set`` (a
 committed set), ``generate NAME EVENTS SEED`` (written into the build folder
@@ -397,9 +396,9 @@ Scenarios
 ---------
 
 The review faults are those of the design review table. Every scenario runs
-in ``smoke``, except ``mixed_long``, ``sensor_bus`` and ``bad_sensor_bus``
-(``all``), ``full`` (``full``) and ``latency_running``, which runs only by
-name.
+in ``smoke``, except ``mixed_long``, ``sensor_bus``, ``bad_sensor_bus``,
+``flash_update`` and ``bad_flash_update`` (``all``) and ``full``
+(``full``).
 
 ====================  ====================================  ===========================================  =========
 Scenario              Set                                   Shows                                        Fault
@@ -734,13 +733,10 @@ which are evaluated only when the model is elaborated.
 ``latency_running`` is ``register_files`` with ``LATENCY`` written as 0xABC
 and written back to 5 about 1 us later, while the lanes still send warm-up
 frames. The interface note copies ``LATENCY`` into the release logic only
-when the processing domain leaves reset, so the events must come out as
-before. They do not: all 40 events are missing from the output, while
-``LATENCY`` reads back as written. The deskew and the output framer take
-``latency`` in every cycle, not only in reset (``deskew``,
-``output_framer``). The scenario stays out of every mode until it is listed
-as a known miss. With ``LATENCY`` written as 12 instead, the events came out
-unchanged.
+when the processing domain leaves reset, so every event must come out as
+before. The processing core now holds its own copy, loaded only in reset.
+On the earlier RTL, where the deskew and the output framer took ``latency``
+in every cycle, all 40 events were missing from the output.
 
 Open points
 -----------

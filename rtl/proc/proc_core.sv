@@ -108,6 +108,15 @@ module proc_core (
 
   assign rst_pipe = restart[1];
 
+  // RELEASE LATENCY
+  // LATENCY is taken only while the domain is in reset. A change in running
+  // traffic would release an event twice or skip one.
+  logic [11:0] release_latency;
+
+  always_ff @(posedge clk)
+    if (rst)
+      release_latency <= latency;
+
   // INPUT HANDOFF
   logic [15:0][16:0] lane_word_l, lane_word_r;
   logic              lane_strobe_l;
@@ -155,7 +164,7 @@ module proc_core (
     .clk, .rst (rst_pipe),
     .lane_word,
     .lane_strobe,
-    .bx, .bx_strobe, .latency, .crystal (crystal_source),
+    .bx, .bx_strobe, .latency (release_latency), .crystal (crystal_source),
     .ring_strobe, .ring_valid, .ring_index, .ring_event, .ring_tower,
     .event_flags_valid, .event_flags_bx,
     .event_crc_mask, .event_mismatch_mask, .event_missing_mask,
@@ -262,7 +271,7 @@ module proc_core (
     .clk, .rst (rst_pipe), .rst_grid (rst_count),
     .list_strobe, .list_event, .list_cand, .list_flags,
     .list_crc_mask, .list_missing_mask,
-    .bx, .bx_strobe, .latency,
+    .bx, .bx_strobe, .latency (release_latency),
     .out_hold_a, .out_hold_b, .out_parity, .late_error
   );
 
