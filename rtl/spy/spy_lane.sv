@@ -1,5 +1,7 @@
 // Spy and playback buffer of one lane: records its frames or replaces their ring words.
-module spy_lane (
+module spy_lane #(
+  parameter bit LATE = 1'b0            // header judged in the cycle after its strobe
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -16,7 +18,10 @@ module spy_lane (
   input  logic        armed_mode,      // record from a crossing number
   input  logic        count_events,    // counted record or playback once
   input  logic [6:0]  last_base,       // base of the last event slot, in units of 8 words
-  input  logic [11:0] window_low,      // first header value that arms the lane
+
+  // start window, judged in spy_playback
+  output logic [11:0] header_value,
+  input  logic        in_window,
 
   output logic        busy,
   output logic [6:0]  base,            // slot of the last frame taken, times 3
@@ -25,8 +30,20 @@ module spy_lane (
   input  logic [9:0]  host_address,
   input  logic        host_write,
   input  logic [17:0] host_write_data,
+  input  logic        host_clear,      // another lane is selected
   output logic [17:0] host_read_data
 );
+
+  // The ring counter is incremented with gates, because they merge with the
+  // multiplexer in front of it, which a carry chain cannot.
+  function automatic logic [4:0] increment(logic [4:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry = value[i] & carry;
+    end
+  endfunction
 
   // LANE WORD FIELDS
   logic [11:0] data;
@@ -41,42 +58,48 @@ module spy_lane (
   assign locked    = word_in[16];
 
   // START WINDOW
-  // The next frame is expected at this header plus 26, so it starts a record
-  // from SPY_START_BX when the header lies in window_low to window_low + 25,
-  // modulo the orbit. A header above 3563 counts as its value less 3564.
-  // The range tests are written as decodes on the upper seven bits and
-  // constant masks on the lower five, because compares map to carry chains.
-  localparam logic [31:0] LOW_UP_TO_5   = 32'h0000_003F;
-  localparam logic [31:0] LOW_FROM_12   = 32'hFFFF_F000;
-  localparam logic [31:0] LOW_UP_TO_13  = 32'h0000_3FFF;
-  localparam logic [31:0] LOW_FROM_20   = 32'hFFF0_0000;
-  localparam logic [31:0] LOW_UP_TO_25  = 32'h03FF_FFFF;
+  // Two lanes share one window test. The first lane of a pair is judged in
+  // the strobe cycle and the second, from a copy of its header, in the cycle
+  // after. The arm bit is read only with a strobe, and strobes never come in
+  // consecutive cycles, so the late update is never seen.
+  logic arm;
 
-  logic [12:0] distance;
-  logic [6:0]  high;
-  logic [4:0]  low;
-  logic        in_window, arm;
+  if (LATE) begin : g_late
+    logic [11:0] held_header;
+    logic        header_seen, unlocked_seen;
 
-  assign distance = {1'b0, data} - {1'b0, window_low};
-  assign high     = distance[11:5];
-  assign low      = distance[4:0];
+    always_ff @(posedge clk) begin
+      if (strobe)
+        held_header <= data;
+    end
 
-  // distance 532 to 557 after a borrow, else 0 to 25 or 3564 to 3589
-  always_comb begin
-    if (distance[12])
-      in_window = (high == 7'd16 && LOW_FROM_20[low]) || (high == 7'd17 && LOW_UP_TO_13[low]);
-    else
-      in_window = (high == 7'd0 && LOW_UP_TO_25[low])
-               || (high == 7'd111 && LOW_FROM_12[low]) || (high == 7'd112 && LOW_UP_TO_5[low]);
-  end
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        header_seen   <= 1'b0;
+        unlocked_seen <= 1'b0;
+        arm           <= 1'b0;
+      end else begin
+        header_seen   <= header;
+        unlocked_seen <= strobe && !locked;
+        if (unlocked_seen)
+          arm <= 1'b0;
+        else if (header_seen)
+          arm <= in_window;
+      end
+    end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      arm <= 1'b0;
-    else if (strobe && !locked)
-      arm <= 1'b0;
-    else if (header)
-      arm <= in_window;
+    assign header_value = held_header;
+  end else begin : g_early
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)
+        arm <= 1'b0;
+      else if (strobe && !locked)
+        arm <= 1'b0;
+      else if (header)
+        arm <= in_window;
+    end
+
+    assign header_value = data;
   end
 
   // CONTROL
@@ -136,7 +159,7 @@ module spy_lane (
       busy <= 1'b0;
       open <= 1'b0;
     end else if (ring_word && open && next_word != 5'd24 && (take_word || !record_mode)) begin
-      next_word <= next_word + 5'd1;
+      next_word <= increment(next_word);
     end else if (ring0_due) begin
       base <= restart ? 7'd0 : base + 7'd3;
     end
@@ -214,39 +237,46 @@ module spy_lane (
 
   assign to_zero = !open || (!record_mode && next_word == 5'd24 && last_slot);
 
-  // Every address but those of the strobe-cycle writes is formed from
-  // registers alone, so the lane word only picks one of three at the end.
-  logic [4:0] offset;
-  logic [9:0] quiet_address, ring0_address;
+  // Every address is the slot base plus a step of 0 to 3 slots of 8 words,
+  // or zero, so one adder serves all writes and reads. Only the type of the
+  // lane word enters the adder, not the longer decision to write, so a ring
+  // 0 in record mode sets the address of the ring 0 write even when the word
+  // is not taken. That read is never used, because a recording lane cannot
+  // start a playback before it is idle, and idle it reads word 0.
+  logic [1:0] step;
+  logic       zero;
+  logic [2:0] word;
 
   always_comb begin
-    offset = next_word;
-    if (header_due)
-      offset = 5'd1;
-    else if (word2_write)
-      offset = 5'd2;
+    step = next_word[4:3];
+    zero = to_zero;
+    word = to_zero ? 3'd0 : next_word[2:0];
+    if (strobe && record_mode && word_in[13:12] == 2'd2) begin
+      step = 2'd3;
+      zero = !open || last_slot;
+      word = 3'd0;
+    end else if (strobe && record_mode && word_in[13:12] == 2'd3) begin
+      step = 2'd0;
+      zero = !open;
+      word = 3'd0;
+    end else if (header_due || word2_write) begin
+      step = 2'd0;
+      zero = 1'b0;
+      word = header_due ? 3'd1 : 3'd2;
+    end
   end
 
-  assign quiet_address = to_zero && !header_due && !word2_write ? 10'd0
-                                                                 : {base + 7'(offset[4:3]), offset[2:0]};
-  assign ring0_address = {next_base, 3'd0};
+  assign port_address = {zero ? 7'd0 : base + 7'(step), word};
 
+  // The header and ring writes come with a strobe, the writes of words 1
+  // and 2 in the cycle after one, so the strobe and the word type pick the
+  // write data.
   always_comb begin
-    port_address = quiet_address;
-    if (header_write)
-      port_address = {base, 3'd0};
-    else if (start_frame)
-      port_address = ring0_address;
-  end
-
-  always_comb begin
-    port_data = {6'd0, data};
-    if (header_write)
-      port_data = {data[11:6], held_rings[0]};
-    else if (header_due)
-      port_data = {held_rings[2][5:0], held_rings[0]};
-    else if (word2_write)
-      port_data = {3'd0, pending_locked, verdict_error, verdict_seen, held_rings[0]};
+    if (strobe)
+      port_data = word_in[13:12] == 2'd3 ? {data[11:6], held_rings[0]} : {6'd0, data};
+    else
+      port_data = {header_due ? held_rings[2][5:0] : {3'd0, pending_locked, verdict_error, verdict_seen},
+                   held_rings[0]};
   end
 
   assign port_write = header_write || start_frame || take_word || header_due || word2_write;
@@ -255,7 +285,7 @@ module spy_lane (
     .clk,
     .address_a (port_address), .write_a (port_write), .write_data_a (port_data), .read_data_a (port_q),
     .address_b (host_address), .write_b (host_write), .write_data_b (host_write_data),
-    .read_data_b (host_read_data)
+    .clear_b (host_clear), .read_data_b (host_read_data)
   );
 
   // PLAYBACK

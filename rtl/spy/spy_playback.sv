@@ -39,7 +39,7 @@ module spy_playback (
   localparam logic [3:0] COMMAND_STOP      = 4'd5;
 
   logic [11:0] start_bx;
-  logic [11:0] window_low;             // start_bx less 26, modulo the orbit
+  logic [12:0] window_start;           // start_bx less 26, may be negative
   logic [5:0]  event_count;
   logic [31:0] lanes;
 
@@ -58,22 +58,69 @@ module spy_playback (
       phase1 <= lane_strobe_in;
   end
 
+  // START WINDOW
+  // The next frame is expected at a header plus 26, so a header h starts a
+  // record from SPY_START_BX when it lies in SPY_START_BX - 26 to
+  // SPY_START_BX - 1, modulo the orbit, and a header above 3563 counts as
+  // its value less 3564. Taken from window_start = SPY_START_BX - 26 as a
+  // signed number, that is a distance h - window_start of 0 to 25 or 3564 to
+  // 3589. A start below 26 gives the window that wraps past the orbit end,
+  // and a start below 558 the one of the headers above 3563. The range tests
+  // are written as decodes on the upper seven bits and constant masks on the
+  // lower five, because compares map to carry chains.
+  localparam logic [31:0] LOW_UP_TO_5   = 32'h0000_003F;
+  localparam logic [31:0] LOW_FROM_12   = 32'hFFFF_F000;
+  localparam logic [31:0] LOW_UP_TO_25  = 32'h03FF_FFFF;
+
+  function automatic logic in_start_window(logic [12:0] distance);
+    logic [6:0] high;
+    logic [4:0] low;
+    high = distance[11:5];
+    low  = distance[4:0];
+    return !distance[12] && ((high == 7'd0 && LOW_UP_TO_25[low])
+                          || (high == 7'd111 && LOW_FROM_12[low]) || (high == 7'd112 && LOW_UP_TO_5[low]));
+  endfunction
+
+  // The even lane of a pair is judged in the strobe cycle, the odd lane in
+  // the cycle after against the window of the strobe cycle. This needs
+  // strobes at most every second cycle, as the handoff gives them.
+  logic [12:0]       window_held, window_now;
+  logic [31:0][11:0] header_value;
+  logic [15:0]       pair_in_window;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      window_held <= -13'sd26;
+    else
+      window_held <= window_start;
+  end
+
+  assign window_now = phase1 ? window_held : window_start;
+
+  for (genvar p = 0; p < 16; p++) begin : g_pair
+    logic [12:0] distance;
+
+    assign distance = {1'b0, phase1 ? header_value[2 * p + 1] : header_value[2 * p]} - window_now;
+    assign pair_in_window[p] = in_start_window(distance);
+  end
+
   // LANES
   logic [31:0]       busy, wrapped, recording, playing;
   logic [31:0][6:0]  base;
   logic [9:0]        host_address;
-  logic [31:0]       host_write;
+  logic [31:0]       host_write, host_clear;
   logic [17:0]       host_write_data;
   logic [31:0][17:0] host_read_data;
 
   for (genvar l = 0; l < 32; l++) begin : g_lane
-    spy_lane u_lane (
+    spy_lane #(.LATE (l % 2 == 1)) u_lane (
       .clk, .rst,
       .word_in (lane_word_in[l]), .strobe (lane_strobe_in), .phase1, .word_out (lane_word_out[l]),
       .start (start && lanes[l]), .stop, .stopping,
-      .record_mode, .armed_mode, .count_events, .last_base, .window_low,
+      .record_mode, .armed_mode, .count_events, .last_base,
+      .header_value (header_value[l]), .in_window (pair_in_window[l / 2]),
       .busy (busy[l]), .base (base[l]), .wrapped (wrapped[l]),
-      .host_address, .host_write (host_write[l]), .host_write_data,
+      .host_address, .host_write (host_write[l]), .host_write_data, .host_clear (host_clear[l]),
       .host_read_data (host_read_data[l])
     );
   end
@@ -174,14 +221,14 @@ module spy_playback (
     end
   end
 
-  // Lane status, with the event slot taken from the slot base.
+  // Lane status, with the event slot taken from the slot base. Since 43 is
+  // the inverse of 3 modulo 128, the product is the slot of every base of
+  // slots 0 to 41, and above 41 for every other base, which reads as slot 0.
+  logic [6:0] base_slot;
   logic [5:0] lane_event;
-  always_comb begin
-    lane_event = '0;
-    for (int k = 1; k < EVENTS; k++)
-      if (lane_base == 7'(3 * k))
-        lane_event = 6'(k);
-  end
+
+  assign base_slot  = lane_base + {lane_base[5:0], 1'b0} + {lane_base[3:0], 3'd0} + {lane_base[1:0], 5'd0};
+  assign lane_event = base_slot < 7'(EVENTS) ? base_slot[5:0] : 6'd0;
 
   always_comb begin
     known_register = 1'b1;
@@ -216,7 +263,7 @@ module spy_playback (
                                    : (command == COMMAND_STOP) ? 1'b0
                                    : (command < COMMAND_RECORD || command > COMMAND_PLAY_LOOP) ? 1'b1
                                    : selected_busy;
-        SPY_START_BX: access_error = start_bx_high || access_data[11:0] > 12'd3563;
+        SPY_START_BX: access_error = start_bx_high || access_data[11:0] > 12'(ORBIT - 1);
         SPY_EVENTS:   access_error = events_high || access_data[5:0] == 6'd0 || access_data[5:0] > 6'(EVENTS)
                                      || any_busy;
         SPY_LANES:    access_error = any_busy;
@@ -234,6 +281,7 @@ module spy_playback (
       start_bx_high <= 1'b0;
       events_high   <= 1'b0;
       lane_select   <= '0;
+      host_clear    <= '1;
       memory_read   <= 1'b0;
       start_access  <= 1'b0;
       stop_access   <= 1'b0;
@@ -243,7 +291,7 @@ module spy_playback (
       bus_error     <= 1'b0;
       register_answer <= '0;
       start_bx      <= '0;
-      window_low    <= 12'(ORBIT - 26);
+      window_start  <= -13'sd26;
       event_count   <= 6'(EVENTS);
       lanes         <= '1;
     end else begin
@@ -264,6 +312,8 @@ module spy_playback (
             events_high   <= bus_write_data[31:6] != '0;
             lane_select   <= '0;
             lane_select[bus_address[15] ? bus_address[4:0] : bus_address[14:10]] <= 1'b1;
+            host_clear    <= '1;
+            host_clear[bus_address[15] ? bus_address[4:0] : bus_address[14:10]] <= 1'b0;
             start_access  <= bus_write && bus_address[15:0] == SPY_COMMAND
                           && bus_write_data[3:0] >= COMMAND_RECORD && bus_write_data[3:0] <= COMMAND_PLAY_LOOP;
             stop_access   <= bus_write && bus_address[15:0] == SPY_COMMAND
@@ -287,8 +337,7 @@ module spy_playback (
             case (access_offset)
               SPY_START_BX: begin
                 start_bx   <= access_data[11:0];
-                window_low <= access_data[11:0] >= 12'd26 ? access_data[11:0] - 12'd26
-                                                          : access_data[11:0] + 12'(ORBIT - 26);
+                window_start <= {1'b0, access_data[11:0]} - 13'd26;
               end
               SPY_EVENTS:   event_count <= access_data[5:0];
               SPY_LANES:    lanes       <= access_data;
@@ -302,14 +351,23 @@ module spy_playback (
   end
 
   // The block word of a memory read arrives in the answer cycle, so it is
-  // put on the read data there. Lanes are picked by an AND-OR on the one-hot
-  // select, which takes fewer LUT4 than a 32-way multiplexer.
+  // put on the read data there. Every block but that of the selected lane
+  // holds its read port cleared, so an OR of the 32 words picks the lane.
   always_comb begin
     memory_word = '0;
     for (int l = 0; l < 32; l++)
-      memory_word |= host_read_data[l] & {18{lane_select[l]}};
+      memory_word |= host_read_data[l];
   end
 
   assign bus_read_data = memory_read ? {14'd0, memory_word} : register_answer;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!rst)
+      assert (!(lane_strobe_in && phase1))
+        else $error("spy_playback: lane strobes in consecutive cycles");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -10,6 +10,7 @@ module spy_ram (
   input  logic [9:0]  address_b,
   input  logic        write_b,
   input  logic [17:0] write_data_b,
+  input  logic        clear_b,         // read_data_b is zero from the next cycle
   output logic [17:0] read_data_b
 );
 
@@ -38,7 +39,7 @@ module spy_ram (
     .DOA17 (read_data_a[17]), .DOA16 (read_data_a[16]), .DOA15 (read_data_a[15]), .DOA14 (read_data_a[14]), .DOA13 (read_data_a[13]), .DOA12 (read_data_a[12]),
     .DOA11 (read_data_a[11]), .DOA10 (read_data_a[10]), .DOA9 (read_data_a[9]), .DOA8 (read_data_a[8]), .DOA7 (read_data_a[7]), .DOA6 (read_data_a[6]),
     .DOA5 (read_data_a[5]), .DOA4 (read_data_a[4]), .DOA3 (read_data_a[3]), .DOA2 (read_data_a[2]), .DOA1 (read_data_a[1]), .DOA0 (read_data_a[0]),
-    .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .RSTB (1'b0), .WEB (write_b),
+    .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .RSTB (clear_b), .WEB (write_b),
     .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
     .ADB13 (address_b[9]), .ADB12 (address_b[8]), .ADB11 (address_b[7]), .ADB10 (address_b[6]), .ADB9 (address_b[5]),
     .ADB8 (address_b[4]), .ADB7 (address_b[3]), .ADB6 (address_b[2]), .ADB5 (address_b[1]), .ADB4 (address_b[0]),
@@ -63,8 +64,11 @@ module spy_ram (
       read_data_a <= memory[address_a];
   end
 
+  // The clear blocks a write in the same cycle, as the block's own reset does.
   always_ff @(posedge clk) begin
-    if (write_b)
+    if (clear_b)
+      read_data_b <= '0;
+    else if (write_b)
       memory[address_b] <= write_data_b;
     else
       read_data_b <= memory[address_b];
