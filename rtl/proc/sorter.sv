@@ -107,7 +107,9 @@ module sorter (
   // Compares are written as < and >= only, which map onto the carry chain
   // alone, while > and <= cost an equality term of twelve more LUTs each.
   // The 15 ahead bits of an entry are counted here in five groups of
-  // three, one LUT level behind the carry chain.
+  // three, one LUT level behind the carry chain. An entry that is not a
+  // live seed of this cycle gets all groups at 3, so its rank of 15 is
+  // dropped below without a separate live bit.
   logic [PAIRS-1:0] ahead [PAIRS];
 
   always_comb begin
@@ -124,7 +126,6 @@ module sorter (
   logic        a_valid, a_last;
   logic [4:0]  a_ring;
   logic [11:0] a_event;
-  logic        a_live [PAIRS];
   logic [4:0][1:0] a_ahead [PAIRS];   // five counts of 0 to 3
   logic [4:0]  a_count;
   logic        a_first;
@@ -137,24 +138,23 @@ module sorter (
       a_ring  <= '0;
       a_event <= '0;
       a_count <= '0;
-      for (int j = 0; j < PAIRS; j++) begin
-        a_live[j]  <= 1'b0;
-        a_ahead[j] <= '0;
-      end
+      for (int j = 0; j < PAIRS; j++)
+        a_ahead[j] <= '1;
     end else begin
       a_valid <= take_ring;
       for (int j = 0; j < PAIRS; j++)
-        a_live[j] <= take_ring & pair_live[j];
+        for (int g = 0; g < 5; g++)
+          if (take_ring && pair_live[j])
+            a_ahead[j][g] <= 2'(ahead[j][other_entry(j, 3*g)]) + 2'(ahead[j][other_entry(j, 3*g + 1)])
+                           + 2'(ahead[j][other_entry(j, 3*g + 2)]);
+          else
+            a_ahead[j][g] <= 2'd3;
       if (take_ring) begin
         a_first <= first_ring;
         a_last  <= (seed_ring == 5'(LAST_RING)) && whole_ring;
         a_ring  <= seed_ring;
         a_event <= seed_event;
         a_count <= count_live(pair_live);
-        for (int j = 0; j < PAIRS; j++)
-          for (int g = 0; g < 5; g++)
-            a_ahead[j][g] <= 2'(ahead[j][other_entry(j, 3*g)]) + 2'(ahead[j][other_entry(j, 3*g + 1)])
-                           + 2'(ahead[j][other_entry(j, 3*g + 2)]);
       end
     end
   end
@@ -176,8 +176,8 @@ module sorter (
       end
 
   // STAGE B: RANK IN THE RING
-  // pick[m][j] is set when entry j is live and has rank m. Ranks from 12 on
-  // are dropped. Without a ring every pick bit is zero.
+  // pick[m][j] is set when entry j has rank m. Ranks from 12 on are dropped.
+  // Without a ring every pick bit is zero.
   logic [PAIRS-1:0] pick [SLOTS];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -190,25 +190,31 @@ module sorter (
         rank = 4'(a_ahead[j][0]) + 4'(a_ahead[j][1]) + 4'(a_ahead[j][2]) + 4'(a_ahead[j][3])
              + 4'(a_ahead[j][4]);
         for (int m = 0; m < SLOTS; m++)
-          pick[m][j] <= a_live[j] && (rank == 4'(m));
+          pick[m][j] <= rank == 4'(m);
       end
     end
   end
 
-  logic [4:0]  b_ring;
   logic [3:0]  seed_total;    // saturates at 13
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      b_ring     <= '0;
       seed_total <= '0;
     end else if (a_valid) begin
       logic [5:0] total;
       total = (a_first ? 6'd0 : 6'(seed_total)) + 6'(a_count);
-      b_ring     <= a_ring;
       seed_total <= (total >= 6'd13) ? 4'd13 : total[3:0];
     end
   end
+
+  // The ring number stays until the merge has read it, one cycle after the
+  // ring registers load. It takes no reset, because an asynchronous one
+  // would change the candidates when a reset rises in the merge cycle.
+  logic [4:0]  ring_number;
+
+  always_ff @(posedge clk)
+    if (a_valid)
+      ring_number <= a_ring;
 
   // RUNNING LIST
   // Slots are kept in candidate order. An empty slot is all zero.
@@ -258,7 +264,6 @@ module sorter (
   logic        ring_sat  [SLOTS];
   logic [13:0] ring_et   [SLOTS];
   logic [4:0]  ring_phi  [SLOTS];
-  logic [4:0]  ring_eta  [SLOTS];
   logic [1:0]  ring_iso  [SLOTS];
   logic [SLOTS-1:0] holds [SLOTS];
 
@@ -276,7 +281,6 @@ module sorter (
         ring_sat[m]  <= 1'b0;
         ring_et[m]   <= '0;
         ring_phi[m]  <= '0;
-        ring_eta[m]  <= '0;
         ring_iso[m]  <= '0;
         holds[m]     <= '1;
       end
@@ -286,7 +290,6 @@ module sorter (
         ring_sat[m]  <= sorted_sat[m];
         ring_et[m]   <= sorted_et[m];
         ring_phi[m]  <= sorted_phi[m];
-        ring_eta[m]  <= sorted_live[m] ? b_ring : 5'd0;
         ring_iso[m]  <= sorted_iso[m];
         holds[m]     <= holds_now[m];
       end
@@ -308,6 +311,7 @@ module sorter (
   logic [4:0]  merged_phi  [SLOTS];
   logic [4:0]  merged_ring [SLOTS];
   logic [1:0]  merged_iso  [SLOTS];
+  logic        seed_live   [SLOTS];   // slot k takes a live ring seed
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_select
     for (genvar n = 0; n < SLOTS; n++) begin : g_source
@@ -332,6 +336,7 @@ module sorter (
       merged_phi[k]  = '0;
       merged_ring[k] = '0;
       merged_iso[k]  = '0;
+      seed_live[k]   = 1'b0;
       for (int n = 0; n < SLOTS; n++) begin
         if (keep_slot[k][n]) begin
           merged_live[k] = merged_live[k] | list_live[n];
@@ -342,14 +347,16 @@ module sorter (
           merged_iso[k]  = merged_iso[k]  | list_iso[n];
         end
         if (take_seed[k][n]) begin
-          merged_live[k] = merged_live[k] | ring_live[n];
+          seed_live[k]   = seed_live[k]   | ring_live[n];
           merged_sat[k]  = merged_sat[k]  | ring_sat[n];
           merged_et[k]   = merged_et[k]   | ring_et[n];
           merged_phi[k]  = merged_phi[k]  | ring_phi[n];
-          merged_ring[k] = merged_ring[k] | ring_eta[n];
           merged_iso[k]  = merged_iso[k]  | ring_iso[n];
         end
       end
+      merged_live[k] = merged_live[k] | seed_live[k];
+      if (seed_live[k])
+        merged_ring[k] = merged_ring[k] | ring_number;
     end
   end
 
