@@ -66,15 +66,15 @@ module calib_row (
       end
 
     // SATURATION
-    // Saturating to 4095 is an OR of every bit with the overflow, so it is
-    // done at the multiplier output and the row logic starts from a register
-    // that the placer can put next to the positions.
+    // Saturating to 4095 is a synchronous set of the calibrated register, so
+    // it is done at the multiplier output and the row logic starts from a
+    // register that the placer can put next to the positions.
     logic [12:0] scaled;                           // product >> 8
 
     assign scaled = 13'((21'(operand_a_q[p]) * 21'(operand_b_q[p])) >> 8);
 
     always_ff @(posedge clk)
-      cal_q[p] <= scaled[11:0] | {12{scaled[12] || tower_sat_q[p]}};
+      cal_q[p] <= scaled[12] || tower_sat_q[p] ? TOWER_MAX : scaled[11:0];
 
     assign cal[p]     = cal_q[p];
     assign cal_sat[p] = &cal_q[p];

@@ -225,12 +225,12 @@ module cluster_engine (
 
   // PER POSITION
   // Centre c is evaluated over the crossings of rings c to c+3:
-  //   stage 3 of c      rows dr <= 0 of the annulus and of the cluster
-  //   stage 4 of c      their sums
-  //   stage 3 of c+1    cluster Et, seed test, annulus row +1
-  //   stage 4 of c+1    Et saturation
-  //   stage 3 of c+2    annulus row +2
-  //   stage 4 of c+2    pileup rows -3 .. +2 (cluster_pileup)
+  //   stage 2 of c      rows dr < 0 of the annulus and of the cluster
+  //   stage 3 of c      row sums of ring c, annulus rows -2 and -3
+  //   stage 4 of c      annulus rows 0 and -1, cluster rows dr <= 0
+  //   stage 3 of c+1    cluster Et, seed test, annulus rows dr <= 0
+  //   stage 4 of c+1    Et saturation, annulus row +1
+  //   stage 4 of c+2    annulus row +2, pileup rows -3 .. +2 (cluster_pileup)
   //   stage 3 of c+3    excess E, annulus less pileup, with row +3, Et F
   //   stage 4 of c+3    E S, 4 S P(c+3), floor(Et F / 64)
   //   stage 5 of c+3    isolation test and output
@@ -240,15 +240,28 @@ module cluster_engine (
   // Rings at an odd distance from a centre are read through the rotated pairs
   // (pair_rot), which carry the half-tower offset of even rings, so every
   // position uses the offsets of an even centre.
-  logic [2:0][31:0][11:0] win_cal;                 // window, 0 is the newest ring
-  logic [2:0][31:0][12:0] win_pair;
-  logic [3:0][31:0][12:0] win_pair_rot;
+  //
+  // The annulus row of a ring at each distance is summed once, from the
+  // window, and serves the centre that many rings before it as well as the
+  // one that many rings after it. Most sums then have two words, because the
+  // synthesis tool turns a sum of three or more words into carry-save logic
+  // about twice the size of a carry chain, and merges a partial sum into the
+  // adder it feeds unless a register or a second load separates them.
+  logic [1:0][31:0][11:0] win_cal;                 // window, 0 is the newest ring
   logic [31:0]            win_sat;
-  logic [31:0][12:0]      plus1_pair_rot, plus2_pair, plus3_pair_rot;
-  logic [31:0][11:0]      plus2_cal;
-  logic [31:0][13:0]      annulus_ring0, annulus_up1, annulus_up3, core_ring0;
-  logic [31:0][14:0]      annulus_up2;
-  logic [31:0][12:0]      core_up1;
+  logic [31:0][12:0]      win_pair, win_pair_rot;  // newest ring
+  logic [31:0][13:0]      triple;                  // towers p .. p+2 of the newest ring
+  logic [31:0][13:0]      row1_sum, row3_sum;      // annulus rows at odd distance
+  logic [31:0][14:0]      row2_sum;
+  logic [31:0][13:0]      row1_history;            // row sums of the rings before the newest
+  logic [1:0][31:0][14:0] row2_history;
+  logic [2:0][31:0][13:0] row3_history;
+  logic [31:0][13:0]      minus1_annulus, minus3_annulus, plus1_annulus;
+  logic [31:0][14:0]      minus2_annulus, plus2_annulus;
+  logic [31:0][12:0]      minus1_core, plus1_pair_rot, plus3_pair_rot;
+  logic [31:0][13:0]      centre_annulus, centre_core;
+  logic [31:0][14:0]      lower_near;              // annulus rows 0 and -1
+  logic [31:0][15:0]      lower_far;               // annulus rows -2 and -3
   logic [31:0]            core_sat, above, beats_right;
   logic [31:0]            up_a, up_b, up_c;        // ring before beats newest at p-1, p, p+1
   logic [31:0][16:0]      annulus_early, annulus_mid, annulus_late;
@@ -278,57 +291,76 @@ module cluster_engine (
     // WINDOW
     always_ff @(posedge clk)
       if (stage2_group[G]) begin
-        win_cal[0][p]      <= cal[p];
-        win_cal[1][p]      <= win_cal[0][p];
-        win_cal[2][p]      <= win_cal[1][p];
-        win_pair[0][p]     <= pair[p];
-        win_pair[1][p]     <= win_pair[0][p];
-        win_pair[2][p]     <= win_pair[1][p];
-        win_pair_rot[0][p] <= pair_rot[p];
-        win_pair_rot[1][p] <= win_pair_rot[0][p];
-        win_pair_rot[2][p] <= win_pair_rot[1][p];
-        win_pair_rot[3][p] <= win_pair_rot[2][p];
-        win_sat[p]         <= cal_sat[p];
+        win_cal[0][p]   <= cal[p];
+        win_cal[1][p]   <= win_cal[0][p];
+        win_sat[p]      <= cal_sat[p];
+        win_pair[p]     <= pair[p];
+        win_pair_rot[p] <= pair_rot[p];
       end
 
-    // NEWEST RING FOR LATER CENTRES
-    // The newest ring is dr = +1, +2 and +3 of the centres one, two and three
-    // rings before it. Each copy is cleared when that centre is another event.
+    // ROW SUMS
+    // Rows are summed from the window and not from the calibrated registers,
+    // which sit at the multipliers and are too far away for a second adder.
+    assign triple[p]   = 14'(win_pair[p]) + 14'(win_cal[0][R2]);
+    assign row1_sum[p] = 14'(win_pair_rot[L3]) + 14'(win_pair_rot[R1]);
+    assign row2_sum[p] = 15'(win_pair[L2]) + 15'(triple[p]);
+    assign row3_sum[p] = 14'(win_pair_rot[L2]) + 14'(win_pair_rot[p]);
+
+    always_ff @(posedge clk)
+      if (stage3_group[G]) begin
+        row1_history[p]    <= row1_sum[p];
+        row2_history[0][p] <= row2_sum[p];
+        row2_history[1][p] <= row2_history[0][p];
+        row3_history[0][p] <= row3_sum[p];
+        row3_history[1][p] <= row3_history[0][p];
+        row3_history[2][p] <= row3_history[1][p];
+      end
+
+    // ROWS OF OTHER RINGS
+    // In stage 2 the window still holds the rings before the newest, which
+    // are rows dr = -1 .. -3 of the newest centre. The newest ring is row
+    // dr = +1 .. +3 of the centres one to three rings before it. Each copy is
+    // cleared when the two rings belong to different events. Row +3 is needed
+    // in the stage 3 right after it arrives, so its pairs are kept as they are
+    // and go into the excess.
+    always_ff @(posedge clk)
+      if (stage2_group[G]) begin
+        minus1_annulus[p] <= keep_group[G][1] ? row1_history[p] : '0;
+        minus1_core[p]    <= keep_group[G][1] ? win_pair_rot[L1] : '0;
+      end
+
     always_ff @(posedge clk) begin
+      minus2_annulus[p] <= keep_group[G][2] ? row2_history[1][p] : '0;
+      minus3_annulus[p] <= keep_group[G][3] ? row3_history[2][p] : '0;
       plus1_pair_rot[p] <= keep_group[G][1] ? pair_rot[p] : '0;
-      plus2_pair[p]     <= keep_group[G][2] ? pair[p] : '0;
-      plus2_cal[p]      <= keep_group[G][2] ? cal[p] : '0;
       plus3_pair_rot[p] <= keep_group[G][3] ? pair_rot[p] : '0;
+      plus1_annulus[p]  <= keep_group[G][1] ? row1_sum[p] : '0;
+      plus2_annulus[p]  <= keep_group[G][2] ? row2_sum[p] : '0;
     end
 
     // CENTRE ENTRY
     // A seed is at least as large as each of its neighbours, so its cluster
     // holds a tower at 4095 exactly when the seed tower is 4095.
-    always_ff @(posedge clk) begin
-      annulus_ring0[p] <= 14'(win_pair[0][L3]) + 14'(win_pair[0][R2]);
-      core_ring0[p]    <= 14'(win_pair[0][L1]) + 14'(win_cal[0][R1]);
-      annulus_up1[p]   <= keep_group[G][1]
-                        ? 14'(win_pair_rot[1][L3]) + 14'(win_pair_rot[1][R1]) : '0;
-      core_up1[p]      <= keep_group[G][1] ? win_pair_rot[1][L1] : '0;
-      annulus_up2[p]   <= keep_group[G][2]
-                        ? 15'(win_pair[2][L2]) + 15'(win_pair[2][p]) + 15'(win_cal[2][R2]) : '0;
-      annulus_up3[p]   <= keep_group[G][3]
-                        ? 14'(win_pair_rot[3][L2]) + 14'(win_pair_rot[3][p]) : '0;
-    end
+    always_ff @(posedge clk)
+      centre_annulus[p] <= 14'(win_pair[L3]) + 14'(win_pair[R2]);
 
     always_ff @(posedge clk)
       if (stage3_group[G]) begin
-        core_sat[p]    <= win_sat[p];
-        above[p]       <= win_cal[0][p] >= threshold_q[G];
-        beats_right[p] <= p == 31 ? win_cal[0][p] > win_cal[0][R1]
-                                  : win_cal[0][p] >= win_cal[0][R1];
+        core_sat[p]      <= win_sat[p];
+        above[p]         <= win_cal[0][p] >= threshold_q[G];
+        beats_right[p]   <= p == 31 ? win_cal[0][p] > win_cal[0][R1]
+                                    : win_cal[0][p] >= win_cal[0][R1];
+        centre_core[p]   <= triple[L1];
+        lower_far[p]     <= 16'(minus2_annulus[p]) + 16'(minus3_annulus[p]);
+        annulus_early[p] <= 17'(lower_near[p]) + 17'(lower_far[p]);
       end
 
     always_ff @(posedge clk)
       if (stage4_group[G]) begin
-        annulus_early[p] <= 17'(annulus_ring0[p]) + 17'(annulus_up1[p])
-                          + 17'(annulus_up2[p]) + 17'(annulus_up3[p]);
-        core_early[p]    <= 15'(core_ring0[p]) + 15'(core_up1[p]);
+        lower_near[p]    <= 15'(centre_annulus[p]) + 15'(minus1_annulus[p]);
+        core_early[p]    <= 15'(centre_core[p]) + 15'(minus1_core[p]);
+        annulus_mid[p]   <= annulus_early[p] + 17'(plus1_annulus[p]);
+        annulus_late[p]  <= annulus_mid[p] + 17'(plus2_annulus[p]);
       end
 
     // LOCAL MAXIMUM
@@ -356,9 +388,6 @@ module cluster_engine (
         sat_a[p]        <= core_sat[p];
         sat_b[p]        <= sat_a[p];
         sat_c[p]        <= sat_b[p];
-        annulus_mid[p]  <= annulus_early[p] + 17'(plus1_pair_rot[L3]) + 17'(plus1_pair_rot[R1]);
-        annulus_late[p] <= annulus_mid[p] + 17'(plus2_pair[L2]) + 17'(plus2_pair[p])
-                         + 17'(plus2_cal[R2]);
       end
 
     // CLUSTER ET
@@ -369,11 +398,19 @@ module cluster_engine (
                        - 18'(pileup_copy[C]);
     end
 
+    // Seeds are also gated by the centre tag, because the first bundles after
+    // a reset can carry seed bits computed before it. The Et of a position
+    // without a seed is cleared as it enters et_c, a cycle before the bundle,
+    // which is safe because seed_c and out_tag hold from stage 3 to stage 5.
+    logic seed_out;
+
+    assign seed_out = out_tag.key.valid && seed_c[p];
+
     always_ff @(posedge clk)
       if (stage4_group[G]) begin
         et_a[p] <= core_total[p][14] ? 14'h3FFF : core_total[p][13:0];
         et_b[p] <= et_a[p];
-        et_c[p] <= et_b[p];
+        et_c[p] <= seed_out ? et_b[p] : 14'd0;
       end
 
     // ISOLATION
@@ -401,12 +438,6 @@ module cluster_engine (
     assign isolated[p] = $signed({6'b0, last_copy[H]}) >= demand;
 
     // SEED BUNDLE
-    // Seeds are also gated by the centre tag, because the first bundles after
-    // a reset can carry seed bits computed before it.
-    logic seed_out;
-
-    assign seed_out = out_tag.key.valid && seed_c[p];
-
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         seed_mask[p] <= 1'b0;
@@ -416,7 +447,7 @@ module cluster_engine (
       end else if (stage5_group[G]) begin
         seed_mask[p] <= seed_out;
         seed_sat[p]  <= seed_out && sat_c[p];
-        seed_et[p]   <= seed_out ? et_c[p] : 14'd0;
+        seed_et[p]   <= et_c[p];
         seed_iso[p]  <= {1'b0, seed_out && isolated[p]};
       end
   end
