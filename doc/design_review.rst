@@ -119,9 +119,11 @@ means the unit is not built yet and the test is only specified.
      - The readout memories needed 36 blocks against a budget of 28.
      - major
      - 32 events in three rows of six 512 x 36 blocks, one derandomizer row,
-       one block of headers, 25 blocks.
-     - The readout synthesized alone uses 25 DP16KD (18 latency buffer,
-       6 derandomizer, 1 header block), 24 of them with the output register.
+       one block of headers, 25 blocks. The quotient table of the L1A match
+       (4096 x 7) adds two blocks, 27 in all, within the plan's 28.
+     - The readout synthesized alone uses 27 DP16KD (18 latency buffer,
+       6 derandomizer, 1 header block, 2 quotient table), 24 of them with
+       the output register.
    * - R10
      - Out-of-context runs cannot pack DELAYF and IDDRX2F, and the handoffs
        and the phi seam exist only at top level.

@@ -157,13 +157,21 @@ Deskew and release
 ------------------
 
 ``deskew`` keeps, per lane, the label of the frame in progress and a ring
-count, and writes each ring word into a 16-entry buffer at the slot of its
-release crossing. Slots are counted modulo 16 by a free-running counter,
-not from the crossing number, because the orbit of 3564 is not a multiple
-of 16. An entry is valid while its frame holds good for its event, so the
-entries carry no tag. In phase 0 of every crossing the slot of that crossing
-is read in every lane. The release output to ``cluster_engine``, valid in
-phase 0 of every crossing, is:
+count, and writes each ring word into a buffer of 16 words at the slot of its
+release crossing. The ring count steps through a 5-bit LFSR, which needs no
+carry chain. Slots are counted modulo 16 by a free-running counter, not from
+the crossing number, because the orbit of 3564 is not a multiple of 16. An
+entry is valid while its frame holds good for its event, so the entries carry
+no tag.
+
+The 32 buffers sit in 16 DP16KD in 1024 x 18 mode, two lanes per block, with
+lane 2k on port A in words 0 to 15 and lane 2k + 1 on port B in words 16 to
+31. A port writes in phase 0 and reads the slot of the next crossing in phase
+1, so it never reads and writes at one edge. The output latch of the port is
+the tower register, and its synchronous reset, applied with the read, clears
+a tower that is not valid. The latch holds through phase 0 because the port
+is disabled there except for a write, which leaves the output unchanged. The
+release output to ``cluster_engine``, valid in phase 0 of every crossing, is:
 
 ====================  =====  ================================================
 Signal                Width  Meaning
@@ -219,14 +227,32 @@ cycles later. A counter clear reaches the counts as a toggle of each side.
 Cluster engine
 --------------
 
-``cluster_engine`` calibrates each released ring, keeps a window of seven
-calibrated rings (three behind and three ahead of the centre), each tagged
-with its event and ring, and evaluates the centre ring once per crossing. A
-row whose event differs from the centre row's event, or whose ring is
-outside 0 to 23, is read as zero. The gain table is written through a port
-(``gain_we``, ``gain_addr`` 10 bits as ``32 r + p``, ``gain_data`` 9 bits) in
-the processing clock. Its output to ``sorter``, valid in phase 0 of one
-crossing per centre ring:
+``cluster_engine`` calibrates each released ring and finishes one centre
+ring per crossing, the ring three before the newest. Every ring is tagged
+with its event and ring number, and a row whose event differs from the centre
+row's event, or whose ring is outside 0 to 23, is read as zero.
+
+The window holds only the two newest calibrated rings and the neighbour pairs
+of the newest. Older rings are kept as annulus row sums. For each new ring the
+row at distance one, two and three from a centre (``row1_sum``, ``row2_sum``
+and ``row3_sum``, the second built on ``triple``, the towers ``p`` to
+``p + 2``) is summed once and kept in a short history, one, two and three
+rings deep. A row sum serves the centre that many rings after its ring from
+the history, and at distances one and two also the centre that many rings
+before it as it is formed. Row +3 is used in the cycle in which its ring
+enters the window, so its two pairs go into the excess as they are. A row
+taken for a centre of another event is cleared.
+
+Most accumulations are sums of two words with a register behind them. Yosys
+builds a sum of three or more words from carry-save logic at about twice the
+size of a carry chain, and merges a partial sum into the adder it feeds
+unless a register or a second load separates them. The cluster Et of a
+position without a seed is cleared as it enters ``et_c``, one cycle before
+the bundle register.
+
+The gain table is written through a port (``gain_we``, ``gain_addr`` 10 bits
+as ``32 r + p``, ``gain_data`` 9 bits) in the processing clock. The output to
+``sorter``, valid in phase 0 of one crossing per centre ring, is:
 
 ====================  =====  ================================================
 Signal                Width  Meaning
@@ -284,14 +310,16 @@ Cycle  Stage  Work
 0      A      Phi ``2j`` and ``2j+1`` form entry ``j`` (16 entries, the even
               one kept should both be set). 120 compares between entries.
               The 15 ahead bits of each entry are counted in five groups of
-              three, and the seeds of the ring are counted.
+              three, and the seeds of the ring are counted. An entry that is
+              not live gets all five counts at 3, which is rank 15.
 1      B      The rank of each entry is decoded into ``pick[m][j]``, set
-              when entry ``j`` is live and has rank ``m < 12``.
+              when entry ``j`` has rank ``m < 12``.
 2      C      Ring slot ``m`` takes the entry picked for it. Each ring slot
               is compared with each list slot, and ``holds[i][m]`` is set
               when list slot ``i`` stays ahead of ring slot ``m``.
 3      D      Merge, written into the list register at the end of the
-              cycle.
+              cycle. The ring number is held in one register and ORed into
+              every slot that takes a live ring seed.
 =====  =====  ==============================================================
 
 The list is read by the compare in cycle 2 and written at the end of cycle
@@ -346,10 +374,10 @@ data beside other strobes, the candidates are valid in the cycle after
 an event whose ring 0 was seen, and always in cycle 2.
 
 The list, ring and ``holds`` registers and the affected bit of the
-candidates take the reset at the clock edge, while the rest of the sorter is
-reset asynchronously. A pipeline restart that rises in cycle 3 therefore
-leaves ``list_cand`` of that cycle intact, so a list once announced is always
-followed by its candidates. This matters to the readout, which runs on
+candidates take the reset at the clock edge, the ring-number register takes
+none, and the rest of the sorter is reset asynchronously. A pipeline restart
+that rises in cycle 3 therefore leaves ``list_cand`` of that cycle intact, so
+a list once announced is always followed by its candidates. This matters to the readout, which runs on
 ``rst_proc`` and stores the list while the framer is restarted with the
 sorter.
 
@@ -430,9 +458,12 @@ processing region and drives them into ``proc_core`` as plain inputs
 (``latency``, ``seed_threshold``, ``pu_tower_cap``, ``iso_wp1_fraction``,
 ``iso_wp2_fraction``, ``bc0_bx``), together with the gain write port
 ``gain_we``, ``gain_addr`` (10), ``gain_data`` (9). A copy of the gain table in
-one block RAM answers host reads. ``lane_regs`` (one per side, on its
-``sclk``) drives ``counter_sel`` and ``counter_clear`` of ``link_side`` and
-answers from ``lane_status`` and ``counter_value``.
+one block RAM answers host reads. ``proc_core`` loads its own copy of
+``latency`` only while ``rst_proc`` is asserted and feeds ``deskew`` and
+``output_framer`` from it, so a write of LATENCY in running traffic takes
+effect at the next processing reset and never moves a release. ``lane_regs``
+(one per side, on its ``sclk``) drives ``counter_sel`` and ``counter_clear``
+of ``link_side`` and answers from ``lane_status`` and ``counter_value``.
 
 Ethernet ports
 --------------
@@ -486,9 +517,13 @@ Signal                   Width  Dir   Meaning
 ``*_tx_done``            1      m>c   one cycle, the last byte has been taken
 =======================  =====  ====  ==============================================
 
-ARP replies and ICMP echo replies are formed inside the MAC. Between packets
-the MAC serves, in this order, its own replies, a waiting control reply and a
-waiting readout record. A packet in progress is always completed.
+ARP replies and ICMP echo replies are formed inside the MAC. Every checksum
+unit keeps a 16-bit sum and adds each carry back with the next word. The
+transmit side forms the IPv4 header checksum and then the UDP checksum in one
+such unit, and takes every header byte straight from its field instead of
+shifting a header register. Between packets the MAC serves, in this order,
+its own replies, a waiting control reply and a waiting readout record. A
+packet in progress is always completed.
 
 Taps for the readout and the spy buffers
 ----------------------------------------
@@ -496,10 +531,22 @@ Taps for the readout and the spy buffers
 The spy and playback unit (``spy_playback``, ``clk_proc``) sits between the two
 ``handoff_in`` and ``deskew``: it takes ``lane_word`` (32x17) and
 ``lane_strobe``, records them, and passes them on or replaces them with
-playback words. The readout (``readout``, ``clk_proc`` on its write side and
-``clk_bus`` on its read side) takes the released rings (``ring_*``), the
-event flag bundle, the final lists (``list_*``), ``bx`` and an L1A pulse,
-and hands records to the MAC through its ``ro_`` port. It drives ``busy``.
+playback words. The test of a header against the start window is made once
+per lane pair. The even lane is judged in the strobe cycle and the odd lane
+in the next cycle, from a header that it holds, against the window of the
+strobe cycle. The window is stored as ``SPY_START_BX - 26``, a signed number.
+The unit relies on lane strobes never coming in two consecutive cycles.
+``handoff_in`` gives them from ``bx_phase``, once per crossing, and a
+simulation assertion checks it. The block of every lane but the selected one
+holds its read port B cleared, so a host read is a plain OR of the 32 ports.
+
+The readout (``readout``, ``clk_proc`` on its write side and ``clk_bus`` on
+its read side) takes the released rings (``ring_*``), the event flag bundle,
+the final lists (``list_*``), ``bx`` and an L1A pulse, and hands records to
+the MAC through its ``ro_`` port. It drives ``busy``. The L1A match reads the
+quotient by 26 of the distance between the named crossing and the newest
+event, and whether that distance lies on the event schedule, from a 4096 x 7
+table in two DP16KD.
 ``trigger_top`` samples ``l1a`` in its input register like ``bc0``, takes the
 rising edge and delays it by two processing cycles, so that the pulse meets
 the ``bx`` of the crossing that starts after the edge, the crossing that a
@@ -561,6 +608,10 @@ Port                    Width  Dir  Meaning
 ``gear_ready_l/r``      1      out  gearing started and divider phase aligned
 ``crossing_tick_l/r``   1      out  side crossing tick, high in side phase 0
 ======================  =====  ===  ===============================================
+
+The supervisor registers ``link_pll_locked`` before its step logic, because
+``clock_gen`` is placed at the far side of the die. Its relock and settle
+steps therefore see the status one bus cycle later.
 
 The bunch clock pin drives both the DCSC and a DCCA. nextpnr 0.11.1 accepts
 this and puts the pin on a global buffer of its own that feeds both, so each
