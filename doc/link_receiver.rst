@@ -105,8 +105,10 @@ A lane reports every frame it has checked, and the controller answers with the
 settings for the frame in progress. The controller visits the lanes in a fixed
 round of 16 cycles and serves a lane that has a waiting report. The per-lane
 state (125 bits: state, centre, drift rate and gain, search, scan and
-pre-track counts, expected crossing number) sits in LUT RAM and passes through
-a pipeline of nine cycles, so a lane is never in it twice. The report waits at
+pre-track counts, expected crossing number) sits in eight 16-bit block RAMs,
+addressed two slots ahead, and passes through a pipeline of nine cycles, so a
+lane is never in it twice. A cycle without a write-back writes entries 16 to
+31, which are never read. The report waits at
 most 16 cycles, and the command reaches its lane by cycle 26 of the frame.
 After a reset the first round writes the reset state into every entry.
 
@@ -365,6 +367,11 @@ and never pulses ``alignwd``. During the reset the hold registers read zero
 while ``hold_parity`` keeps alternating. Afterwards they are written with lane
 words of type 0 and bit 16 low until each lane locks again.
 
+Registers of the lane logic that have a clear of their own take ``rst`` at the
+clock edge, so that reset and clear share the flip-flop's set/reset input.
+``rst`` comes from a reset synchronizer and a further register, so it is high
+across at least one rising edge of the side clock.
+
 Status byte
 -----------
 
@@ -444,8 +451,8 @@ Block RAM
 ---------
 
 ``link_ram`` is one PDPW16KD in 512 x 36 mode with its output register, read
-two cycles after the address. Each side uses five: four for the sample history
-and one for the counters, ten for the board. Yosys infers block RAM only
+two cycles after the address. Each side uses thirteen: four for the sample
+history, one for the counters and eight for the lane state, 26 for the board. Yosys infers block RAM only
 without the output register, and the read path without it (5 ns clock to
 output) does not meet 160 MHz, so the block is instantiated for synthesis
 (``SYNTHESIS`` defined) and replaced by an equivalent memory in simulation.
@@ -458,12 +465,14 @@ statistics list them as PDPW16KD.
 Size and timing
 ---------------
 
-One side out of context takes 6,359 logic cells with ``synth_ecp5 -nowidelut``
-as in the project flow (6,335 without it), about 397 per lane including the
-lane's share of the controller, and five DP16KD. Before the controller was
-shared it took 16,540 cells, 1,034 per lane. The routed result is above 160 MHz
-on seeds 1 and 2 with either setting. The run record (Link side out of
-context) has the runs, the figures by block and the critical paths.
+One side out of context takes 5,269 LUT4 equivalents with ``synth_ecp5
+-nowidelut`` as in the project flow (5,479 logic cells after packing), about
+343 per lane including the lane's share of the controller, and thirteen
+DP16KD. Before the controller was shared it took 16,540 cells, 1,034 per lane.
+``sim/link/ooc.sh`` places and routes one side at 160 MHz on four seeds and
+fails unless seed 1 and one other meet it: 175.56, 174.25, 166.20 and 171.03
+MHz. The run record (Link side out of context) has the earlier runs and the
+critical paths.
 
 Verification
 ------------

@@ -328,7 +328,9 @@ module clock_gen #(
     /* verilator lint_on SYNCASYNCNET */
     logic                 hold;
     logic                 side_hold;
-    logic                 side_reset;
+    /* verilator lint_off SYNCASYNCNET */
+    logic                 side_reset;     // taken at the clock edge by registers with a clear of their own
+    /* verilator lint_on SYNCASYNCNET */
     logic                 tick;
     /* verilator lint_off SYNCASYNCNET */
     logic                 phase_done;     // also gear_ready, an asynchronous clear in the side units

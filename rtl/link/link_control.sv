@@ -170,6 +170,24 @@ module link_control #(
     endcase
   endfunction
 
+  // Comparison with a constant bit by bit, which maps to LUTs and not to a
+  // carry chain
+  function automatic logic at_least(input logic [11:0] value, input int limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
+  // rate step of the gain 64 >> shift, taken from a table so that one adder
+  // serves both signs
+  function automatic logic signed [9:0] rate_step(input logic [2:0] shift, input logic late);
+    for (int i = 0; i < 8; i++)
+      if (shift == 3'(i)) return late ? -(10'sd64 >>> i) : 10'sd64 >>> i;
+    return '0;
+  endfunction
+
   // Limits read from the sign and the top bits, so no compare follows
   // the adder.
   function automatic logic [6:0] clamp_tap(input logic signed [8:0] value);
@@ -201,9 +219,14 @@ module link_control #(
   assign report_taken = slot_select;
 
   // STAGE 0: READ
-  lane_report_t report_selected;
-  logic [11:0]  crossing_selected;
-  logic [$bits(lane_control_t)-1:0] memory [LANES];
+  localparam int STATE_BITS  = $bits(lane_control_t);
+  localparam int STATE_PARTS = (STATE_BITS + 15) / 16;    // 16-bit block RAMs
+
+  lane_report_t                report_selected;
+  logic [11:0]                 crossing_selected;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16*STATE_PARTS-1:0]   state_stored;        // the last block is not full
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     crossing_selected = '0;
@@ -231,7 +254,7 @@ module link_control #(
 
   always_ff @(posedge clk)
     if (initializing) st_read <= reset_state();
-    else              st_read <= lane_control_t'(memory[slot]);
+    else              st_read <= lane_control_t'(state_stored[STATE_BITS-1:0]);
 
   // The decisions below run in every cycle and only a served lane keeps
   // their result. In the first round the report reads zero, which leaves
@@ -470,14 +493,13 @@ module link_control #(
     start2          <= start1;
     scan_done2      <= scan_end1;
     crossing_held2  <= crossing_base1;
-    crossing_wraps2 <= crossing_base1 >= 12'd3538;
+    crossing_wraps2 <= at_least(crossing_base1, 3538);
     step2           <= phase_sum1[10:6];
     fraction2       <= phase_sum1[5:0];
     width2          <= scan_width1;
     middle2         <= scan_middle1;
     retry_failed2   <= !rep1.exempt && !rep1.pass && st1.kind == RETRY;
-    rate_sum2       <= st1.probe_late ? st1.rate - (10'sd64 >>> st1.gain_shift)
-                                      : st1.rate + (10'sd64 >>> st1.gain_shift);
+    rate_sum2       <= st1.rate + rate_step(st1.gain_shift, st1.probe_late);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -507,9 +529,12 @@ module link_control #(
   // The sweep starts so that it leaves the eye at the next frame start:
   // half an eye at two cycles per tap.
   always_comb begin
-    if (width2 > 8'(LAST_CYCLE - FIRST_ACTION)) sweep_start2 = 7'(FIRST_ACTION);
-    else if (width2 < 8'sd2)                    sweep_start2 = 7'(LAST_CYCLE - 2);
-    else                                        sweep_start2 = 7'(LAST_CYCLE) - 7'(width2);
+    if (!width2[7] && at_least(12'(width2[6:0]), LAST_CYCLE - FIRST_ACTION + 1))
+      sweep_start2 = 7'(FIRST_ACTION);
+    else if (width2[7] || !at_least(12'(width2[6:0]), 2))
+      sweep_start2 = 7'(LAST_CYCLE - 2);
+    else
+      sweep_start2 = 7'(LAST_CYCLE) - 7'(width2);
   end
 
   // The correction is chosen first and added to the drift step once.
@@ -531,7 +556,7 @@ module link_control #(
       updated.expected = crossing_held2 + (crossing_wraps2 ? 12'(-3538) : 12'd26);
       updated.fraction = fraction2;
       if (scan_done2) begin
-        updated.eye_narrow  = width2 < 8'(2 * PROBE_TAPS + 2 * SCAN_STEP);
+        updated.eye_narrow  = width2[7] || !at_least(12'(width2[6:0]), 2 * PROBE_TAPS + 2 * SCAN_STEP);
         updated.sweep_start = sweep_start2;
       end
 
@@ -559,7 +584,6 @@ module link_control #(
   frame_kind_t       kind3;
   logic [3:0]        lane3;
   logic signed [8:0] centre_step3;
-  logic signed [8:0] high_margin3, low_margin3;   // HIGH_TAP and SWEEP_TAP less the centre
 
   always_ff @(posedge clk) begin
     st3           <= updated;
@@ -569,14 +593,15 @@ module link_control #(
     wrapping3     <= wrapping2;
     apply3        <= update2 && st2.state != SEARCH;
     fail_applied3 <= probe_fail2;
-    centre_step3  <= update2 && st2.state != SEARCH ? centre_step2 : 9'sd0;
-    high_margin3  <= 9'(HIGH_TAP) - $signed({2'b00, st2.centre});
-    low_margin3   <= 9'(SWEEP_TAP) - $signed({2'b00, st2.centre});
     reposition3   <= reposition2;
     drop3         <= drop2;
     clear3        <= clear2;
     start3        <= start2;
   end
+
+  always_ff @(posedge clk)
+    if (update2 && st2.state != SEARCH) centre_step3 <= centre_step2;
+    else                                centre_step3 <= '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -597,6 +622,9 @@ module link_control #(
   logic              centre_high4, centre_low4;   // at or above HIGH_TAP, below SWEEP_TAP
   logic signed [8:0] centre_sum3;
 
+  // The sum cannot overflow, because the centre is at most 127 and the
+  // step, a drift step and one correction, stays within 100 taps of zero,
+  // so the limits are read from the sum.
   assign centre_sum3 = $signed({2'b00, st3.centre}) + centre_step3;
 
   always_ff @(posedge clk) begin
@@ -608,8 +636,8 @@ module link_control #(
     apply4        <= apply3;
     fail_applied4 <= fail_applied3;
     centre_held4  <= centre_sum3;
-    centre_high4  <= centre_step3 >= high_margin3;
-    centre_low4   <= centre_step3 < low_margin3;
+    centre_high4  <= !centre_sum3[8] && at_least(12'(centre_sum3[7:0]), HIGH_TAP);
+    centre_low4   <= centre_sum3[8] || !at_least(12'(centre_sum3[7:0]), SWEEP_TAP);
     reposition4   <= reposition3;
     drop4         <= drop3;
     clear4        <= clear3;
@@ -790,28 +818,46 @@ module link_control #(
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      write7        <= 1'b0;
-      command_write <= '0;
-    end else begin
-      write7        <= serve6 || init6;
-      command_write <= serve6 ? 16'(1) << lane6 : '0;
-    end
+    if (rst) write7 <= 1'b0;
+    else     write7 <= serve6 || init6;
+
+  // lane6 is slot less seven whenever serve6 is set, so the write strobe is
+  // the slot select turned by seven lanes. It takes the link reset at the
+  // clock edge, like the clear, because the lanes ignore it in reset.
+  always_ff @(posedge clk)
+    if (rst || !serve6) command_write <= '0;
+    else                command_write <= {slot_select[6:0], slot_select[15:7]};
 
   // STAGE 7: WRITE BACK
   // The scan limits of the next frame come from the target just sent.
   lane_control_t written;
   always_comb begin
     written               = st7;
-    written.target_bottom = command_target <= 7'(SCAN_STEP);
-    written.target_top    = command_target > 7'(MAX_TAP - SCAN_STEP);
+    written.target_bottom = !at_least(12'(command_target), SCAN_STEP + 1);
+    written.target_top    = at_least(12'(command_target), MAX_TAP - SCAN_STEP + 1);
     written.search_waited = st7.frames_waited == 3'(SEARCH_FRAMES);
     written.pretrack_done = st7.frame_count == 7'(PRE_FRAMES) || st7.pass_streak == 5'(QUIET_PROBES) ||
                             (st7.gain_shift >= 3'(SETTLED_SHIFT) && st7.pass_streak >= 5'd4);
     written.since_full    = st7.since_fail == 8'hff;
   end
 
-  always_ff @(posedge clk)
-    if (write7) memory[lane7] <= written;
+  // LANE STATE MEMORY
+  // The block RAM reads in two cycles, so it is addressed two slots ahead of
+  // st_read. A lane is written back eight cycles after it was read, long
+  // before its next read. Cycles without a write go to the unused entries
+  // 16 to 31.
+  logic [16*STATE_PARTS-1:0] state_written;
+
+  assign state_written = (16*STATE_PARTS)'(written);
+
+  for (genvar part = 0; part < STATE_PARTS; part++) begin : g_state
+    link_ram u_state (
+      .clk           (clk),
+      .write_address ({4'b0000, !write7, lane7}),
+      .write_data    (state_written[16 * part +: 16]),
+      .read_address  ({5'b00000, slot + 4'd2}),
+      .read_data     (state_stored[16 * part +: 16])
+    );
+  end
 
 endmodule

@@ -28,7 +28,6 @@ module link_delay_control (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tap             <= '0;
       zero_load       <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
@@ -37,10 +36,15 @@ module link_delay_control (
       zero_load    <= target_zero && !reached && !delay_move && !zero_load;
       delay_load_n <= !loading;
       delay_move   <= free && delay_direction == want_down;
-      if (free)            delay_direction <= want_down;
-      if (loading)         tap <= '0;
-      else if (delay_move) tap <= tap + {{6{delay_direction}}, 1'b1};
+      if (free) delay_direction <= want_down;
     end
+
+  // The tap takes the link reset at the clock edge, like its load, so that
+  // both use the set/reset input of the flip-flop. The link reset lasts
+  // several side cycles.
+  always_ff @(posedge clk)
+    if (rst || loading)  tap <= '0;
+    else if (delay_move) tap <= tap + {{6{delay_direction}}, 1'b1};
 
   assign idle = reached && !delay_move && delay_load_n;
 

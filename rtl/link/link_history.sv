@@ -13,18 +13,18 @@ module link_history (
   // read never meets a write. After two cycles in the RAM and one in the
   // masking register below, a sample comes out 77 cycles after it was
   // written, and each lane registers its part once more beside its window.
-  logic [8:0] write_address, read_address;
+  logic [6:0] write_address, read_address;
   logic       filled;                  // every entry written since reset
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_address <= '0;
-      read_address  <= 9'd4;
+      read_address  <= 7'd4;
       filled        <= 1'b0;
     end else begin
-      write_address <= write_address == 9'(DEPTH - 1) ? 9'd0 : write_address + 9'd1;
-      read_address  <= read_address == 9'(DEPTH - 1) ? 9'd0 : read_address + 9'd1;
-      if (write_address == 9'(DEPTH - 3)) filled <= 1'b1;
+      write_address <= write_address == 7'(DEPTH - 1) ? 7'd0 : write_address + 7'd1;
+      read_address  <= read_address == 7'(DEPTH - 1) ? 7'd0 : read_address + 7'd1;
+      if (write_address == 7'(DEPTH - 3)) filled <= 1'b1;
     end
 
   // RAM
@@ -33,9 +33,9 @@ module link_history (
   for (genvar part = 0; part < 4; part++) begin : g_part
     link_ram u_ram (
       .clk           (clk),
-      .write_address (write_address),
+      .write_address ({2'b00, write_address}),
       .write_data    (rx_bits[4 * part +: 4]),
-      .read_address  (read_address),
+      .read_address  ({2'b00, read_address}),
       .read_data     (delayed[16 * part +: 16])
     );
   end

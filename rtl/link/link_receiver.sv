@@ -5,7 +5,11 @@ module link_receiver #(
   parameter int SCAN_SETTLE   = 10     // the same for a scan point
 ) (
   input  logic        clk,
+  // Registers that have a clear of their own take the reset at the clock
+  // edge, together with the clear, and the others asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [3:0]  rx_bits,            // Q3..Q0, Q0 earliest
   output logic        delay_move,
   output logic        delay_direction,
@@ -72,6 +76,25 @@ module link_receiver #(
     SWEEP_MIDDLE = 3'b101,
     SWEEP_LAST   = 3'b001
   } wrap_phase_t;
+
+  // Counting and comparing with a constant bit by bit, so that these map
+  // to LUTs beside their neighbours and not to carry chains.
+  function automatic logic [6:0] increment(input logic [6:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry        = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic at_least(input logic [6:0] value, input int limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 7; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
 
   // COMMAND REGISTERS
   logic [6:0]  base_target, alternate_target, action_cycle;
@@ -194,6 +217,24 @@ module link_receiver #(
   // one frame and the I/O delay, and 21 ticks are at least 81. The target
   // follows a command two cycles later and engine_was_idle one more, so
   // the engine is not asked in the first two cycles.
+  //
+  // The ticks are counted by a five-bit LFSR, which needs no carry, so
+  // SEARCH_SETTLE can be at most 31. The state after n ticks is found by
+  // stepping it from zero.
+  function automatic logic [4:0] settle_step(input logic [4:0] count);
+    return {count[3:0], !(count[4] ^ count[2])};
+  endfunction
+
+  function automatic logic [4:0] settle_after(input int ticks);
+    logic [4:0] count;
+    count = '0;
+    for (int i = 0; i < ticks; i++) count = settle_step(count);
+    return count;
+  endfunction
+
+  localparam logic [4:0] SEARCH_COUNT = settle_after(SEARCH_SETTLE - 1);
+  localparam logic [4:0] SCAN_COUNT   = settle_after(SCAN_SETTLE - 1);
+
   logic [4:0] settle;
   logic [1:0] settle_hold;
   logic       settling, search_settled, scan_settled, restart_settle, step_now;
@@ -218,9 +259,9 @@ module link_receiver #(
       if (settling) begin
         if (settle_hold == 2'b00 && engine_was_idle) settling <= 1'b0;
       end else if (settle_tick && !search_settled) begin
-        settle <= settle + 5'd1;
-        if (settle == 5'(SEARCH_SETTLE - 1)) search_settled <= 1'b1;
-        if (settle == 5'(SCAN_SETTLE - 1))   scan_settled   <= 1'b1;
+        settle <= settle_step(settle);
+        if (settle == SEARCH_COUNT) search_settled <= 1'b1;
+        if (settle == SCAN_COUNT)   scan_settled   <= 1'b1;
       end
     end
 
@@ -263,22 +304,31 @@ module link_receiver #(
   // steps by one, except after a frame end, which is not followed by a
   // word end, and at the restart after a candidate, which is followed by
   // ring 0.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  //
+  // Registers with a clear of their own take the link reset at the clock
+  // edge, so that reset and clear share the set/reset input of the
+  // flip-flop. The link reset lasts several side cycles, so they are
+  // cleared before it ends, and until then they reach the ports only
+  // through registers that are held in reset.
+  always_ff @(posedge clk)
+    if (rst || candidate_hit) begin
       frame_end   <= 1'b0;
-      word_slot   <= 1'b0;
-      ring0_slot  <= 1'b0;
-      header_slot <= 1'b0;
-    end else if (candidate_hit) begin
-      frame_end   <= 1'b0;
-      word_slot   <= 1'b1;
-      ring0_slot  <= 1'b1;
       header_slot <= 1'b0;
     end else begin
       frame_end   <= frame_cycle == 7'd76 && !candidate_found;
-      word_slot   <= word_cycle == 2'd1 && frame_cycle <= 7'd73 && !frame_end && !candidate_found;
-      ring0_slot  <= frame_cycle == 7'd1 && !frame_end && !candidate_found;
       header_slot <= frame_cycle == 7'd73 && !candidate_found;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word_slot  <= 1'b0;
+      ring0_slot <= 1'b0;
+    end else if (candidate_hit) begin
+      word_slot  <= 1'b1;
+      ring0_slot <= 1'b1;
+    end else begin
+      word_slot  <= word_cycle == 2'd1 && !at_least(frame_cycle, 74) && !frame_end && !candidate_found;
+      ring0_slot <= frame_cycle == 7'd1 && !frame_end && !candidate_found;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -303,7 +353,7 @@ module link_receiver #(
         if (duplicate) begin end_q <= end_q + 2'd1; align_q <= end_q + 2'd1; end
       end
     end else begin
-      frame_cycle <= frame_cycle == 7'd78 ? 7'd0 : frame_cycle + 7'd1;
+      frame_cycle <= frame_cycle == 7'd78 ? 7'd0 : increment(frame_cycle);
       word_cycle  <= word_cycle >= 2'd2 ? 2'd0 : word_cycle + 2'd1;
       if (frame_cycle == 7'd76 && skip && end_q == 2'd0) align_q <= 2'd3;
     end
@@ -357,11 +407,10 @@ module link_receiver #(
     end
 
   // WRAP PHASE
-  always_ff @(posedge clk or posedge rst)
-    if (rst)                                           phase <= WRAP_NONE;
-    else if ((command_write && command_hunt) || cflag) phase <= WRAP_NONE;
-    else if (load_now)                                 phase <= LOAD_FRAME;
-    else if (sweep_now)                                phase <= SWEEP_FIRST;
+  always_ff @(posedge clk)
+    if (rst || (command_write && command_hunt) || cflag) phase <= WRAP_NONE;
+    else if (load_now)                                   phase <= LOAD_FRAME;
+    else if (sweep_now)                                  phase <= SWEEP_FIRST;
     else if (frame_end)
       case (phase)
         SWEEP_FIRST:  phase <= SWEEP_MIDDLE;
@@ -435,6 +484,9 @@ module link_receiver #(
                      ((!check_explained && bad_run == 2'd2) || fail_run == 3'd5);
   assign gain      = judge && arm && !locked && !cflag_seen && !check_exempt && frame_ok && crossing_good;
 
+  // The lock decisions go to the data inputs, because the set/reset input
+  // of a flip-flop has the longer setup time and these paths are the
+  // longest of the lane.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked     <= 1'b0;
@@ -535,20 +587,21 @@ module link_receiver #(
     lane_word[16] = delivering || verdict_valid;
   end
 
+  // The stored word is seen only while pending_valid is set, which it
+  // never is without a word stored after it, so the word needs no reset.
+  always_ff @(posedge clk)
+    if (word_ready) pending_word <= word_typed;
+
+  always_ff @(posedge clk)
+    if (rst || write_now) pending_valid <= 1'b0;
+    else if (word_ready)  pending_valid <= 1'b1;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending_valid <= 1'b0;
-      pending_word  <= '0;
       verdict_valid <= 1'b0;
       verdict_error <= 1'b0;
     end else begin
-      if (write_now) begin
-        pending_valid <= 1'b0;
-        verdict_valid <= 1'b0;
-      end else if (word_ready) begin
-        pending_valid <= 1'b1;
-        pending_word  <= word_typed;
-      end
+      if (write_now) verdict_valid <= 1'b0;
       // The verdict is taken straight from the check so that it leaves no
       // later than ring 0 of the next frame, also after a skipped sample.
       // The frame in the middle of a sweep is always flagged, because its
@@ -562,21 +615,18 @@ module link_receiver #(
 
   // STATUS
   logic last_crc_error, last_mismatch;
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
       last_crc_error <= 1'b0;
       last_mismatch  <= 1'b0;
-      status         <= '0;
-    end else begin
-      if (!locked) begin
-        last_crc_error <= 1'b0;
-        last_mismatch  <= 1'b0;
-      end else if (judge) begin
-        last_crc_error <= !frame_ok;
-        last_mismatch  <= frame_ok && !crossing_good;
-      end
-      status <= {eye_narrow, silent, last_mismatch, last_crc_error, slip_pending || phase != WRAP_NONE,
-                 acquiring && !locked, locked};
+    end else if (judge) begin
+      last_crc_error <= !frame_ok;
+      last_mismatch  <= frame_ok && !crossing_good;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) status <= '0;
+    else     status <= {eye_narrow, silent, last_mismatch, last_crc_error,
+                        slip_pending || phase != WRAP_NONE, acquiring && !locked, locked};
 
 endmodule

@@ -5,7 +5,10 @@ module link_side #(
 ) (
 /* verilator lint_on UNUSEDPARAM */
   input  logic              clk,
+  // taken at the clock edge by the registers with a clear of their own
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [15:0][3:0]  rx_bits,
   output logic [15:0]       delay_move,
   output logic [15:0]       delay_direction,
@@ -74,11 +77,19 @@ module link_side #(
   );
 
   // SETTLE TICK
+  // The tick is decoded a cycle ahead and leaves a register, because it
+  // reaches all sixteen lanes.
   logic [1:0] settle_count;
+  logic       settle_tick;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) settle_count <= '0;
-    else     settle_count <= settle_count + 2'd1;
+    if (rst) begin
+      settle_count <= '0;
+      settle_tick  <= 1'b0;
+    end else begin
+      settle_count <= settle_count + 2'd1;
+      settle_tick  <= settle_count == 2'd2;
+    end
 
   // LANES
   logic [15:0][16:0] lane_word;
@@ -111,7 +122,7 @@ module link_side #(
       .side_phase            (side_phase),
       .tick_aligned          (tick_running),
       .write_now             (write_now),
-      .settle_tick           (settle_count == 2'd3),
+      .settle_tick           (settle_tick),
       .lane_word             (lane_word[lane]),
       .report_valid          (report_valid[lane]),
       .report_taken          (report_taken[lane]),
@@ -212,6 +223,7 @@ module link_side #(
   // starts from the configuration value.
   /* verilator lint_off PROCASSINIT */
   logic [15:0] count_value, count_next, count_write;
+  logic [16:0] count_sum;
   logic [63:0] events_flat;
   logic [5:0]  read_entry = '0;
   logic [5:0]  entry_late = '0;
@@ -234,10 +246,13 @@ module link_side #(
     .read_data     (count_value)
   );
 
+  // The carry out of the increment marks a full count, which is quicker
+  // than a compare of all 16 bits after the block RAM.
   always_comb begin
+    count_sum  = {1'b0, count_value} + 17'd1;
     count_next = count_value;
-    if (count_clearing[1])                          count_next = '0;
-    else if (count_served[1] && count_value != '1) count_next = count_value + 16'd1;
+    if (count_clearing[1])                       count_next = '0;
+    else if (count_served[1] && !count_sum[16]) count_next = count_sum[15:0];
   end
 
   always_ff @(posedge clk) begin

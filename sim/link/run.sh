@@ -22,7 +22,7 @@ verilator --lint-only -Wall -Wno-DECLFILENAME --top-module link_side $rtl \
   exit 1
 }
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module link_side_tb -Mdir "$build/obj" -I"$root/sim/link" \
   $rtl "$root/sim/link/link_side_tb.sv" > "$build/verilator.log" 2>&1 || {
   cat "$build/verilator.log"
@@ -31,7 +31,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 # The same with the block RAM instances of synthesis and a model of them.
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS \
   --top-module link_side_tb -Mdir "$build/obj_ram" -I"$root/sim/link" \
   "$root/sim/link/PDPW16KD.sv" $rtl "$root/sim/link/link_side_tb.sv" > "$build/verilator_ram.log" 2>&1 || {
   cat "$build/verilator_ram.log"
