@@ -93,10 +93,10 @@ $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/inputs.sha FORCE
 # HeAP (flow/floorplan.py).
 PLACER ?= static
 
-# router2 works on every net in each pass and is the router chosen for the
-# full-size runs; router1 made little progress on placements at 91 % of the
-# logic cells (runs/).
-ROUTER ?= router2
+# At 80 % of the logic cells router2 brought the overuse down to about 34,000
+# wires and then up again on every seed, while router1 kept reducing the arcs
+# left, so router1 is the router of the full-size runs (runs/).
+ROUTER ?= router1
 
 # nextpnr exits with status 1 after writing its outputs when a clock is
 # missed. The status is kept beside the run and judged by pnr_summary.py with
