@@ -35,18 +35,17 @@ unit testbenches, the short top-level testbench against the model,
 synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
-folder, and every stage is keyed on the content of its inputs. On this machine `.ci/run`
-passed in 23 minutes from a clean clone of commit 702ea3e with an empty
-HOME, while five place-and-route runs and the 20,000-event run shared the
-machine.
+folder, and every stage is keyed on the content of its inputs. On this
+machine `.ci/run` passed in 20 minutes from a clean clone of commit c3c6dca
+with an empty HOME, while six place-and-route runs shared the machine.
 
 Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | synthesis, place and route on the committed seed and three others (static placer, router2), bitstream, crossing completeness, crossing-net and hold checks, utilization by unit |
+| `make full` | synthesis, place and route on the committed seed and three others (static placer, router1), bitstream, crossing completeness, crossing-net and hold checks, utilization by unit |
 | `make pnr-raised` | the in-context run with every frequency raised by a third |
-| `make sim-full` | 20,000 full-rate events in Verilator with line coverage |
+| `make sim-full` | 20,000 full-rate events and every other scenario in Verilator, with the line coverage of the whole testbench |
 | `make xcheck` | the four-state run of the top level in Icarus |
 | `make rate`, `make burst` | readout at 10,000 accepted events per second, and derandomizer bursts, through the MAC |
 | `make bus-mutants` | broken variants of the control unit and the bridge, each caught by its case |
@@ -61,7 +60,8 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-4825791; later commits change only documents and records.
+b158de3; later commits change only documents, records and the router
+choice of the full-size flow.
 
 ### Met
 
@@ -100,9 +100,9 @@ something has its record in `runs/`. The final RTL is that of commit
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke` in CI, commit 702ea3e, the RTL of
-  4825791): 68 of 70 scenarios pass (a bad-input scenario passes when it
-  fails for its named reason), and the 2 that fail are listed in
+- Short top-level run (`make sim-smoke` in CI, commit b158de3): 75 of 77
+  scenarios pass (a bad-input scenario passes when it fails for its named
+  reason), and the 2 that fail are listed in
   `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
@@ -111,13 +111,25 @@ something has its record in `runs/`. The final RTL is that of commit
   Ethernet, readout records, and an access in the first bus cycle after
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
-- 20,000-event run (`make sim-full`, commit 4825791): every one of 20,000
-  events equal to the model, latency 282,551.4 ps (11.326 crossings) on
-  every event against the limit of 12, 1,000 L1As with 1,000 readout
-  records equal to their events, and the 32 lane CRC-error counters read
-  over Ethernet equal to the model. Its line coverage misses the target
-  (below).
-- Four-state run (`make xcheck`, Icarus 13, commit 4825791): no unknown
+- Full run (`make sim-full`, commit b158de3): every one of 20,000 events
+  equal to the model, latency 282,551.4 ps (11.326 crossings) on every event
+  against the limit of 12, 1,000 L1As with 1,000 readout records equal to
+  their events, and the 32 lane CRC-error counters read over Ethernet equal
+  to the model. The same run then takes every other scenario (82 of 84
+  pass, the two listed misses fail with their listed failures), and the line
+  coverage of the whole testbench is 96.4 % (5,215 of 5,407 RTL lines)
+  against 90 %. The 20,000-event scenario alone covers 85 %.
+- The flash update region (identification, page read, erase and program of
+  the user slot, refusals outside it, the refused bit, reboot key), the
+  I2C and MDIO masters with device models, every board, processing and
+  readout register, spy record and playback of several events, and held
+  readout records are checked over the control port against the interface
+  note (`flash_update`, `sensor_bus`, `register_files`, `spy_record`,
+  `readout_held`), each with a bad-expectation copy that must fail.
+- LATENCY is taken into the release logic only while the processing domain
+  is in reset, as the interface note says (`latency_running`, which lost all
+  40 events when the deskew and framer read it in every cycle).
+- Four-state run (`make xcheck`, Icarus 13, commit b158de3): no unknown
   value on any output in 206,007 samples from 0.2 us to 200 us after the
   board reset, every domain out of reset and every lane locked; a forced
   unknown is caught.
@@ -129,7 +141,7 @@ something has its record in `runs/`. The final RTL is that of commit
   passes. Planted faults in both are caught.
 - Clock crossings: every crossing of the synthesized netlist has a row with
   its budget in `flow/crossings.csv` and starts on a register (`make
-  crossings` on commit 4825791: 1,788 crossing register inputs). The
+  crossings` on commit b158de3: 1,788 crossing register inputs). The
   register bridges, the readout and Ethernet receive FIFOs, the window
   count, the clock source, `last_try` and every reset synchronizer input
   have rows, and the two crossings that started in logic (bridge response,
@@ -152,17 +164,21 @@ something has its record in `runs/`. The final RTL is that of commit
 
   | Unit | Seeds 1 to 4, MHz | Commit |
   |---|---|---|
-  | cluster engine | 114.51, 112.20, 107.65, 117.41 | e77401f |
-  | sorter and framer | 110.69, 110.77, 110.05, 104.42 | d22187c |
-  | spy and playback | 108.35, 109.45, 108.27, 105.98 | fbeb9b9 |
-  | readout, clk_proc | 119.50, 118.78, 109.95, 116.65 | d8f8e0f |
-  | readout, clk_bus | 204.96, 201.78, 210.97, 215.84 | d8f8e0f |
-  | deskew | 107.03, 107.10, 112.21, 106.96 | 4825791 |
-  | link side (160) | 174.16 on seed 1, others not run | 3aa3716 |
-  | link side (160), previous netlist | 164.61 and 166.36 on two seeds | `runs/link_ooc.md` |
+  | cluster engine | 119.46, 115.81, 118.65, 121.15 | 4a13b14 |
+  | sorter and framer | 111.61, 111.47, 110.46, 107.83 | f24d0d5 |
+  | spy and playback | 107.42, 111.37, 103.70, 107.04 | cd64a77 |
+  | readout, clk_proc | 121.79, 106.83, 112.47, 120.99 | d5851d1 |
+  | readout, clk_bus | 181.49, 214.00, 206.44, 212.81 | d5851d1 |
+  | deskew | 111.82, 108.37, 111.71, 111.27 | d4c2e9c |
+  | link side (160) | 175.56, 174.25, 166.20, 171.03 | b158de3 |
   | output side (160) | 172.68, 170.33, 152.88, 162.65 | b312753 |
 
-- Memories: the readout uses 25 DP16KD, the budget of review fault R9.
+  The figures before the size reduction and the equivalence runs of each
+  change are in `runs/2026-12-21-area-b158de3.md`.
+
+- Memories: 108 of 208 block RAMs (plan 112). The readout uses 27 DP16KD,
+  within the budget of review fault R9 (28), the deskew buffers 16 and the
+  link receiver 26.
 
 ### Results of the short top-level run
 
@@ -182,45 +198,43 @@ pass, fails the target.
 
 Missed targets and failing tests:
 
-- The full device does not route. The layout of commit 4825791 (`make full
-  pnr-raised`, four seeds and the raised run, static placer and router2,
-  record `runs/2026-12-21-full-4825791.md`) placed every run at 92 % of the
-  logic cells, but router2 brought the overused wires down from about
-  114,000 only to 41,908 at best and then up again, so no run was routed
-  when this landed. So there are no routed timing, hold, crossing-net or
-  I/O figures and no bitstream of the final RTL, and the crossing-net check
-  of `make full` on the routed design has not run. The placer's estimates
-  are clk_proc 38.06 to 58.45 MHz (80.16), clk_bus 59.74 to 66.60 (125),
-  sclk_l 77.74 to 85.79 and sclk_r 61.44 to 79.97 (120.25). router1 stalled
-  on placements of both placers (`runs/2026-12-21-placer-router-a2dea11.md`).
-  Timing closure on the full device has now been missed by four full-size
-  runs with different fixes. The best routed figures are still those of
+- Full-device timing is not met, and the layout of the final RTL had not
+  finished routing when this was written. The layout of commit b158de3
+  (`make full pnr-raised`, record `runs/2026-12-21-full-b158de3.md`)
+  packs 67,681 TRELLIS_COMB (80 %) and places every run; the placer's
+  estimates are clk_proc 44.01 to 49.94 MHz (80.16), clk_bus 65.36 to 71.92
+  (125), sclk_l 89.47 to 93.77 and sclk_r 79.83 to 91.21 (120.25). router2
+  on these placements brought the overused wires from 129,543 down to about
+  34,000 and then up again on every seed, as on 4825791, so the runs were
+  restarted with router1, which was still routing. Until a run is routed
+  there are no routed timing, hold, crossing-net or I/O figures and no
+  bitstream of the final RTL. The best routed figures are still those of
   commit a159fae (without the MAC, register bus and readout, seed 1,
   `runs/2026-12-20-full-a159fae.md`): clk_proc 59.82 MHz against 80.16,
   clk_bus 83.14 against 125, sclk_l 135.96 and sclk_r 118.96 against
-  120.25, hold met on every clock with 0.394 ns worst slack. What limits it
-  is the size below: at 92 % of the logic cells neither router converges,
-  and the placement spreads the processing logic. The known timing causes
-  from a159fae (the framer-sorter loop, the supervisor's lock decision) are
-  not yet fixed.
-- Size. Synthesis of commit 4825791 gives 70,276 LUT4 equivalents (84.0 %
-  of the device; 72,294 in the hierarchical netlist) against 51,000 in the
-  plan. Over their estimates: link receiver 11,932 (9,600), spy and
-  playback 6,897 (2,600), deskew 5,299 (3,500), cluster engine 22,233
-  (21,000), sorter and output 11,510 (6,000), readout 4,812 (2,500),
-  Ethernet and register bus 7,213 (4,000). 74 block RAMs (112 planned) and
-  65 multipliers (80). The size is what keeps the router from converging.
-- Line coverage of the 20,000-event run is 85.2 % (4,438 of 5,208 lines,
-  commit 4825791) against 90 %, so `make sim-full` fails. That run does not
-  use the flash update, the I2C master, ICMP echo, the spy record modes or
-  crystal mode, which are covered by their unit testbenches and the short
-  run only.
+  120.25, hold met with 0.394 ns worst slack. Timing closure on the full
+  device has now been missed by five full-size runs with different fixes;
+  the processing logic is spread over the die, because the folded floorplan
+  of the architecture is not imposed on the placer.
+- Size. Synthesis of commit b158de3 gives 61,803 LUT4 equivalents (73.9 %
+  of the device; 63,011 in the hierarchical netlist), down from 70,276 at
+  4825791, against 51,000 in the plan. By unit (hierarchical, LUT4
+  equivalents, plan in brackets): link receiver 10,736 (9,600), spy and
+  playback 5,979 (2,600), deskew 4,512 (3,500), cluster engine 17,374
+  (21,000), sorter and output 11,202 (6,000), readout 4,317 (2,500),
+  Ethernet and register bus 6,492 (4,000), monitoring 1,695 (1,800). The
+  sorter's stages each run once per ring in back-to-back cycles, so its
+  multiplexers cannot be shared without a further processing cycle, which
+  would take the crystal-mode latency above 12 crossings
+  (`runs/2026-12-21-area-b158de3.md`).
 - The smoke test on the synthesized netlist has not been run.
-- Out of context: the MAC reaches 149.28, 166.39, 178.64 and 162.68 MHz on
-  seeds 1 to 4 against 167 (commit fbeb9b9; 170.65, 160.49, 148.43 and
-  166.64 before the runt and cut-frame fixes), and the monitor 162.36 and
-  161.37 MHz against 167. The register bus has not been timed out of
-  context.
+- Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
+  on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
+  register bus 151.13 and 154.25 MHz on two seeds and the monitor 162.36
+  and 161.37 MHz against 167. The spy misses 107 MHz on seed 3 (103.70)
+  and the readout on seed 2 (106.83); each passes its script on seed 1 and
+  another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
+  size reduction and still meets 160 MHz on all four.
 - The host model's own testbench takes over 20 minutes to build, because
   Verilator copies the host's large tasks into every caller. It runs
   outside CI (`make host-model`) and was not run on the final host model,
@@ -271,6 +285,18 @@ Design limits and open points:
   about three events, all flagged.
 - Configuration registers changed while events are in flight give
   undefined results for those events, as the interface note says.
+- The spy and playback buffers and the cluster engine rely on a lane strobe
+  or a ring strobe never coming in two consecutive processing cycles, which
+  the input handoff and the deskew guarantee; a simulation assertion checks
+  the lane strobes.
+- A transmit request with no payload would never be answered as done by the
+  MAC. The control unit and the readout always send a payload.
+- Read from the RTL and not simulated: a lane that loses lock on a header
+  strobe while a spy stop is pending, followed at once by a play command,
+  writes word 2 of the interrupted record during the playback.
+- The interface note leaves open whether the wrapped bit of a spy lane
+  status survives a play command (the RTL clears it) and whether I2C_DATA
+  keeps the data of the last read after a write (the RTL reads zero).
 - The planted-bug table holds twelve rows: one in the constraints, two in
   the deskew unit, one each in the calibration, MAC, register bus and
   readout, three in the spy unit and two in the monitor. Three of them are

@@ -1,0 +1,75 @@
+# Full-device run from commit b158de3
+
+The netlist was synthesized from a clean worktree of commit b158de3, the
+RTL after the size reduction (`runs/2026-12-21-area-b158de3.md`), with
+
+```
+make -j6 BUILD=<build> full pnr-raised                   # router2, first attempt
+make -j6 BUILD=<build> ROUTER=router1 full pnr-raised    # second attempt, same netlist
+```
+
+and one more run by hand on the same netlist, seed 5 with router1, started
+while router2 was still running.
+
+## Synthesis
+
+| Cell | 4825791 | b158de3 | Device |
+|---|---|---|---|
+| LUT4 | 49,192 | 42,119 | |
+| CCU2C | 9,702 | 9,322 | |
+| TRELLIS_DPR16X4 | 420 | 260 | |
+| LUT4 equivalent | 70,276 | 61,803 | 83,640 (73.9 %) |
+| TRELLIS_FF | 47,233 | 47,817 | 83,640 (57.2 %) |
+| DP16KD and PDPW16KD | 74 | 108 | 208 |
+| MULT18X18D | 65 | 65 | 156 |
+| TRELLIS_COMB after packing | 77,112 (92 %) | 67,681 (80 %) | 83,640 |
+
+The crossing check of the netlist passes: 1,788 crossing register inputs,
+all listed and starting on a register.
+
+## Placement
+
+The static placer placed every run in about 20 minutes. Its estimates, in
+MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_proc | 80.16 | 49.94 | 44.01 | 49.09 | 44.40 |
+| clk_bus | 125.00 | 68.21 | 68.21 | 71.92 | 65.36 |
+| sclk_l | 120.25 | 92.58 | 89.47 | 92.40 | 93.77 |
+| sclk_r | 120.25 | 86.72 | 84.63 | 91.21 | 79.83 |
+
+The raised run placed exactly as seed 1 (same wire length after
+legalisation, 713,940).
+
+## Routing with router2
+
+```
+Info:     iter=1 wires=1291319 overused=107800 overuse=129543 archfail=NA
+Info:     iter=9 wires=1443161 overused=34347 overuse=35016 archfail=NA
+Info:     iter=12 wires=1474246 overused=41704 overuse=42629 archfail=NA
+```
+
+| Run | First pass | Lowest | Last pass seen |
+|---|---|---|---|
+| seed 1 and raised | 129,543 | 34,905 | 42,629 (pass 12) |
+| seed 2 | 129,470 | 36,702 | 41,471 (pass 10) |
+| seed 3 | 130,911 | 40,981 | 44,664 (pass 10) |
+| seed 4 | 131,738 | 41,865 | 42,443 (pass 8) |
+
+As on 4825791, the overuse fell for seven to nine passes and then rose
+again on every seed, although the device is now 80 % full instead of 92 %.
+The runs were stopped after about 40 minutes of routing and restarted with
+router1, which routed the 79 % netlist of a159fae.
+
+## Routing with router1
+
+Seed 5, placed at the same time as the router2 runs, had 291,000 arcs to
+route and 143,730 left after 2,907 s and 542,000 iterations. On the second
+attempt the first 5,000 iterations of seed 1 and of the raised run took
+486 s, with almost every arc ripped up, while seeds 3 and 4 went ten times
+faster.
+
+## Not run
+
+Routing to the end, routed timing, hold, the crossing-net check, the I/O figures, the placement picture and the bitstream: the router1 runs had not finished when this record was written.
