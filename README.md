@@ -133,8 +133,8 @@ choice of the full-size flow.
   value on any output in 206,007 samples from 0.2 us to 200 us after the
   board reset, every domain out of reset and every lane locked; a forced
   unknown is caught.
-- Readout rate (`make rate`, commit ccd5124, whose MAC and readout RTL is
-  that of 4825791): 2,000 accepted events at 10,008 Hz with random spacing,
+- Readout rate (`make rate`, commit b158de3): 2,000 accepted events at
+  10,008 Hz with random spacing,
   every record received over UDP equal to the model's word for word, BUSY
   never set. `make burst`: every record equal, BUSY set at 6 records held
   and released below, high 199.3 us in six periods; the overflow run
