@@ -42,6 +42,16 @@ MHz:
 The raised run placed exactly as seed 1 (same wire length after
 legalisation, 713,940).
 
+![placement, seed 3](placement_b158de3.png)
+
+Placement of seed 3 (a separate `--no-route` run with the same command,
+which gives the same placement). Left link orange, right link yellow,
+spy and playback pale yellow, deskew blue, input handoff magenta, cluster
+engine green, sorter red, output framer purple, readout dark blue, Ethernet
+and register bus pale blue, monitor cyan, other grey. The cluster engine
+takes the centre, the spy and deskew are spread through it, and the sorter
+sits at the lower right next to the output pairs.
+
 ## Routing with router2
 
 ```
