@@ -74,11 +74,22 @@ router1, which routed the 79 % netlist of a159fae.
 
 ## Routing with router1
 
-Seed 5, placed at the same time as the router2 runs, had 291,000 arcs to
-route and 143,730 left after 2,907 s and 542,000 iterations. On the second
-attempt the first 5,000 iterations of seed 1 and of the raised run took
-486 s, with almost every arc ripped up, while seeds 3 and 4 went ten times
-faster.
+The figures are the arcs left of about 292,000, with the time spent routing.
+
+| Run | Arcs left | Routing time | Iterations |
+|---|---|---|---|
+| seed 1 and raised | 291,680 | 2,731 s | 13,000, every arc ripped up again |
+| seed 2 | 256,344 | 2,999 s | 98,000 |
+| seed 4 | 203,665 | 2,689 s | 227,000 |
+| seed 3 | 156,029 | 2,696 s | 475,000 |
+| seed 5 (by hand) | 94,974 | 5,153 s | 841,000 |
+
+Seeds 1, 2 and 4 and the raised run made no progress for their last 1,000
+to 10,000 iterations, at 200 to 350 s per 1,000, and were stopped after
+about 45 minutes. Seeds 3 and 5 kept reducing the arcs left, at about 25 and
+19 per second. In their place the same netlist was started with the HeAP
+placer (seeds 1 and 2, gearing registers bound at their pins) and with the
+static placer on seed 6, all with router1.
 
 ## Not run
 
