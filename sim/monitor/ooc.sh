@@ -25,6 +25,19 @@ done
 wait
 
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C" "$OUT/stat.txt" | head -n 8
+# A seed passes only with a routed result that meets the clock. The run
+# fails unless seed 1 and one other seed pass.
+status=0
+met_other=0
 for seed in $SEEDS; do
-  echo "seed $seed: $(grep -E "Max frequency for clock" "$OUT/nextpnr_$seed.log" | tail -n 1)"
+  log=$OUT/nextpnr_$seed.log
+  line=$(grep -E "Max frequency for clock" "$log" 2> /dev/null | tail -n 1)
+  echo "seed $seed: ${line:-no timing result}"
+  if grep -q 'Program finished normally' "$log" 2> /dev/null && [[ $line == *PASS* ]]; then
+    [[ $seed != 1 ]] && met_other=1
+  elif [[ $seed == 1 ]]; then
+    status=1
+  fi
 done
+[[ $met_other == 1 ]] || { echo "no seed other than 1 meets 167 MHz"; status=1; }
+exit $status

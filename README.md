@@ -230,8 +230,8 @@ Missed targets and failing tests:
 - The smoke test on the synthesized netlist has not been run.
 - Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
   on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
-  register bus 151.13 and 154.25 MHz on two seeds and the monitor 162.36
-  and 161.37 MHz against 167. The spy misses 107 MHz on seed 3 (103.70)
+  register bus 151.13 and 154.25 MHz on two seeds and the monitor 157.46
+  and 166.78 MHz (commit b158de3) against 167. The spy misses 107 MHz on seed 3 (103.70)
   and the readout on seed 2 (106.83); each passes its script on seed 1 and
   another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
   size reduction and still meets 160 MHz on all four.
