@@ -198,24 +198,29 @@ pass, fails the target.
 
 Missed targets and failing tests:
 
-- Full-device timing is not met, and the layout of the final RTL had not
-  finished routing when this was written. The layout of commit b158de3
-  (`make full pnr-raised`, record `runs/2026-12-21-full-b158de3.md`)
-  packs 67,681 TRELLIS_COMB (80 %) and places every run; the placer's
+- The full device does not route, so full-device timing is not met. The
+  layout of commit b158de3 (`make full pnr-raised` with the static placer,
+  record `runs/2026-12-21-full-b158de3.md`) packs 67,681 TRELLIS_COMB
+  (80 %, against 92 % at 4825791) and places every run; the placer's
   estimates are clk_proc 44.01 to 49.94 MHz (80.16), clk_bus 65.36 to 71.92
   (125), sclk_l 89.47 to 93.77 and sclk_r 79.83 to 91.21 (120.25). router2
-  on these placements brought the overused wires from 129,543 down to about
-  34,000 and then up again on every seed, as on 4825791, so the runs were
-  restarted with router1, which was still routing. Until a run is routed
+  brought the overused wires from about 130,000 down to 34,905 at best and
+  then up again on every seed, as on 4825791. router1 stalled on seeds 1, 2
+  and 4 and the raised run; on seeds 5 and 3 it was still reducing the arcs
+  left, slower and slower (65,900 and 115,035 of about 292,000 after 7,438
+  and 4,975 s, at about 7 and 12 arcs per second), when this landed. So
   there are no routed timing, hold, crossing-net or I/O figures and no
-  bitstream of the final RTL. The best routed figures are still those of
-  commit a159fae (without the MAC, register bus and readout, seed 1,
+  bitstream of the final RTL, and the crossing-net check of `make full` on
+  the routed design has not run. The best routed figures are still those of
+  commit a159fae (without the MAC, register bus and readout, 79 % of the
+  logic cells and 36,582 flip-flops against 47,817 now, seed 1,
   `runs/2026-12-20-full-a159fae.md`): clk_proc 59.82 MHz against 80.16,
   clk_bus 83.14 against 125, sclk_l 135.96 and sclk_r 118.96 against
   120.25, hold met with 0.394 ns worst slack. Timing closure on the full
-  device has now been missed by five full-size runs with different fixes;
-  the processing logic is spread over the die, because the folded floorplan
-  of the architecture is not imposed on the placer.
+  device has been missed by five full-size runs with different fixes. What
+  limits it is the size, which is still 21 % over the plan, and the spread
+  of the processing logic over the die, because the folded floorplan of the
+  architecture is not imposed on the placer.
 - Size. Synthesis of commit b158de3 gives 61,803 LUT4 equivalents (73.9 %
   of the device; 63,011 in the hierarchical netlist), down from 70,276 at
   4825791, against 51,000 in the plan. By unit (hierarchical, LUT4

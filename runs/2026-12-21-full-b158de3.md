@@ -91,6 +91,33 @@ about 45 minutes. Seeds 3 and 5 kept reducing the arcs left, at about 25 and
 placer (seeds 1 and 2, gearing registers bound at their pins) and with the
 static placer on seed 6, all with router1.
 
+## State when the results were written
+
+At 20:23, seed 5 had 65,900 arcs left after 7,438 s of routing and seed 3
+115,035 after 4,975 s. Both had slowed from about 25 to 7 and 12 arcs per
+second in the last 40 minutes, so neither would finish within hours. The
+HeAP runs were in their refinement with 770,000 to 800,000 of wire (the
+static placements have 640,000 to 660,000), and the static run of seed 6
+had been in its final legalisation ("Strict legalising 69466 cells...")
+for more than 20 minutes, as attempt 1 of a159fae was.
+
+## Causes and next steps
+
+- At 80 % of the logic cells neither router converges on these placements,
+  while a159fae routed at 79 %. This netlist has 47,817 flip-flops against
+  36,582, so more nets at about the same logic count. The design must shrink
+  further: the sorter (9,396 against about 4,200), the spy (5,940 against
+  2,600), the link receiver, the readout and the MAC and register bus are
+  still over their estimates.
+- The placement spreads the spy and the deskew through the cluster engine
+  and puts the sorter far from the deskew, so the estimates on clk_proc
+  (44 to 50 MHz) are below those of a159fae's routed run (59.82 MHz). The
+  floorplan of the architecture (links along the edges, the folded
+  processing array, the sorter next to the output pairs) is not imposed.
+- router2 diverges after seven to nine passes on every placement tried at
+  this size; router1 makes progress only on some seeds.
+
 ## Not run
 
-Routing to the end, routed timing, hold, the crossing-net check, the I/O figures, the placement picture and the bitstream: the router1 runs had not finished when this record was written.
+Routing to the end, routed timing, hold, the crossing-net check, the I/O
+figures and the bitstream. The placement picture is of the placement only.
