@@ -118,7 +118,8 @@ choice of the full-size flow.
   to the model. The same run then takes every other scenario (82 of 84
   pass, the two listed misses fail with their listed failures), and the line
   coverage of the whole testbench is 96.4 % (5,215 of 5,407 RTL lines)
-  against 90 %. The 20,000-event scenario alone covers 85 %.
+  against 90 %. The 20,000-event scenario alone covered 85.2 % on the
+  RTL of 59b8a59.
 - The flash update region (identification, page read, erase and program of
   the user slot, refusals outside it, the refused bit, reboot key), the
   I2C and MDIO masters with device models, every board, processing and
