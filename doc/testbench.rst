@@ -121,6 +121,8 @@ eye                     1,300 to 1,700 ps per lane
 jitter                  Gaussian, 25 ps standard deviation
 drift                   unit interval changed by ``drift_ppm``, even lanes
                         fast and odd lanes slow
+sender offset           unit interval of every lane longer by ``sender_ppm``
+                        (shorter when negative), from the first bit on
 ======================  ===================================================
 
 A drifting lane starts half its wander over the run away from its place, so
@@ -277,16 +279,56 @@ the crystal), ``no_timing`` (no bunch clock and no BC0 at all), ``bunch_ppm``
 stops when the bunch clock stops). With ``crystal_exact`` every event on the
 crystal must equal the model's record with the crystal flag set: every event
 while the crystal is held, and after a clock loss every event from two frames
-after the last lane relocks. The testbench applies the model's rule for that
-flag (flag bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt),
-and the latency on the crystal must be constant and follow the crystal rule
-of the specification (``crystal_limit`` adds the limit of 12 crossings).
+after the last lane relocks. Such an event must also be present, and the run
+fails as soon as one is a frame overdue while no frame on the crystal has
+carried an event. The testbench applies the model's rule for that flag (flag
+bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt).
+
+On the crystal the latency is measured from the last bit of the latest lane
+that is not missing in the model. After a start on the crystal the release
+follows the latest ring 0 of the locked lanes by two crossings, so the
+latency must lie within 8.33 to 11.83 crossings, plus 0.08 crossing for the
+phase of the right side clock. It must not change from event to event while
+the senders keep the crystal's rate. With ``sender_ppm`` or ``drift_ppm`` the
+count moves by a crossing at each slip, and the latency must then stay within
+a band of one crossing plus the drift of the latest lane over the events
+judged. After events on the bunch clock it must stay within a crossing of
+the latency measured there from the same lanes. ``crystal_limit`` adds the
+limit of 12 crossings.
+
+While the crystal is held the testbench follows the crossing count against a
+free count of two processing cycles per crossing and reports every move. A
+move of one crossing shifts the output grid with it, taken at the first
+frame that shows the shift. ``crystal_move_loss`` lets one event per move of
+one crossing be absent or differ from the model, if the move lies within one
+and a half frame periods of the event's release. Each such event is counted
+and reported, and a second one at the same move fails the run.
+``require_moves N`` fails the run unless the count moved by one crossing at
+least ``N`` times during the events, so that a slip scenario cannot pass
+without a slip.
+
+A sender off the local clock loses or corrupts a frame at some of its
+receiver's moves by one unit interval, and the receiver flags it as a CRC
+error (link receiver note, section Moves by one unit interval). With
+``sender_ppm`` an event may therefore differ from the model when it carries
+flag bit 2 and no lane is missing. Such events are counted in the summary.
+An absent event is never excused by the drift.
+
 ``late_lane L:crossings`` starts lane ``L`` that many crossings late, so that
-every one of its frames lies outside the deskew window. The host clears the
-counters of both sides while the lane is still shown missing at the deskew
-input, and reads ``WINDOW_ERRORS`` of every lane after the last event. After
-a ``halt`` with ``CLOCK_CONTROL`` 0 no frame may leave once the right gearing
-stops, and events that could not leave before may be absent.
+every one of its frames lies outside the deskew window, and its bits do not
+count in an event's first and last bit, from which the classes, the stop
+actions and the latency are timed. The host clears the counters of both
+sides while the lane is still shown missing at the deskew input, and reads ``WINDOW_ERRORS`` of every lane after the last event. A
+frame of the late lane must have counted when no lane was unlocked and no
+processing reset or clock fault came from one frame before its deadline to
+three frames after it, and it may have counted when the late lane was locked
+at some point of that span. Any other lane may count only the frames near
+such a disturbance in which it was locked, because the schedule restarts
+there. Without a relock the late lane must count every frame from the clear
+to the tail and every other lane none.
+
+After a ``halt`` with ``CLOCK_CONTROL`` 0 no frame may leave once the right
+gearing stops, and events that could not leave before may be absent.
 
 An access action sends one request: the write of ``RESET_REQUEST``, one
 padding read of the board, MAC or sensor region (whose answers take one, two
@@ -400,102 +442,119 @@ in ``smoke``, except ``mixed_long``, ``sensor_bus``, ``bad_sensor_bus``,
 ``flash_update`` and ``bad_flash_update`` (``all``) and ``full``
 (``full``).
 
-====================  ====================================  ===========================================  =========
-Scenario              Set                                   Shows                                        Fault
-====================  ====================================  ===========================================  =========
-smoke                 smoke (40)                            every event kind, bit errors, missing lanes
-showers_pileup        showers_pileup (128)                  showers over pileup, own thresholds
-saturated             saturated (64)                        saturated towers, gains 0 and 511
-plateaus              plateaus (64)                         ties and plateaus, threshold 0
-seam_edges            seam_edges (96)                       phi seam and eta edges
-back_to_back          back_to_back (96)                     energy on both sides of the event boundary   R6
-crc_error             crc_error (96)                        affected bit on the event with the error,    R8
-                                                            CRC counter of every lane read by the host
-crc_error_long        crc_error, 720 events                 the same over a longer run                   R8
-gains                 gains (96)                            distinct gains for all 768 towers            R11
-skew_0                showers_pileup                        both sides at the same crossing              R7
-skew_12               showers_pileup                        right side 12 crossings late, LATENCY 16     R7
-skew_14               showers_pileup, left lanes missing    right side 14 crossings late, LATENCY 18     R7
-reset_left            showers_pileup, 300 events            left link reset alone in mid-traffic         R2
-reset_right           showers_pileup, 300 events            right link reset alone in mid-traffic        R2
-reset_proc            showers_pileup, 300 events            processing reset alone in mid-traffic        R2
-realign               seam_edges, 620 events                four link resets with half-unit-interval     R1
-                                                            phase steps, ramp phases
-relock                showers_pileup, 400 events            bunch clock stop, CLKDIVF phase 1, BC0       R1, R2
-                                                            when the orbit brings it
-relock_bc0            showers_pileup, 720 events            two relocks with CLKDIVF phases 1 and 0,     R1, R2
-                                                            BC0 right after the reset
-bc0_late              smoke                                 first BC0 300 crossings after the reset
-clock_stop            showers_pileup, 400 events            bunch clock stopped for good: switch within
-                                                            80 ns, mark at the output side within
-                                                            110 ns, lanes relock on the crystal, events
-                                                            from 300 on out and flagged
-clock_slow            showers_pileup, 400 events            bunch clock at 20 MHz: switch within two
-                                                            coarse windows (1.05 us), then as
-                                                            clock_stop
-clock_noise           showers_pileup, 400 events            noise on the bunch clock input: as
-                                                            clock_slow
-clock_stop_event      showers_pileup, 120 events            stop right after the last bit of event 30,
-                                                            which must come out with all 12 candidates
-                                                            and its flags marked
-crystal_no_bc0        showers_pileup, 120 events            no bunch clock or BC0, crystal held,
-                                                            LATENCY 7: every event equal to the model
-                                                            with flag bit 1, latency constant and as
-                                                            the crystal rule gives
-crystal_low_latency   showers_pileup, 120 events            the same with LATENCY 5, at most 12
-                                                            crossings
-crystal_clock_lost    showers_pileup, 260 events            bunch clock and BC0 stop 6 ns after the
-                                                            last bit of event 30: that event out and
-                                                            marked, lanes relock on the crystal, then
-                                                            every event equal to the model with flag
-                                                            bit 1
-crystal_lost_late     showers_pileup, 260 events            the same with the stop 11.5 ns after the
-                                                            last bit
-crystal_bc0_present   showers_pileup, 720 events            crystal held, bunch clock and BC0 150 ppm
-                                                            off: no BC0 moves the counter, BC0_ERRORS
-                                                            0, every event as in crystal_no_bc0
-crystal_skew_15       showers_pileup, 120 events            crystal held, both sides 15 crossings late,
-                                                            LATENCY 20: every event as in
-                                                            crystal_no_bc0
-crystal_latency_30    showers_pileup, 120 events            crystal held, LATENCY 30: the same
-window_errors         showers_pileup, 40 events, lane 20    lane 20 late by 9.6 crossings: missing in
-                      missing                               every event, WINDOW_ERRORS counts each of
-                                                            its frames and no other lane's
-manual_clock_stop_N   showers_pileup, 80 events             automatic switch-over off, bunch clock
-                                                            frozen 3, 9, 15 or 21 ns into its period
-                                                            (N = 1 to 4): no assertion, events out
-                                                            before the outputs stop equal the model,
-                                                            no frame after
-all_unlocked          showers_pileup, 260 events            every lane silent for 30 frames, frames
-                                                            continue, then relock
-sender_drift          showers_pileup, 150 events            senders at plus and minus 100 ppm
-readout               showers_pileup                        an L1A every 20 events, records over UDP
-                                                            equal to the events
-readout_busy          showers_pileup                        an L1A every 2 events, BUSY holds the
-                                                            trigger, no record lost
-playback              showers_pileup, 3 events              towers loaded over Ethernet and played at
-                                                            full rate, read back
-reset_left_access     showers_pileup, 300 events            left link reset, access in the first         R3
-                                                            cycle after it, readout running
-reset_right_access    showers_pileup, 300 events            the same for the right link                  R3
-reset_proc_access     showers_pileup, 300 events            the same for the processing domain           R3, R4
-reset_readout_access  showers_pileup, 300 events            readout reset, status read in the first      R4
-                                                            cycle after it
-reset_bus_access      showers_pileup, 300 events            bus reset in mid-request and mid-readout,    R4, R5
-                                                            new session, request at most once
-reset_rx_access       showers_pileup, 300 events            receive reset in a request frame, resend     R5
-                                                            carried out once
-register_files        smoke, 1,200 warm-up frames           ``register_test``
-flash_update          smoke, 2,000 warm-up frames           ``flash_test``
-sensor_bus            smoke, 5,000 warm-up frames           ``sensor_test``
-spy_record            showers_pileup, 8 events, 1,000       ``spy_test``
-                      warm-up frames
-readout_held          showers_pileup, 40 events             ``hold_records``, an L1A every 5 events,
-                                                            BUSY holds the later ones
-mixed_long            full generator, 3,000 events          every kind with ramp phases
-full                  full (20,000)                         full rate, constant latency, an L1A every
-                                                            20 events, lane counters
-====================  ====================================  ===========================================  =========
+======================  ====================================  ===========================================  =========
+Scenario                Set                                   Shows                                        Fault
+======================  ====================================  ===========================================  =========
+smoke                   smoke (40)                            every event kind, bit errors, missing lanes
+showers_pileup          showers_pileup (128)                  showers over pileup, own thresholds
+saturated               saturated (64)                        saturated towers, gains 0 and 511
+plateaus                plateaus (64)                         ties and plateaus, threshold 0
+seam_edges              seam_edges (96)                       phi seam and eta edges
+back_to_back            back_to_back (96)                     energy on both sides of the event boundary   R6
+crc_error               crc_error (96)                        affected bit on the event with the error,    R8
+                                                              CRC counter of every lane read by the host
+crc_error_long          crc_error, 720 events                 the same over a longer run                   R8
+gains                   gains (96)                            distinct gains for all 768 towers            R11
+skew_0                  showers_pileup                        both sides at the same crossing              R7
+skew_12                 showers_pileup                        right side 12 crossings late, LATENCY 16     R7
+skew_14                 showers_pileup, left lanes missing    right side 14 crossings late, LATENCY 18     R7
+reset_left              showers_pileup, 300 events            left link reset alone in mid-traffic         R2
+reset_right             showers_pileup, 300 events            right link reset alone in mid-traffic        R2
+reset_proc              showers_pileup, 300 events            processing reset alone in mid-traffic        R2
+realign                 seam_edges, 620 events                four link resets with half-unit-interval     R1
+                                                              phase steps, ramp phases
+relock                  showers_pileup, 400 events            bunch clock stop, CLKDIVF phase 1, BC0       R1, R2
+                                                              when the orbit brings it
+relock_bc0              showers_pileup, 720 events            two relocks with CLKDIVF phases 1 and 0,     R1, R2
+                                                              BC0 right after the reset
+bc0_late                smoke                                 first BC0 300 crossings after the reset
+clock_stop              showers_pileup, 400 events            bunch clock stopped for good: switch within
+                                                              80 ns, mark at the output side within
+                                                              110 ns, lanes relock on the crystal, events
+                                                              from 300 on out and flagged
+clock_slow              showers_pileup, 400 events            bunch clock at 20 MHz: switch within two
+                                                              coarse windows (1.05 us), then as
+                                                              clock_stop
+clock_noise             showers_pileup, 400 events            noise on the bunch clock input: as
+                                                              clock_slow
+clock_stop_event        showers_pileup, 120 events            stop right after the last bit of event 30,
+                                                              which must come out with all 12 candidates
+                                                              and its flags marked
+crystal_no_bc0          showers_pileup, 120 events            no bunch clock or BC0, crystal held,
+                                                              LATENCY 7: every event equal to the model
+                                                              with flag bit 1, latency constant and as
+                                                              the crystal rule gives
+crystal_low_latency     showers_pileup, 120 events            the same with LATENCY 5, at most 12
+                                                              crossings
+crystal_clock_lost      showers_pileup, 260 events            bunch clock and BC0 stop 6 ns after the
+                                                              last bit of event 30: that event out and
+                                                              marked, lanes relock on the crystal, then
+                                                              every event equal to the model with flag
+                                                              bit 1
+crystal_lost_late       showers_pileup, 260 events            the same with the stop 11.5 ns after the
+                                                              last bit
+crystal_bc0_present     showers_pileup, 720 events            crystal held, bunch clock and BC0 150 ppm
+                                                              off: no BC0 moves the counter, BC0_ERRORS
+                                                              0, every event as in crystal_no_bc0
+crystal_skew_15         showers_pileup, 120 events            crystal held, both sides 15 crossings late,
+                                                              LATENCY 20: every event as in
+                                                              crystal_no_bc0
+crystal_latency_30      showers_pileup, 120 events            crystal held, LATENCY 30: the same
+crystal_skew_power_up   showers_pileup, 40 events             crystal held from power-up, no BC0, lanes 16
+                                                              to 31 three crossings after lanes 0 to 15,
+                                                              LATENCY 9: every event from all 32 lanes and
+                                                              equal to the model with flag bit 1, latency
+                                                              constant and at most 12 crossings
+crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock and
+                        missing                               BC0 stop after event 30: lane 0 missing and
+                                                              counted in WINDOW_ERRORS on both clocks,
+                                                              lanes 1 to 31 equal to the model on the
+                                                              crystal within a crossing of their latency
+                                                              on the bunch clock
+crystal_slip_slow       showers_pileup, 424 events            crystal held, every sender 100 ppm slow, at
+                                                              least one move of the count by a crossing:
+                                                              every event equal to the model with flag
+                                                              bit 1, latency within the band
+crystal_slip_fast       showers_pileup, 424 events            the same with the senders 100 ppm fast, at
+                                                              most one event lost or wrong per move
+window_errors           showers_pileup, 40 events, lane 20    lane 20 late by 9.6 crossings: missing in
+                        missing                               every event, WINDOW_ERRORS counts each of
+                                                              its frames and no other lane's
+manual_clock_stop_N     showers_pileup, 80 events             automatic switch-over off, bunch clock
+                                                              frozen 3, 9, 15 or 21 ns into its period
+                                                              (N = 1 to 4): no assertion, events out
+                                                              before the outputs stop equal the model,
+                                                              no frame after
+all_unlocked            showers_pileup, 260 events            every lane silent for 30 frames, frames
+                                                              continue, then relock
+sender_drift            showers_pileup, 150 events            senders at plus and minus 100 ppm
+readout                 showers_pileup                        an L1A every 20 events, records over UDP
+                                                              equal to the events
+readout_busy            showers_pileup                        an L1A every 2 events, BUSY holds the
+                                                              trigger, no record lost
+playback                showers_pileup, 3 events              towers loaded over Ethernet and played at
+                                                              full rate, read back
+reset_left_access       showers_pileup, 300 events            left link reset, access in the first         R3
+                                                              cycle after it, readout running
+reset_right_access      showers_pileup, 300 events            the same for the right link                  R3
+reset_proc_access       showers_pileup, 300 events            the same for the processing domain           R3, R4
+reset_readout_access    showers_pileup, 300 events            readout reset, status read in the first      R4
+                                                              cycle after it
+reset_bus_access        showers_pileup, 300 events            bus reset in mid-request and mid-readout,    R4, R5
+                                                              new session, request at most once
+reset_rx_access         showers_pileup, 300 events            receive reset in a request frame, resend     R5
+                                                              carried out once
+register_files          smoke, 1,200 warm-up frames           ``register_test``
+flash_update            smoke, 2,000 warm-up frames           ``flash_test``
+sensor_bus              smoke, 5,000 warm-up frames           ``sensor_test``
+spy_record              showers_pileup, 8 events, 1,000       ``spy_test``
+                        warm-up frames
+readout_held            showers_pileup, 40 events             ``hold_records``, an L1A every 5 events,
+                                                              BUSY holds the later ones
+mixed_long              full generator, 3,000 events          every kind with ramp phases
+full                    full (20,000)                         full rate, constant latency, an L1A every
+                                                              20 events, lane counters
+======================  ====================================  ===========================================  =========
 
 With 14 crossings between the sides no ``LATENCY`` puts both sides inside the
 16-crossing deskew window, so the early side must be read as missing and
@@ -540,6 +599,13 @@ bad_crystal_latency    crystal_no_bc0 with the crystal latency window four      
 bad_crystal_limit      crystal_low_latency with a limit of 11 crossings          the latency above the limit
 bad_window_count       window_errors with one more window error expected          the count of the late lane
                        (``bad_window_count``)
+bad_crystal_band       senders 100 ppm slow on the held crystal, with no          the latency outside the band
+                       crossing and no drift in the band (``bad_crystal_band``)
+bad_move_loss          crystal_slip_slow with a loss allowed per move and the     a second event at one move
+                       frames of the events near the first move thrown away
+                       (``bad_move_drop``)
+bad_crystal_no_slip    crystal_no_bc0 over 40 events needing a move of the        the missing move
+                       count (``require_moves``)
 bad_stop_time          manual_clock_stop_1 with the outputs taken as stopped     a frame after the stop
                        at the fault (``bad_stop_time``)
 bad_register_files     register_files expecting a write of ``BOARD_ID`` to be      ``check BOARD_ID_WRITE``

@@ -296,6 +296,11 @@ module tb_top;
   bit    bad_stop_time;
   int    late_lane;                      // +late_lane=L:crossings, one lane behind the others
   real   late_crossings;
+  real   sender_ppm;                     // every sender's unit interval that much longer
+  bit    crystal_move_loss;              // one event may go at each move of the count by a crossing
+  int    require_moves;                  // moves of one crossing the events must meet
+  bit    bad_move_drop;
+  bit    bad_crystal_band;
 
   initial begin
     max_messages = 30;
@@ -346,6 +351,11 @@ module tb_top;
     bad_crystal_window = $test$plusargs("bad_crystal_window");
     bad_window_count = $test$plusargs("bad_window_count");
     bad_stop_time = $test$plusargs("bad_stop_time");
+    if (!$value$plusargs("sender_ppm=%f", sender_ppm)) sender_ppm = 0.0;
+    crystal_move_loss = $test$plusargs("crystal_move_loss");
+    if (!$value$plusargs("require_moves=%d", require_moves)) require_moves = 0;
+    bad_move_drop = $test$plusargs("bad_move_drop");
+    bad_crystal_band = $test$plusargs("bad_crystal_band");
     late_lane = -1;
     late_crossings = 0.0;
     begin
@@ -2182,6 +2192,106 @@ module tb_top;
       bx_last = -1;
     end
 
+  // COUNTER MOVES ON THE CRYSTAL
+  // While the crystal is held the count is followed cycle by cycle against
+  // a free count of two processing cycles per crossing, started at its first
+  // step after the configuration. A change of the difference is a move of
+  // the count by that many crossings. A move by one crossing shifts the
+  // releases and the output frames with it, and with +crystal_move_loss it
+  // may cost the one event that it overruns.
+  real move_time [$];
+  int  move_size [$];
+  bit  move_applied [$];                 // taken into the output grid
+  int  move_event [$];                   // event lost or wrong at the move, or -1
+  bit  count_known = 1'b0;
+  int  count_base;
+  int  count_offset;
+  int  count_last = -1;
+  longint count_cycle;
+  int  move_losses = 0;
+
+  always @(posedge dut.clk_proc) begin
+    if (!crystal_held || config_done < 0.0 || dut.rst_proc !== 1'b0) begin
+      count_known = 1'b0;
+    end else if (!count_known) begin
+      if (count_last >= 0 && int'(dut.bx) == (count_last + 1) % ORBIT) begin
+        count_known = 1'b1;
+        count_cycle = 0;
+        count_base = int'(dut.bx);
+        count_offset = 0;
+      end
+    end else begin
+      int difference;
+      count_cycle++;
+      difference = (int'(dut.bx) - count_base - int'(count_cycle / 2)) % ORBIT;
+      if (difference < 0) difference += ORBIT;
+      if (difference >= ORBIT / 2) difference -= ORBIT;
+      if (difference != count_offset) begin
+        move_time.push_back($realtime);
+        move_size.push_back(difference - count_offset);
+        move_applied.push_back(1'b0);
+        move_event.push_back(-1);
+        $display("COUNTER %0.3f us: the count moved by %0d crossings on the crystal", $realtime / 1.0e6,
+                 difference - count_offset);
+        count_offset = difference;
+      end
+    end
+    count_last = dut.rst_proc === 1'b0 ? int'(dut.bx) : -1;
+  end
+
+  function automatic int moves_in_events();
+    int count;
+    count = 0;
+    for (int index = 0; index < move_time.size(); index++)
+      if (move_by_one(index) && move_time[index] > event_first[0] && move_time[index] < event_last[events - 1])
+        count++;
+    return count;
+  endfunction
+
+  // Names a move of the count within two frames of an output slot, for the messages
+  function automatic string move_note(real slot_start);
+    for (int index = move_time.size() - 1; index >= 0; index--)
+      if (magnitude(move_time[index] - slot_start) < 2.0 * 26.0 * CROSSING)
+        return $sformatf(", %0.1f crossings from a move of the count by %0d crossings at %0.3f us",
+                         magnitude(slot_start - move_time[index]) / CROSSING, move_size[index],
+                         move_time[index] / 1.0e6);
+    return "";
+  endfunction
+
+  function automatic bit move_by_one(int index);
+    return move_size[index] == 1 || move_size[index] == -1;
+  endfunction
+
+  // The move comes in the crossing after a ring 0 release, so it can
+  // overrun the event released before it, that one or the next.
+  function automatic bit near_move(int index, real release_time);
+    return magnitude(move_time[index] - release_time) < 1.5 * 26.0 * CROSSING;
+  endfunction
+
+  // With +crystal_move_loss an event lost or wrong on the held crystal is
+  // taken as the one of a nearby move of one crossing, once per move. A
+  // second event at the same move fails here, and an event far from any
+  // move is left to the other checks.
+  function automatic bit move_excuse(int event_index, string where, string what);
+    real release_time;
+    if (!crystal_move_loss || !crystal_held) return 1'b0;
+    release_time = output_estimate(event_index) - (OUTPUT_DELAY + T_OUT) * CROSSING;
+    for (int index = 0; index < move_time.size(); index++)
+      if (move_by_one(index) && near_move(index, release_time) && move_event[index] < 0) begin
+        move_event[index] = event_index;
+        move_losses++;
+        $display("MOVE %s %s at the move of the count at %0.3f us", where, what, move_time[index] / 1.0e6);
+        return 1'b1;
+      end
+    for (int index = 0; index < move_time.size(); index++)
+      if (move_by_one(index) && near_move(index, release_time)) begin
+        fail($sformatf("%s %s, a second event lost or wrong at the move of the count at %0.3f us after event %0d",
+                       where, what, move_time[index] / 1.0e6, move_event[index]));
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   initial begin : crystal_status
     bit done;
     int unlocked;
@@ -2249,6 +2359,45 @@ module tb_top;
     return bit_time(late_lane, longint'(frame) * FRAME_BITS + 12) + (T_IN + 1.0) * CROSSING;
   endfunction
 
+  // A relock interrupts the count. A frame of the late lane counts for
+  // certain only when no lane was unlocked and no processing reset or clock
+  // fault came from one frame before its verdict to three frames after, and
+  // it can count only when the lane was locked at some point of the verdict.
+  // Any other lane may count only frames near such a disturbance, because
+  // the schedule restarts there.
+  function automatic bit window_clear_of(real from, real to, real first, real last);
+    return !overlaps(from - 26.0 * CROSSING, to + 3.0 * 26.0 * CROSSING, first, last);
+  endfunction
+
+  function automatic void window_bounds(input int lane, input int first_frame, input int end_frame,
+                                        output int low, output int high);
+    low = 0;
+    high = 0;
+    for (int frame = first_frame; frame < end_frame; frame++) begin
+      real first;
+      real last;
+      bit  clear;
+      bit  locked;
+      first = verdict_start(frame);
+      last = bit_time(lane, longint'(frame) * FRAME_BITS + 12) + (T_IN + 1.0) * CROSSING;
+      clear = fault_time < 0.0 || window_clear_of(fault_time, fault_time + 26.0 * CROSSING, first, last);
+      for (int index = 0; index < proc_reset_start.size(); index++)
+        if (!window_clear_of(proc_reset_start[index], proc_reset_end[index], first, last)) clear = 1'b0;
+      for (int other = 0; other < lane_count; other++)
+        for (int index = 0; index < unlocked_start[other].size(); index++)
+          if (!window_clear_of(unlocked_start[other][index], unlocked_end[other][index], first, last)) clear = 1'b0;
+      locked = 1'b1;
+      for (int index = 0; index < unlocked_start[lane].size(); index++)
+        if (unlocked_start[lane][index] <= first && unlocked_end[lane][index] >= last) locked = 1'b0;
+      if (lane == late_lane) begin
+        if (clear) low++;
+        if (locked) high++;
+      end else if (!clear && locked) begin
+        high++;
+      end
+    end
+  endfunction
+
   task automatic hold_missing(input int lane, input int first_frame, input int frames);
     for (int frame = first_frame; frame < first_frame + frames; frame++)
       present_missing(bit_time(lane, longint'(frame) * FRAME_BITS + 12), lane, $sformatf("frame %0d", frame));
@@ -2262,6 +2411,7 @@ module tb_top;
     int          counted_from;
     int          tail_frame;
     int          expected_count;
+    int          possible_count;
     bit          done;
     logic [31:0] side_base;
     logic [31:0] other_base;
@@ -2315,9 +2465,12 @@ module tb_top;
         wait_until(bit_time(late_lane, longint'(tail_frame) * FRAME_BITS + 12));
         freeze_lane(late_lane);
         #(3.0 * 26.0 * CROSSING + CLEAR_SPAN);
-        expected_count = tail_frame - counted_from;
-        // bad input for the window counter check: one frame more expected
-        if (bad_window_count) expected_count++;
+        window_bounds(late_lane, counted_from, tail_frame, expected_count, possible_count);
+        // bad input for the window counter check: one frame more expected than can have counted
+        if (bad_window_count) begin
+          expected_count = possible_count + 1;
+          possible_count = expected_count;
+        end
         host_claim();
         for (int side = 0; side < 2; side++) begin
           host.clear_operations(0);
@@ -2325,14 +2478,24 @@ module tb_top;
             host.add_read(0, (side == 0 ? 32'h0002_0000 : 32'h0003_0000) + 32'(16 * lane + 4));
           host_execute_until_done("WINDOW_ERRORS", 3, done);
           for (int lane = 0; lane < 16; lane++) begin
-            int want;
-            want = (16 * side + lane == late_lane) ? expected_count : 0;
-            if (done && host.result_data[0][lane] != 32'(want))
+            int low;
+            int high;
+            if (16 * side + lane == late_lane) begin
+              low = expected_count;
+              high = possible_count;
+            end else begin
+              window_bounds(16 * side + lane, counted_from, tail_frame, low, high);
+            end
+            if (done && low == high && host.result_data[0][lane] != 32'(low))
               fail($sformatf("lane %0d counted %0d frames outside the deskew window, %0d were", 16 * side + lane,
-                             host.result_data[0][lane], want));
+                             host.result_data[0][lane], low));
+            else if (done && (host.result_data[0][lane] < 32'(low) || host.result_data[0][lane] > 32'(high)))
+              fail($sformatf("lane %0d counted %0d frames outside the deskew window, %0d to %0d were",
+                             16 * side + lane, host.result_data[0][lane], low, high));
             if (16 * side + lane == late_lane)
-              $display("WINDOW lane %0d counted %0d frames outside the deskew window, %0d frames from %0d to %0d were",
-                       late_lane, host.result_data[0][lane], expected_count, counted_from, tail_frame - 1);
+              $display("WINDOW lane %0d counted %0d frames outside the deskew window, %0d to %0d of the frames from %0d to %0d were",
+                       late_lane, host.result_data[0][lane], expected_count, possible_count, counted_from,
+                       tail_frame - 1);
           end
         end
         host_release();
@@ -2978,6 +3141,8 @@ module tb_top;
           lane_end = bit_time(lane, longint'(frame + 1) * FRAME_BITS);
           lane_first[event_index * LANES + lane] = lane_start;
           lane_last[event_index * LANES + lane] = lane_end;
+          // the late lane misses the window by design and times no event
+          if (lane == late_lane) continue;
           if (lane_start < first) first = lane_start;
           if (lane_end > last) begin
             last = lane_end;
@@ -3227,6 +3392,9 @@ module tb_top;
   function automatic bit silence_allowed(real slot_start);
     real slot_end;
     slot_end = slot_start + 26.0 * CROSSING;
+    if (crystal_move_loss)
+      for (int index = 0; index < move_time.size(); index++)
+        if (move_by_one(index) && near_move(index, slot_start - (OUTPUT_DELAY + T_OUT) * CROSSING)) return 1'b1;
     // after a relock onto the crystal the old grid holds no slots
     if (!crystal_held && relocked_on_crystal(slot_start) && on_crystal(slot_start) && !bunch_grid_saved)
       return 1'b1;
@@ -3299,6 +3467,7 @@ module tb_top;
   int  off_grid_frames;
   int  silent_slots;
   int  differing_events;
+  int  drift_flagged_count = 0;
   int  extra_crc_events;
   string extra_crc_list = "";
   real latency_min;
@@ -3343,40 +3512,57 @@ module tb_top;
   endfunction
 
   // CRYSTAL LATENCY
-  // On the crystal the crossing in which ring 0 of the lowest-numbered
-  // locked lane reaches the deskew input counts as its label plus the
-  // arrival offset, which is LATENCY - 2 from power-up and the offset the
-  // lane showed on the bunch clock after that, so the release follows that
-  // ring 0 by 2 crossings from power-up. The frame is loaded OUTPUT_DELAY
-  // crossings after the release, T_out before its first bit. Ring 0 arrives
-  // after its own last bit and at most T_in later, so from power-up the
-  // first output bit leaves 8.33 to 11.83 crossings after the last bit of
-  // that lane's frame, plus the phase offset of the right side clock (0.08
-  // crossing). After events on the bunch clock the latency from the latest
-  // lane stays within a crossing of the one measured there, the crystal
-  // having another phase. The value must not change from event to event. The
-  // limit of 12 crossings from the latest lane is applied on the crystal
-  // with +crystal_limit.
+  // After a start on the crystal the release follows the latest ring 0 of
+  // the locked lanes by two crossings, and the frame is loaded OUTPUT_DELAY
+  // crossings after the release, T_out before its first bit. A ring 0
+  // reaches the deskew input after its own last bit and at most T_in later,
+  // so the first output bit leaves 8.33 to 11.83 crossings after the last
+  // bit of the latest lane that is not missing, plus the phase offset of the
+  // right side clock (0.08 crossing). The value must not change from event
+  // to event while the senders keep the crystal's rate. Senders on another
+  // oscillator move the count by a crossing at each slip, so then the value
+  // must stay within a band of one crossing plus the drift of that lane over
+  // the events judged. After events on the bunch clock the reference lane
+  // keeps the offset it had there, and the latency stays within a crossing
+  // of the one measured there from the same lanes, the crystal having
+  // another phase. The limit of 12 crossings is applied with
+  // +crystal_limit.
   real crystal_latency_first;
   bit  crystal_latency_known = 1'b0;
   real crystal_latency_min;
   real crystal_latency_max;
-  real crystal_last_bit_min;
-  real crystal_last_bit_max;
+  real crystal_wander_min;
+  real crystal_wander_max;
   int  crystal_checked = 0;
+  real bunch_present_latency;            // first event on the bunch clock, from its latest lane not missing
+  bit  bunch_present_known = 1'b0;
+
+  // Last bit of the latest lane that is not missing in the model
+  function automatic real present_last(int event_index, output int latest);
+    real last;
+    latest = -1;
+    last = -OPEN;
+    for (int lane = 0; lane < lane_count; lane++)
+      if (!event_missing[event_index][lane] && lane_last[event_index * LANES + lane] > last) begin
+        last = lane_last[event_index * LANES + lane];
+        latest = lane;
+      end
+    return last;
+  endfunction
 
   function automatic void check_crystal_latency(int event_index, real start, string where);
-    int  reference;
+    int  latest;
     real latency;
-    real last_bit;
+    real wander;
     real low;
     real high;
-    reference = -1;
-    for (int lane = 0; lane < lane_count && reference < 0; lane++)
-      if (!event_missing[event_index][lane]) reference = lane;
-    if (reference < 0) return;
-    latency = start - lane_last[event_index * LANES + reference];
-    last_bit = start - event_last[event_index];
+    real band;
+    bit  drifting;
+    latency = start - present_last(event_index, latest);
+    if (latest < 0) return;
+    wander = lane_last[event_index * LANES + latest] -
+             nominal_bit_time(latest, longint'(warmup_frames + event_index + 1) * FRAME_BITS);
+    drifting = sender_ppm != 0.0 || drift_ppm != 0.0;
     low = (2.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
     high = (2.0 + OUTPUT_DELAY + T_OUT + T_IN - 25.0 + 0.08) * CROSSING + TOLERANCE;
     // bad input for the crystal latency check: the window of a LATENCY four higher
@@ -3389,29 +3575,37 @@ module tb_top;
       crystal_latency_first = latency;
       crystal_latency_min = latency;
       crystal_latency_max = latency;
-      crystal_last_bit_min = last_bit;
-      crystal_last_bit_max = last_bit;
-      $display("LATENCY first crystal event %0d: %0.1f ps (%0.3f crossings) from the last bit of lane %0d, %0.3f crossings from the last bit of the event",
-               event_index, latency, latency / CROSSING, reference, last_bit / CROSSING);
+      crystal_wander_min = wander;
+      crystal_wander_max = wander;
+      $display("LATENCY first crystal event %0d: %0.1f ps (%0.3f crossings) from the last bit of lane %0d, the latest lane not missing",
+               event_index, latency, latency / CROSSING, latest);
     end
     if (latency < crystal_latency_min) crystal_latency_min = latency;
     if (latency > crystal_latency_max) crystal_latency_max = latency;
-    if (last_bit < crystal_last_bit_min) crystal_last_bit_min = last_bit;
-    if (last_bit > crystal_last_bit_max) crystal_last_bit_max = last_bit;
-    if (magnitude(latency - crystal_latency_first) > TOLERANCE)
+    if (wander < crystal_wander_min) crystal_wander_min = wander;
+    if (wander > crystal_wander_max) crystal_wander_max = wander;
+
+    // bad input for the band: no crossing and no drift allowed
+    band = (bad_crystal_band ? 0.0 : CROSSING + crystal_wander_max - crystal_wander_min) + TOLERANCE;
+    if (!drifting && magnitude(latency - crystal_latency_first) > TOLERANCE)
       fail($sformatf("%s on the crystal leaves %0.1f ps after the last bit of lane %0d, the first crystal event %0.1f ps",
-                     where, latency, reference, crystal_latency_first));
-    if (latency_known) begin
-      if (magnitude(last_bit - latency_first) > CROSSING)
+                     where, latency, latest, crystal_latency_first));
+    else if (drifting && crystal_latency_max - crystal_latency_min > band)
+      fail($sformatf("%s on the crystal leaves %0.3f crossings after the last bit of lane %0d, the events so far span %0.3f to %0.3f, outside the band of %0.3f crossings that the drift allows",
+                     where, latency / CROSSING, latest, crystal_latency_min / CROSSING,
+                     crystal_latency_max / CROSSING, band / CROSSING));
+
+    if (bunch_present_known) begin
+      if (magnitude(latency - bunch_present_latency) > CROSSING)
         fail($sformatf("%s on the crystal has a latency of %0.3f crossings, more than a crossing from %0.3f on the bunch clock",
-                       where, last_bit / CROSSING, latency_first / CROSSING));
+                       where, latency / CROSSING, bunch_present_latency / CROSSING));
     end else if (latency < low || latency > high) begin
-      fail($sformatf("%s on the crystal leaves %0.3f crossings after the last bit of lane %0d, outside %0.2f to %0.2f for LATENCY %0d",
-                     where, latency / CROSSING, reference, low / CROSSING, high / CROSSING, latency_setting));
+      fail($sformatf("%s on the crystal leaves %0.3f crossings after the last bit of lane %0d, outside %0.2f to %0.2f",
+                     where, latency / CROSSING, latest, low / CROSSING, high / CROSSING));
     end
-    if (crystal_limit && last_bit > latency_limit * CROSSING)
+    if (crystal_limit && latency > latency_limit * CROSSING)
       fail($sformatf("%s on the crystal has a latency of %0.3f crossings, above the limit of %0.1f", where,
-                     last_bit / CROSSING, latency_limit));
+                     latency / CROSSING, latency_limit));
   endfunction
 
   // One verdict per event, whether its frame arrived or not. Every rule is
@@ -3423,6 +3617,7 @@ module tb_top;
     bit           exact;
     bit           affected;
     bit           show_difference;
+    bit           drift_flagged;
     real          latency;
     logic [311:0] dark_expected [PAIRS];
     logic [31:0]  candidate_word;
@@ -3447,6 +3642,17 @@ module tb_top;
     // good, and an event that could not leave before that is absent.
     if (!present && output_estimate(event_index) + 26.0 * CROSSING > outputs_stopped) begin
       absent_count++;
+      return;
+    end
+
+    if (!present && move_excuse(event_index, where, "is missing")) begin
+      absent_count++;
+      return;
+    end
+
+    // an event compared on the crystal must come out like any clean one
+    if (!present && crystal_strict(event_index)) begin
+      fail($sformatf("%s is missing from the output on the crystal", where));
       return;
     end
 
@@ -3484,9 +3690,21 @@ module tb_top;
     // either. A drifting sender loses or gains a sample at each wrap of
     // its receiver, and that frame must be flagged as a CRC error, with no
     // lane out of lock.
+    // A sender off the local clock costs its lane a frame at some moves of
+    // the receiver by a unit interval, which the link receiver flags as a CRC
+    // error. With +sender_ppm such an event may differ from the model when it
+    // carries flag bit 2 and no lane is missing.
+    drift_flagged = sender_ppm != 0.0 && !exact && affected && flags[2] && !flags[4];
+    if (drift_flagged) drift_flagged_count++;
+
     show_difference = 1'b0;
     if (crystal && !flags[1])
       fail($sformatf("%s left after the clock loss mark without flag bit 1, flags %03h", where, flags));
+    if (!exact && !drift_flagged && class_now == CLEAN &&
+        move_excuse(event_index, where, $sformatf("differs from the model, flags %03h", flags))) begin
+      affected_count++;
+      return;
+    end
     if (class_now == HIT && !affected)
       fail($sformatf("%s overlaps a disturbance but does not carry the affected bit", where));
     else if (class_now == NEAR && !exact && !affected) begin
@@ -3495,7 +3713,7 @@ module tb_top;
     end else if (event_drifting[event_index] && !exact && !(affected && flags[2] && !flags[4])) begin
       fail($sformatf("%s was sent during the drift and differs from the model with flags %03h", where, flags));
       show_difference = 1'b1;
-    end else if (class_now == CLEAN && !exact)
+    end else if (class_now == CLEAN && !exact && !drift_flagged)
       show_difference = 1'b1;
 
     if (show_difference) begin
@@ -3549,13 +3767,16 @@ module tb_top;
     event_output[event_index * 13 + 12] = {20'd0, flags};
 
     // Latency from the last bit on the latest lane, on every event that
-    // passed through untouched. On the crystal it is counted from the
-    // lowest-numbered locked lane instead.
+    // passed through untouched. On the crystal lanes missing in the model
+    // do not count.
     if (exact && class_now != HIT && crystal_strict(event_index)) begin
       check_crystal_latency(event_index, start, where);
     end else if (exact && class_now != HIT) begin
       latency = start - event_last[event_index];
       if (!latency_known) begin
+        int latest;
+        bunch_present_latency = start - present_last(event_index, latest);
+        bunch_present_known = latest >= 0;
         latency_first = latency;
         latency_known = 1'b1;
         latency_min = latency;
@@ -3574,6 +3795,8 @@ module tb_top;
   endfunction
 
   // GRID ON THE CRYSTAL
+  real grid_set_time;
+  bit  crystal_unmatched = 1'b0;          // a compared event found no frame on the crystal
   bit  crystal_grid = 1'b0;               // taken once in a run that compares the crystal events
   bit  bunch_grid_saved = 1'b0;
   real bunch_grid_start;
@@ -3615,6 +3838,18 @@ module tb_top;
     if (!last && grid_known && shift_output_event >= 0 &&
         start >= grid_start + real'(shift_output_event - grid_event) * 26.0 * CROSSING)
       start += UI;
+    // bad input for the move allowance: the frames of the events near the first move thrown away
+    if (!last && grid_known && bad_move_drop)
+      for (int index = 0; index < move_time.size(); index++)
+        if (move_by_one(index) && move_time[index] > grid_set_time) begin
+          for (int candidate = next_event; candidate < events && candidate < next_event + 4; candidate++)
+            if (event_crossing[candidate] == int'(frame_word(frames[0], 8)) &&
+                near_move(index, output_estimate(candidate) - (OUTPUT_DELAY + T_OUT) * CROSSING)) begin
+              $display("MOVE %0.3f us: bad input, the frame of event %0d thrown away", $realtime / 1.0e6, candidate);
+              return;
+            end
+          break;
+        end
 
     if (last) judged_until = events;
     else begin
@@ -3638,6 +3873,9 @@ module tb_top;
         for (int candidate = next_event; candidate < events && candidate < next_event + 4 && !matched; candidate++)
           if (event_crossing[candidate] == crossing && event_last[candidate] > 0.0 && start > event_last[candidate]) begin
             grid_known = 1'b1;
+            grid_set_time = start;
+            for (int index = 0; index < move_time.size(); index++)
+              if (move_time[index] < start - 40.0 * CROSSING) move_applied[index] = 1'b1;
             grid_start = start;
             grid_event = candidate;
             last_slot = 0;
@@ -3693,6 +3931,24 @@ module tb_top;
           $display("GRID %0.3f us: back on the grid of the bunch clock", $realtime / 1.0e6);
         end
 
+        // A move of the count by one crossing on the held crystal shifts the
+        // releases, so the first frame that shows the shift takes the grid
+        // with it.
+        if (crystal_held) begin
+          real shift;
+          shift = 0.0;
+          for (int index = 0; index < move_time.size(); index++)
+            if (!move_applied[index] && move_by_one(index) && move_time[index] < start)
+              shift -= real'(move_size[index]) * CROSSING;
+          slot = int'($floor((start - grid_start) / (26.0 * CROSSING) + 0.5));
+          if (shift != 0.0 && magnitude(start - grid_start - real'(slot) * 26.0 * CROSSING - shift) <= TOLERANCE) begin
+            for (int index = 0; index < move_time.size(); index++)
+              if (!move_applied[index] && move_by_one(index) && move_time[index] < start) move_applied[index] = 1'b1;
+            grid_start += shift;
+            $display("GRID %0.3f us: the output grid moves by %0.0f ps with the count", $realtime / 1.0e6, shift);
+          end
+        end
+
         slot = int'($floor((start - grid_start) / (26.0 * CROSSING) + 0.5));
         on_grid = magnitude(start - grid_start - real'(slot) * 26.0 * CROSSING) <=
                   (on_crystal(start) ? 0.75 * CROSSING : TOLERANCE);
@@ -3718,6 +3974,14 @@ module tb_top;
             if (off_grid_frames <= 3 || show_frames)
               $display("GRID %0.3f us: frame on the crystal with crossing %0d and flags %03h matches no event yet",
                        $realtime / 1.0e6, crossing, flags);
+            // Reported once, when a compared event is a frame overdue,
+            // because the events are only judged when a frame carries one.
+            for (int candidate = next_event; candidate < events && crystal_exact && !crystal_unmatched; candidate++)
+              if (crystal_strict(candidate) && start > output_estimate(candidate) + 26.0 * CROSSING) begin
+                crystal_unmatched = 1'b1;
+                fail($sformatf("event %0d (crossing %0d) is overdue on the crystal, the frame at %0.1f ps carries crossing %0d, flags %03h and missing lanes %08h",
+                               candidate, event_crossing[candidate], start, crossing, flags, lane_mask_of(frames, 11)));
+              end
           end else begin
             if (event_index >= next_event && event_index < events && event_crossing[event_index] == crossing)
               fail($sformatf("event %0d (crossing %0d) left %0.1f ps away from its slot, the latency changed",
@@ -3735,7 +3999,8 @@ module tb_top;
             slot_start = grid_start + real'(empty) * 26.0 * CROSSING;
             silent_slots++;
             if (!silence_allowed(slot_start))
-              fail($sformatf("no output frame at %0.1f ps, the pairs stopped sending", slot_start));
+              fail($sformatf("no output frame at %0.1f ps, the pairs stopped sending%s", slot_start,
+                             move_note(slot_start)));
           end
           if (slot > last_slot) last_slot = slot;
 
@@ -3848,9 +4113,10 @@ module tb_top;
 
     set_lane_timing();
     // With drift_ppm the even lanes run fast and the odd lanes slow from
-    // their first bit on, as senders on their own clocks would.
+    // their first bit on, as senders on their own clocks would. sender_ppm
+    // moves every sender alike, as one oscillator off the crystal.
     for (int lane = 0; lane < lane_count; lane++)
-      setup_lane(lane, 0, UI * (1.0 + (lane % 2 == 0 ? -drift_ppm : drift_ppm) * 1.0e-6), 0.0);
+      setup_lane(lane, 0, UI * (1.0 + (sender_ppm + (lane % 2 == 0 ? -drift_ppm : drift_ppm)) * 1.0e-6), 0.0);
     $display("SCENARIO %s: %0d events from %s, LATENCY %0d, skews %0d and %0d crossings, spread %s",
              scenario, events, set_dir, latency_setting, skew_left, skew_right, spread);
     begin
@@ -3906,6 +4172,9 @@ module tb_top;
     finish_lane_counters();
     finish_crystal();
     if (crystal_exact && crystal_checked == 0) fail("no event was judged on the crystal");
+    if (require_moves > 0 && moves_in_events() < require_moves)
+      fail($sformatf("the count moved by one crossing %0d times during the events, the scenario needs %0d",
+                     moves_in_events(), require_moves));
     host.report();
     if (host.errors != 0) fail($sformatf("the host found %0d errors in the board's Ethernet traffic", host.errors));
     if (config_done < 0.0) fail("the configuration over Ethernet did not finish");
@@ -3923,10 +4192,16 @@ module tb_top;
                latency_min / CROSSING, latency_max / CROSSING);
     if (crystal_exact)
       $display("SUMMARY %s: %0d events judged on the crystal", scenario, crystal_checked);
+    if (sender_ppm != 0.0)
+      $display("SUMMARY %s: %0d events differ from the model with a CRC error from the senders off the crystal",
+               scenario, drift_flagged_count);
     if (crystal_latency_known)
-      $display("LATENCY %s on the crystal: %0.3f to %0.3f crossings after the last bit of the reference lane, %0.3f to %0.3f after the last bit of the event",
+      $display("LATENCY %s on the crystal: %0.3f to %0.3f crossings after the last bit of the latest lane not missing, which drifted by %0.3f crossings",
                scenario, crystal_latency_min / CROSSING, crystal_latency_max / CROSSING,
-               crystal_last_bit_min / CROSSING, crystal_last_bit_max / CROSSING);
+               (crystal_wander_max - crystal_wander_min) / CROSSING);
+    if (crystal_held && move_time.size() > 0)
+      $display("SUMMARY %s: %0d moves of the count on the crystal after the configuration, %0d of one crossing during the events, %0d events lost or wrong at them",
+               scenario, move_time.size(), moves_in_events(), move_losses);
     $display("SIMULATED %0.3f us", $realtime / 1.0e6);
     // A failed run finishes normally too, so that Verilator writes its
     // coverage. run.sh takes the verdict from this line.

@@ -194,6 +194,14 @@ pass, fails the target.
   `relock_bc0_swap`, with the other start phases, passes.
 - `bad_divider_phase` fails as it must, but its first error is the affected
   bit that the unconfirmed gearing start sets, not the message it names.
+- `crystal_skew_power_up`, `crystal_lost_late_lane`, `crystal_slip_slow`
+  and `crystal_slip_fast` show the crystal-mode rules of the testbench note
+  failing on the RTL of commit f7d7dd6. After a start on the crystal
+  lanes 16 to 31, three crossings behind lane 0, are missing on every event.
+  After a clock loss with lane 0 outside the window, every frame on the
+  crystal misses lanes 1 to 31. A slip of the senders against the crystal
+  restarts the pipeline and loses events (one lost and one empty with slow
+  senders, six lost or wrong with fast ones, where at most one may go).
 
 ## Known issues
 
