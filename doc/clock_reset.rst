@@ -730,9 +730,12 @@ A switch to the crystal goes as follows:
    selects the crystal on the DCSC.
 #. The mark reaches the output side through a two-register synchronizer on
    ``sclk_r``, at most 110 ns (4.4 crossings) after the last bunch clock edge.
-   From then on the output side sets the affected bit (bit 31) of every
-   candidate word and flag bits 0 and 1 of every flags word that it has not
-   sent yet, and sends a CRC of the words it actually sends.
+   For the next 127 crossings (3.2 us) the output side sets the affected
+   bit (bit 31) of every candidate word and flag bits 0 and 1 of every flags
+   word that it has not sent yet, and sends a CRC of the words it actually
+   sends. That covers the events in flight until the PLL reset. Every later
+   event is processed with the crystal flag and leaves marked by the sorter,
+   so the side then forwards the framer's frames as they are.
 #. The link PLLs run on at their last rate for 1 us, and ``clock_gen`` keeps
    the gearing, the output pairs and the processing domain running through
    it although LOCK has fallen (Loss of lock above), so that the events

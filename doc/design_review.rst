@@ -9,8 +9,10 @@ Rows R1 to R11 come from that review, rows C1 to C3 from a second reading of
 the plan, and rows S1 to S5 were found while the specification was written.
 Rows F1 to F7 come from the same kind of review of the changed gearing start,
 rows V1 and V2 from a review of the rebuilt sorter, row M1 was found
-while the flash tests were written, and rows X1 to X5 come from a review of
-the crystal-mode numbering.
+while the flash tests were written, rows X1 to X5 come from a review of
+the crystal-mode numbering, and rows X6 to X9 from failures of that
+numbering with skewed lanes, a lane outside the window and slipping
+senders.
 
 The last column says what has been run and how it came out. "Planned"
 means the unit is not built yet and the test is only specified.
@@ -373,12 +375,12 @@ means the unit is not built yet and the test is only specified.
        reference lane on the crystal when it is the lowest-numbered locked
        lane, and the other 31 lanes then read missing (flagged) for as long
        as the board stays on the crystal.
-     - minor
-     - Not fixed. The reference is the lowest-numbered locked lane
-       regardless of the window; taking it from the lanes that were inside
-       the window in the last event is open.
-     - Shown in the deskew unit testbench with lane 0 delayed; no committed
-       test.
+     - major
+     - On the bunch clock the reference is the lowest-numbered lane taken in
+       the window for the last event, and the crystal keeps that lane while
+       it is locked (row X7).
+     - Top-level scenario ``crystal_lost_late_lane``, failing on the previous
+       design, passing.
    * - X3
      - The synchronizer of the clock source into the processing domain was
        reset to the crystal with ``rst_proc``. The count leaves its reset one
@@ -394,7 +396,8 @@ means the unit is not built yet and the test is only specified.
        clock is lost before the lower lane is measured again, the lanes
        later than the offset allows read missing on the crystal.
      - minor
-     - Not fixed, flagged events only.
+     - The lane and its measurement are stored together, and the crystal
+       uses the measurement only while the reference is that lane.
      - Worked by hand, no test.
    * - X5
      - One stray ring 0 of a lane that stopped being the reference, and one
@@ -403,3 +406,50 @@ means the unit is not built yet and the test is only specified.
      - minor
      - A change of the reference lane clears the count of stray ring 0s.
      - Worked by hand, no test.
+   * - X6
+     - From power-up on the crystal the release followed the lowest-numbered
+       locked lane's ring 0 by two crossings, so with lanes 16 to 31 three
+       crossings after lane 0 (``LATENCY`` 9) those lanes read missing on
+       every event.
+     - major
+     - The release follows by two crossings the latest ring 0 of any locked
+       lane in the 13 crossings after the reference lane's, measured on
+       every frame. The latency from the latest lane then spans 11.04 to
+       12.04 crossings over the sender phase, above the limit for about 4 %
+       of the phases (known issue).
+     - Top-level scenario ``crystal_skew_power_up``: every event equal to
+       the model with all 32 lanes; it still fails on its latency of 12.025
+       crossings and is a listed miss.
+   * - X7
+     - After a loss of the bunch clock with lane 0 17 crossings behind the
+       others, lane 0 became the reference on the crystal, and lanes 1 to 31
+       read missing on every event.
+     - major
+     - Rows X2 and X4. The lead of the release on the latest lane is
+       measured on the bunch clock with the reference lane and kept for the
+       crystal, so the latency stays within a crossing.
+     - Top-level scenario ``crystal_lost_late_lane``, passing.
+   * - X8
+     - Every slip of the senders against the crystal (at 100 ppm about once
+       in 10,000 crossings) moved the count and restarted deskew, sorter and
+       output framer, and five events were lost.
+     - major
+     - A numbering one crossing off moves the count after ring 8 of a
+       release without a restart. The output frames keep the old count for
+       26 crossings, and the framer alternates its hold registers on its own
+       toggle instead of ``bx[0]``.
+     - Top-level scenarios ``crystal_slip_slow`` (no event lost) and
+       ``crystal_slip_fast`` (one event lost at the move), both still listed
+       for latencies of 12.005 and 12.057 crossings; deskew unit scenario
+       ``crystal_slip``.
+   * - X9
+     - Found with X8: at a move of the framer's grid the output side lost
+       the framer's position, which the clock loss mark needs, and sent its
+       own frames until it had seen two alignment words again, so two
+       events were lost at every move even with slow senders.
+     - major
+     - The output side marks only in the first 127 crossings of the mark,
+       which covers the events in flight until the PLL reset, and then
+       forwards the framer's frames, which carry the crystal flag.
+     - Top-level scenario ``crystal_slip_slow`` and the clock switch
+       scenarios, passing.

@@ -113,10 +113,16 @@ derives a side crossing tick and a side phase of 0 to 2 from it.
 
 On the bunch clock a rising BC0 numbers the count. In crystal mode
 (``select_crystal`` through its synchronizer) BC0 is ignored and ``deskew``
-numbers the count instead with ``anchor``, a pulse in phase 0, and
-``anchor_bx``, the number of that crossing. Any numbering that moves the
-count raises ``bx_jump``, and ``proc_core`` then resets deskew, sorter and
-output framer for one cycle, two cycles later. ``desync`` from ``deskew``
+numbers the count instead with ``number``, a pulse in phase 0, and
+``number_bx``, the number of that crossing. A numbering one crossing off the
+count is kept as a pending move, which is made when ``deskew`` raises
+``move_safe`` after ring 8 of a release. For 26 crossings after it
+``shift_ahead`` or ``shift_behind`` tells ``output_framer`` to keep the old
+count. Any other numbering that moves the count raises ``bx_jump``, and
+``proc_core`` then resets deskew, sorter and output framer for one cycle,
+two cycles later. ``output_framer`` alternates the hold registers on a
+toggle of its own rather than on ``bx[0]``, so a renumbering never writes
+one register twice in a row. ``desync`` from ``deskew``
 does the same when the reference lane brings two ring 0s in a row with
 labels that are not the next of a crystal schedule, which happens when a
 lower lane locks and becomes the reference or the lane relocks on other
@@ -195,22 +201,29 @@ bundle, valid for one cycle in phase 0 of crossing ``N + LATENCY + 26``:
 ``event_flags_valid``, ``event_flags_bx`` (12), ``event_crc_mask`` (32),
 ``event_mismatch_mask`` (32), ``event_missing_mask`` (32).
 
-In crystal mode the schedule follows the reference lane, the lowest-numbered
-lane whose lane word has the locked bit. We keep it as a one-hot register,
-``locked & (~locked + 1)`` on the carry chain, loaded in every phase 0. Only a
-header of that lane starts the schedule. Each lane registers in phase 0 that
+In crystal mode the schedule follows the reference lane, kept as a one-hot
+register loaded in every phase 0. On the bunch clock it is
+``window_lane``, the lowest lane present in the last emitted event, and on
+the crystal ``pair_lane``, the lane of the last bunch-clock measurement,
+while they are locked. Otherwise it is the lowest locked lane,
+``locked & (~locked + 1)`` on the carry chain. Only a header of the reference
+lane starts a crystal schedule. A 4-bit count runs for 13 crossings after
+each ring 0 of the reference lane and keeps ``latest_gap``, the last count in
+which any locked lane showed a ring 0. Each lane registers in phase 0 that
 its ring 0 carries the next scheduled label (the match its acceptance uses
-anyway), and in phase 1 the reference lane's bit is picked and registered
-as ``anchor`` together with ``anchor_bx``, the last released event plus
-27 plus the arrival offset. On the bunch clock the same pick measures
-``arrival_offset``, the crossing of that ring 0 minus its label when it is
-below 64, over two cycles. The anchor uses it when it puts the release 1
-to 15 crossings after the arrival, and ``LATENCY - 2`` before the first
-measurement or otherwise. These registers have no reset, so they keep the
-lanes' offset through a switch and every later reset. Nothing of this sits
-on the acceptance path, which stays the critical path of the block. A
-schedule started on the bunch clock never gives an anchor, so the events in
-flight at a switch to the crystal still leave.
+anyway). When the reference lane's does, phase 1 stores
+``anchor_target``, the last released event plus ``LATENCY + 25``, which is
+the count of the next crossing for a release two crossings after that
+ring 0. Once ``latest_gap`` is known, ``number_bx`` is ``anchor_target``
+plus ``13 - latest_gap - E`` and names the crossing after. On the bunch
+clock the same pulse measures ``E`` as ``number_bx`` minus ``bx`` and stores
+it with the lane in ``pair_extra`` and ``pair_lane``. These registers and
+``window_lane`` have no reset, so they keep the measurement through a switch
+and every later reset. Nothing of this sits on the acceptance path, which
+stays the critical path of the block. A schedule started on the bunch clock
+never numbers the count, so the events in flight at a switch to the crystal
+still leave. ``move_safe`` is a pulse in the phase 1 after ring 8 of every
+release.
 
 Every lane reports a frame outside the window for one cycle on
 ``frame_outside``. ``deskew_window_count`` in ``proc_core`` keeps the 32
@@ -647,9 +660,11 @@ Port                 Width      Dir  Meaning
 ``lane_word`` (16x17), ``lane_strobe`` and ``parity_chosen``.
 
 ``bx_counter`` (``clk_proc``): inputs ``bc0`` (already through the input
-register), ``bc0_bx`` (12), ``crystal``, ``anchor``, ``anchor_bx`` (12);
-outputs ``bx`` (12), ``bx_phase``, ``bx_marker``, ``bx_strobe`` (phase 0),
-``bc0_error`` (pulse), ``bx_jump`` (pulse, the count moved).
+register), ``bc0_bx`` (12), ``crystal``, ``number``, ``number_bx`` (12),
+``move_safe``; outputs ``bx`` (12), ``bx_phase``, ``bx_marker``,
+``bx_strobe`` (phase 0), ``bc0_error`` (pulse), ``bx_jump`` (pulse, the count
+moved), ``shift_ahead`` and ``shift_behind`` (the output frames keep the
+count before a move).
 
 ``deskew`` (``clk_proc``): inputs ``lane_word`` (32x17), ``lane_strobe``,
 ``bx``, ``bx_strobe``, ``latency`` (12), ``crystal``; outputs
@@ -657,8 +672,8 @@ outputs ``bx`` (12), ``bx_phase``, ``bx_marker``, ``bx_strobe`` (phase 0),
 ``ring_tower`` (32x12) and the event flag bundle ``event_flags_valid``,
 ``event_flags_bx``, ``event_crc_mask``, ``event_mismatch_mask``,
 ``event_missing_mask``, plus ``schedule_running``, ``frame_outside`` (32),
-``anchor``, ``anchor_bx`` (12) and ``desync`` (pulse, a crystal schedule
-lost its reference lane).
+``number``, ``number_bx`` (12), ``move_safe`` and ``desync`` (pulse, a
+crystal schedule lost its reference lane).
 
 ``cluster_engine`` (``clk_proc``): inputs ``ring_strobe``, ``ring_valid``,
 ``ring_index``, ``ring_event``, ``ring_tower``, ``seed_threshold``,
@@ -673,7 +688,7 @@ bundle and ``crystal_flag``; outputs ``list_strobe``, ``list_event`` (12),
 ``list_missing_mask`` (32).
 
 ``output_framer`` (``clk_proc``): inputs the ``list_*`` bundle, ``bx``,
-``bx_strobe``, ``latency``; outputs ``out_hold_a`` (48), ``out_hold_b``
+``bx_strobe``, ``shift_ahead``, ``shift_behind``, ``latency``; outputs ``out_hold_a`` (48), ``out_hold_b``
 (48), ``out_parity``, ``late_error`` (a list that missed its load crossing).
 The 48 bits are pair 3 in bits 47-36 down to pair 0 in bits 11-0.
 
@@ -687,7 +702,11 @@ each synchronized inside; outputs ``oddr_data``
 registers ``oddr_data`` beside the ODDRX2F, which adds one side cycle
 (8.3 ns) between the output side and the pin.
 
-The output side applies the clock loss mark itself. It finds the word number
+The output side applies the clock loss mark itself, in the first 127
+crossings after the mark rises or the side starts (``mark_age``). Past that
+window every event carries the crystal flag from the sorter, and the side
+forwards the framer's frames unchanged, so a move of the framer's grid by one
+crossing on the crystal passes through whole. It finds the word number
 of the frame from the alignment word 0xBC5, seen on all four pairs in two
 frames 26 crossings apart, and until then it marks nothing. While the mark
 is set it sets bit 11 of word 0, bit 3 of word 2 and bit 7 of word 5 (bit 31

@@ -368,43 +368,72 @@ The processing domain is in crystal mode while the supervisor selects the
 crystal (``select_crystal`` through its synchronizer). The mark
 ``crystal_flag`` stays high longer, until the PLLs are steady again, so that
 the first BC0 after a return to the bunch clock is not lost. A free-running
-local orbit stands in for
-BC0, which neither numbers the crossing counter, nor counts in BC0_ERRORS,
-nor restarts the pipeline. The counter is numbered by the reference lane, the
-lowest-numbered lane whose lane words carry the locked bit, so that its
-ring 0 of label ``N`` reaches the deskew input in crossing
-``N + ARRIVAL_OFFSET``. ``ARRIVAL_OFFSET`` is the offset that the reference
-lane last showed on the bunch clock, so that release, output frame and word
-8 follow the crossing number as they did there and the latency stays the
-one the lanes had. After power-up, and whenever that offset would put the
-release outside 1 to 15 crossings after the arrival, ``ARRIVAL_OFFSET`` is
-``LATENCY - 2``: ring 0 is released two crossings after the reference
-lane's ring 0 arrives, and the latency from that lane's last bit is at most
-11.83 crossings. The rules that keep this consistent:
+local orbit stands in for BC0, which neither numbers the crossing counter, nor
+counts in BC0_ERRORS, nor restarts the pipeline. The lanes number the counter
+instead, so that the release follows their frames:
 
-- In crystal mode only a header of the reference lane starts the schedule.
-- A ring 0 numbers the counter only when its label is the next event of the
-  schedule, and only while that schedule was started in crystal mode. The
-  events already in the pipeline when the bunch clock is lost are therefore
-  sent before the PLL reset, with the mark.
-- A numbering that moves the counter restarts deskew, sorter and output
-  framer, as a moving BC0 does on the bunch clock. The events in flight are
-  lost, their slots carry empty frames, and the schedule starts again from
-  the next header of the reference lane.
-- A lane whose ring 0 arrives ``k`` crossings after the reference lane's
-  needs ``LATENCY >= ARRIVAL_OFFSET + k + 1``, so after power-up a lane
-  more than one crossing later than the reference lane is missing.
+- The reference lane is the lowest-numbered lane taken in the window for the
+  last event while on the bunch clock. On the crystal it is the lane last
+  measured on the bunch clock while that lane is locked, and otherwise the
+  lowest-numbered locked lane.
+- ``K`` (0 to 13) is the number of crossings from a ring 0 of the reference
+  lane at the deskew input to the last ring 0 of any locked lane in the 13
+  crossings after it, measured on every frame of the reference lane.
+- In crystal mode the counter is numbered from each ring 0 of the reference
+  lane that carries the next label of the schedule, so that the release
+  follows the latest of these ring 0s by ``2 + E`` crossings. ``E`` is 0
+  after power-up. On the bunch clock it is measured on the reference lane
+  as the release's lead on the latest ring 0, less 2, and it is used on the
+  crystal while the reference lane is the lane it was measured on, so that
+  the release and the latency stay where they were on the bunch clock.
+  ``K + E`` is at most 13.
+- Lane number and ``E`` are kept together through every reset after
+  power-up.
 
-The counter moves after the first start in crystal mode unless the offset
-still holds. It also moves when the reference lane slips a word against the
-crystal, because its senders run on another oscillator (at 100 ppm about
-once in 10,000 crossings), and when another lane that arrives in a different
-crossing becomes the reference lane. Each such move costs about three events.
-A reference lane whose ring 0 carries another label than the next of the
-schedule is missing like any other lane, and two such ring 0s in a row
-restart the pipeline, so that the next schedule starts from the reference
-lane's header. This happens when a lower lane locks and becomes the
-reference lane, or when the lane relocks on other labels.
+Word 8 and the release carry the labels, so on the crystal they follow the
+senders' crossing numbers. LATENCY plays no part in the latency on the
+crystal. The release is placed in whole crossings after a ring 0 reaches the
+deskew input, so the latency depends on where that arrival falls within a
+crossing. Over a sweep of the sender phase the latency from the last bit of
+the latest lane after power-up is 11.04 to 12.04 crossings, which is above
+the limit of 12 crossings for about 4 % of the phases. After a switch it stays
+within a crossing of the one on the bunch clock. Lanes that arrive more than 13 crossings after
+the reference lane, or more than ``13 - K - E`` crossings before it, are
+missing. In particular a lowest-numbered lane far from the others takes them
+out of the window after power-up on the crystal, because it is the reference.
+
+On the crystal the senders run on oscillators of their own, so their frames
+slip a crossing against the crystal, at 100 ppm about once in 10,000
+crossings. A numbering that is one crossing off the counter is such a slip,
+or ``K`` changing by one, and it moves the counter by that crossing without a
+restart. The move is made in the crossing after ring 8 of a release, when the
+frame of the event before has started and no lane holds a ring 0 of the next
+event. That is the next release, or the one after it when the numbering
+comes later, which happens when ``K + E`` is below 5. The output frames keep the old count for 26 more
+crossings. The release after the move follows the one before it by 27
+crossings when the senders are slower than the crystal, and no event is
+lost. With faster senders it follows by 25 crossings, which cuts the frame
+of the event before on the output pairs, so one event is lost per move. The
+latency then changes by one crossing at each move and follows the drift
+between moves.
+
+The other rules of crystal mode:
+
+- Only a header of the reference lane starts the schedule.
+- The counter is numbered only from a ring 0 whose label is the next event
+  of a schedule started in crystal mode. The events already in the pipeline
+  when the bunch clock is lost are therefore sent before the PLL reset,
+  with the mark.
+- A numbering more than one crossing off the counter, the first one after a
+  start among them, restarts deskew, sorter and output framer, as a moving
+  BC0 does on the bunch clock. The events in flight are lost, their slots
+  carry empty frames, and the schedule starts again from the next header of
+  the reference lane.
+- A reference lane whose ring 0 carries another label than the next of the
+  schedule is missing like any other lane, and two such ring 0s in a row
+  restart the pipeline, so that the next schedule starts from the reference
+  lane's header. This happens when the lane relocks on other labels, or when
+  another lane becomes the reference.
 
 Readout
 -------

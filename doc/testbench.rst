@@ -287,8 +287,8 @@ bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt).
 On the crystal the latency is measured from the last bit of the latest lane
 that is not missing in the model. After a start on the crystal the release
 follows the latest ring 0 of the locked lanes by two crossings, so the
-latency must lie within 8.33 to 11.83 crossings, plus 0.08 crossing for the
-phase of the right side clock. It must not change from event to event while
+latency must lie within 8.33 crossings (a ring 0 that reaches the deskew at
+once) and the 12.04 crossings that the specification gives. It must not change from event to event while
 the senders keep the crystal's rate. With ``sender_ppm`` or ``drift_ppm`` the
 count moves by a crossing at each slip, and the latency must then stay within
 a band of one crossing plus the drift of the latest lane over the events

@@ -22,6 +22,7 @@ module output_side (
   localparam int SETTLE = 4;     // crossings after the tick before the read choice
   localparam int MISSES = 4;     // parity misses before a new choice
   localparam int PIPE_SETTLE = 8; // crossings after a processing reset before its frames are used
+  localparam int MARK_WINDOW = 127; // crossings of own marking after the mark rises or the side starts
   localparam int ORBIT = 3564;
 
   // SIDE PHASE
@@ -156,7 +157,26 @@ module output_side (
       unconfirmed_sync <= {unconfirmed_sync[0], gear_unconfirmed};
     end
 
-  assign mark     = mark_sync[1];
+  // MARK WINDOW
+  // The side marks only the frames that leave in the first MARK_WINDOW
+  // crossings of a clock loss mark, which covers the events in flight until
+  // the PLL reset. Every later event is processed with the crystal flag and
+  // marked by the sorter. Past the window the side forwards the framer's
+  // frames unchanged, because the framer moves its grid by one crossing at
+  // a slip of the lanes on the crystal, and marks or own frames placed on
+  // the old grid would cut the frames around the move. Own frames, sent
+  // while the framer is not trusted, carry the mark for as long as it is set.
+  logic [6:0] mark_age;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      mark_age <= '0;
+    else if (!tick_aligned || !mark_sync[1])
+      mark_age <= '0;
+    else if (side_phase == 2'd2 && mark_age != 7'(MARK_WINDOW))
+      mark_age <= mark_age + 7'd1;
+
+  assign mark     = mark_sync[1] && mark_age != 7'(MARK_WINDOW);
   assign mark_any = mark || unconfirmed_sync[1];
 
   // PROCESSING STATE
@@ -390,6 +410,7 @@ module output_side (
   logic             frame_marked;
   logic             frame_marked_first;    // the mark was set at word 0
   logic             frame_partial;         // marked after a mark position left unmarked
+  logic             mark_frame;            // the frame being sent takes the mark
   logic             frame_started;         // the CRC has seen the frame from word 0
   logic [3:0][3:0]  nibble_out;
   logic [3:0][11:0] frame_crc;
@@ -397,14 +418,17 @@ module output_side (
   assign substitute = sending && word_position == 5'd25 && frame_started && (frame_marked || own) &&
                       !(own && !own_started);
 
+  // Own frames carry the mark for as long as it is set.
+  assign mark_frame = mark_any || (own && mark_sync[1]);
+
   always_comb begin
     mark_bits = '0;
-    if (mark_any && sending)
+    if (mark_frame && sending)
       case ({word_position, side_phase})
         {5'd0, 2'd0}: mark_bits = 4'b1000;
         {5'd2, 2'd2}: mark_bits = 4'b1000;
         {5'd5, 2'd1}: mark_bits = 4'b1000;
-        {5'd9, 2'd2}: mark_bits = mark ? 4'b0011 : 4'b0001;
+        {5'd9, 2'd2}: mark_bits = (mark || (own && mark_sync[1])) ? 4'b0011 : 4'b0001;
         default: ;
       endcase
   end
@@ -426,12 +450,12 @@ module output_side (
     end else if (word_position != 5'd25) begin
       if (word_position == 5'd0 && side_phase == 2'd0) begin
         frame_started      <= 1'b1;
-        frame_marked_first <= mark_any;
+        frame_marked_first <= mark_frame;
         frame_partial      <= 1'b0;
       end else if (mark_bits != '0 && !frame_marked_first) begin
         frame_partial <= 1'b1;
       end
-      frame_marked <= (word_position == 5'd0 && side_phase == 2'd0) ? mark_any : frame_marked || mark_any;
+      frame_marked <= (word_position == 5'd0 && side_phase == 2'd0) ? mark_frame : frame_marked || mark_frame;
     end
 
   // CRC OF THE NIBBLES SENT

@@ -1,18 +1,21 @@
-// Crossing counter of the processing domain, numbered by BC0 or, on the crystal, by the reference lane.
+// Crossing counter of the processing domain, numbered by BC0 or, on the crystal, by the lanes' arrivals.
 module bx_counter (
   input  logic        clk,
   input  logic        rst,
   input  logic        bc0,
   input  logic [11:0] bc0_bx,
-  input  logic        crystal,     // crystal mode, BC0 is ignored
-  input  logic        anchor,      // phase 0 pulse from deskew
-  input  logic [11:0] anchor_bx,   // number of the crossing of the anchor
+  input  logic        crystal,       // crystal mode, BC0 is ignored
+  input  logic        number,        // crystal numbering from deskew, phase 0
+  input  logic [11:0] number_bx,     // number of the crossing in progress
+  input  logic        move_safe,     // a pending move by one crossing may be taken
   output logic [11:0] bx,
   output logic        bx_phase,
   output logic        bx_marker,
   output logic        bx_strobe,
   output logic        bc0_error,
-  output logic        bx_jump      // the count was moved by a BC0
+  output logic        bx_jump,       // the count was moved by a BC0 or a crystal renumbering
+  output logic        shift_ahead,   // the count runs one ahead of the output frames
+  output logic        shift_behind   // the count runs one behind them
 );
 
   localparam int ORBIT = 3564;
@@ -20,6 +23,7 @@ module bx_counter (
   logic        bc0_last;
   logic        aligned;   // a BC0 has been seen since reset
   logic [11:0] bx_next;
+  logic [11:0] bx_ahead, bx_behind;
   logic        phase_next;
   logic        bc0_rise;
   logic [11:0] bc0_number;   // what the counter must hold after a BC0 edge
@@ -35,6 +39,9 @@ module bx_counter (
       bx_next = bx;
   end
 
+  assign bx_ahead  = (bx_next == 12'(ORBIT - 1)) ? 12'd0 : bx_next + 12'd1;
+  assign bx_behind = (bx_next == 12'd0) ? 12'(ORBIT - 1) : bx_next - 12'd1;
+
   assign bc0_rise = bc0 & ~bc0_last & ~crystal;
 
   // BC0 NUMBERING
@@ -48,10 +55,19 @@ module bx_counter (
   end
 
   // CRYSTAL NUMBERING
-  // On the crystal the deskew anchor stands in for BC0. It comes in phase 0
-  // and names the crossing in progress, so bx_next is that crossing here.
-  assign renumber   = bc0_rise || (crystal && anchor);
-  assign new_number = bc0_rise ? bc0_number : anchor_bx;
+  // On the crystal the deskew numbering stands in for BC0. A numbering one
+  // crossing off the count is a slip of the lanes against the crystal. It
+  // waits for move_safe and then moves the count without a restart, and the
+  // output frames keep the old count for 26 more crossings, until the frame
+  // of the last event released before the move has started.
+  logic crystal_move, move_pending, move_ahead;
+  logic [4:0] shift_time;
+  logic       shift_sign;
+
+  assign crystal_move = crystal && number && number_bx != bx_next
+                        && (number_bx == bx_ahead || number_bx == bx_behind);
+  assign renumber     = bc0_rise || (crystal && number && number_bx != bx_next && !crystal_move);
+  assign new_number   = bc0_rise ? bc0_number : number_bx;
 
   // ALIGNMENT
   // The phase is never moved. It starts with the reset, which clock_gen
@@ -59,14 +75,18 @@ module bx_counter (
   // late first BC0 leaves the side ticks and the handoff choices in place.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bc0_last  <= 1'b0;
-      aligned   <= 1'b0;
-      bx        <= 12'd0;
-      bx_phase  <= 1'b0;
-      bx_marker <= 1'b1;
-      bx_strobe <= 1'b1;
-      bc0_error <= 1'b0;
-      bx_jump   <= 1'b0;
+      bc0_last     <= 1'b0;
+      aligned      <= 1'b0;
+      bx           <= 12'd0;
+      bx_phase     <= 1'b0;
+      bx_marker    <= 1'b1;
+      bx_strobe    <= 1'b1;
+      bc0_error    <= 1'b0;
+      bx_jump      <= 1'b0;
+      move_pending <= 1'b0;
+      move_ahead   <= 1'b0;
+      shift_time   <= 5'd0;
+      shift_sign   <= 1'b0;
     end else begin
       bc0_last  <= bc0;
       bc0_error <= 1'b0;
@@ -75,8 +95,12 @@ module bx_counter (
       bx_phase  <= phase_next;
       bx_marker <= ~phase_next;
       bx_strobe <= ~phase_next;
+      if (bx_phase && shift_time != 5'd0)
+        shift_time <= shift_time - 5'd1;
+
       if (renumber) begin
-        bx <= new_number;
+        bx           <= new_number;
+        move_pending <= 1'b0;
         if (bc0_rise)
           aligned <= 1'b1;
         if (bx_next != new_number) begin
@@ -84,8 +108,22 @@ module bx_counter (
           if (aligned && bc0_rise)
             bc0_error <= 1'b1;
         end
+      end else if (crystal && number) begin
+        move_pending <= crystal_move;
+        move_ahead   <= number_bx == bx_ahead;
+      end else if (move_safe && move_pending) begin
+        bx           <= move_ahead ? bx_ahead : bx_behind;
+        move_pending <= 1'b0;
+        shift_time   <= 5'd26;
+        shift_sign   <= move_ahead;
       end
+
+      if (!crystal)
+        move_pending <= 1'b0;
     end
   end
+
+  assign shift_ahead  = shift_time != 5'd0 && shift_sign;
+  assign shift_behind = shift_time != 5'd0 && !shift_sign;
 
 endmodule

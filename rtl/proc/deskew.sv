@@ -25,8 +25,9 @@ module deskew (
   output logic [31:0]       frame_outside,      // per lane, one cycle per frame
 
   // crystal mode numbering, to bx_counter
-  output logic              anchor,
-  output logic [11:0]       anchor_bx,
+  output logic              number,      // number_bx names this crossing
+  output logic [11:0]       number_bx,
+  output logic              move_safe,   // a move of the count by one crossing harms no event now
   output logic              desync       // restart a crystal schedule that lost its reference lane
 );
 
@@ -107,9 +108,10 @@ module deskew (
 
   // CRYSTAL MODE STATE
   logic [31:0] lane_locked;
-  logic [31:0] reference;         // lowest-numbered locked lane, one-hot
+  logic [31:0] reference;         // one-hot
   logic [31:0] reference_last;    // the one before
   logic        reference_moved;   // they differ
+  logic        reference_paired;  // the reference is the lane measured on the bunch clock
   logic        crystal_schedule;  // the running schedule started in crystal mode
   logic        start_header;
 
@@ -464,83 +466,152 @@ module deskew (
     );
   end
 
-  // ARRIVAL OFFSET
-  // On the bunch clock the reference lane's ring 0 of label N arrives in
-  // crossing N + arrival_offset. Crystal mode keeps that offset, so a switch
-  // or a relock on the crystal leaves the release and the latency where they
-  // were. Until an offset has been measured, or when the measured one would
-  // put the release outside 1 to 15 crossings after the arrival, the offset
-  // is LATENCY - 2, so that the release follows the reference lane's ring 0
-  // by two crossings. The registers have no reset, so that the offset is kept
-  // through every reset after power-up. The measurement takes a cycle to
-  // register its inputs and one to compare, and anchor_step holds the sum for
-  // the anchor, to keep both off the release paths.
-  logic [12:0] arrival_raw;
-  logic [11:0] arrival_wrap;
-  logic [7:0]  arrival_gap;       // low bits only, a LATENCY above 127 is never usable
-
-  /* verilator lint_off PROCASSINIT */
-  logic        arrival_seen = 1'b0;
-  logic        arrival_known = 1'b0;
-  logic [11:0] arrival_bx = '0;
-  logic [11:0] arrival_event = '0;
-  logic [5:0]  arrival_offset = '0;
-  logic        arrival_usable = 1'b0;
-  logic [11:0] anchor_step = 12'(TMUX_PERIOD + 1);
-  /* verilator lint_on PROCASSINIT */
-
-  assign arrival_raw  = {1'b0, arrival_bx} - {1'b0, arrival_event};
-  assign arrival_wrap = arrival_raw[11:0] + (arrival_raw[12] ? 12'(ORBIT) : 12'd0);
-  assign arrival_gap  = {1'b0, latency_orbit[6:0]} - {2'd0, arrival_offset};
-
-  always_ff @(posedge clk) begin
-    arrival_seen  <= !phase0 && !crystal && !crystal_schedule && state == RUNNING && |(lane_anchor & reference);
-    arrival_bx    <= bx;
-    arrival_event <= next_event;
-    if (arrival_seen) begin
-      if (arrival_wrap < 12'd64) begin
-        arrival_offset <= arrival_wrap[5:0];
-        arrival_known  <= 1'b1;
-      end
-    end
-    arrival_usable <= arrival_known && latency_orbit[11:7] == 5'd0 && !arrival_gap[7] && arrival_gap != 8'd0
-                      && arrival_gap <= 8'd15;
-    if (arrival_usable)
-      anchor_step <= 12'(TMUX_PERIOD + 1) + {6'd0, arrival_offset};
-    else if (latency_orbit >= 12'd2)
-      anchor_step <= 12'(TMUX_PERIOD + 1 - 2) + latency_orbit;
-    else
-      anchor_step <= 12'(TMUX_PERIOD + 1);
-  end
-
-  // CRYSTAL MODE ANCHOR
-  // In crystal mode the crossing in which the reference lane's ring 0 of
-  // label N arrives must count as N + arrival_offset. The lane flags that
-  // ring 0 in phase 1, and the anchor names the following crossing in phase
-  // 0. A schedule started on the bunch clock gives no anchor, which lets the
-  // events in flight leave during a switch to the crystal.
+  // REFERENCE LANE
+  // On the bunch clock the reference is the lowest-numbered lane taken in
+  // the window for the last event. On the crystal it is the lane measured
+  // there while that lane is locked, and otherwise the lowest-numbered
+  // locked lane. These registers have no reset, so that the measurement is
+  // kept through the relock after a switch to the crystal.
   for (genvar p = 0; p < 32; p++) begin : g_locked
     assign lane_locked[p] = lane_word[p][16];
   end
 
+  logic [31:0] lowest_locked;
+  logic        paired_locked;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] window_lane = '0;     // lowest lane present in the last event, bunch clock
+  logic [31:0] pair_lane = '0;       // lane of the last bunch-clock measurement
+  logic [3:0]  pair_extra = '0;      // crossings the release followed the latest lane, less 2
+  /* verilator lint_on PROCASSINIT */
+
+  assign lowest_locked = lane_locked & (~lane_locked + 32'd1);
+  assign paired_locked = |(pair_lane & lane_locked);
+
+  always_ff @(posedge clk)
+    if (emit && !crystal && !crystal_schedule && |lane_present)
+      window_lane <= lane_present & (~lane_present + 32'd1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reference       <= '0;
-      reference_last  <= '0;
-      reference_moved <= 1'b0;
-      anchor          <= 1'b0;
-      anchor_bx <= 12'd0;
+      reference        <= '0;
+      reference_last   <= '0;
+      reference_moved  <= 1'b0;
+      reference_paired <= 1'b0;
     end else begin
       if (phase0 && lane_strobe) begin
-        reference      <= lane_locked & (~lane_locked + 32'd1);
-        reference_last <= reference;
+        if (crystal)
+          reference <= paired_locked ? pair_lane : lowest_locked;
+        else
+          reference <= |(window_lane & lane_locked) ? window_lane : lowest_locked;
+        reference_paired <= crystal && paired_locked;
+        reference_last   <= reference;
       end
       reference_moved <= reference != reference_last;
-      anchor <= !phase0 && crystal_schedule && |(lane_anchor & reference);
-      if (!phase0)
-        anchor_bx <= orbit_add(last_event, anchor_step);
     end
   end
+
+  // LATEST ARRIVAL
+  // latest_gap counts the crossings from a ring 0 of the reference lane to
+  // the last ring 0 of any locked lane in the 13 crossings after it.
+  logic [31:0] ring0_now;
+  logic        ring0_reference, ring0_any;
+  logic        gap_active, gap_done;
+  logic [3:0]  gap_count, gap_last, latest_gap;
+
+  for (genvar p = 0; p < 32; p++) begin : g_ring0
+    assign ring0_now[p] = lane_word[p][16] && lane_word[p][13:12] == 2'd2;
+  end
+
+  assign ring0_reference = |(ring0_now & reference);
+  assign ring0_any       = |ring0_now;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gap_active <= 1'b0;
+      gap_done   <= 1'b0;
+      gap_count  <= 4'd0;
+      gap_last   <= 4'd0;
+      latest_gap <= 4'd0;
+    end else begin
+      gap_done <= 1'b0;
+      if (phase0 && lane_strobe) begin
+        if (ring0_reference) begin
+          gap_active <= 1'b1;
+          gap_count  <= 4'd1;
+          gap_last   <= 4'd0;
+        end else if (gap_active) begin
+          gap_count <= gap_count + 4'd1;
+          if (ring0_any)
+            gap_last <= gap_count;
+          if (gap_count == 4'd13) begin
+            gap_active <= 1'b0;
+            gap_done   <= 1'b1;
+            latest_gap <= ring0_any ? 4'd13 : gap_last;
+          end
+        end
+      end
+    end
+  end
+
+  // NUMBERING
+  // anchor_target is what the count should read in the crossing after the
+  // reference lane's ring 0 of the next event, if the release followed that
+  // ring 0 by two crossings. Thirteen crossings later the latest arrival is
+  // known, and number_bx names the following crossing so that the release
+  // follows the latest ring 0 by two crossings, plus the extra crossings
+  // measured on the bunch clock when the reference is that lane.
+  logic        anchor_seen;
+  logic [11:0] anchor_target;
+  logic [4:0]  lead_sum;
+  logic [3:0]  lead_step;
+  logic [12:0] number_raw;
+  logic [11:0] number_gap;
+
+  assign lead_sum  = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
+  assign lead_step = (lead_sum > 5'd13) ? 4'd0 : 4'(5'd13 - lead_sum);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      anchor_seen   <= 1'b0;
+      anchor_target <= 12'd0;
+      number        <= 1'b0;
+      number_bx     <= 12'd0;
+      move_safe     <= 1'b0;
+    end else begin
+      number    <= 1'b0;
+      move_safe <= 1'b0;
+      if (!phase0) begin
+        if (sched_active && |(lane_anchor & reference)) begin
+          anchor_seen   <= 1'b1;
+          anchor_target <= orbit_add(last_event, latency_base);
+        end else if (|(lane_stray & reference)) begin
+          anchor_seen <= 1'b0;
+        end
+        if (gap_done && anchor_seen) begin
+          number      <= 1'b1;
+          number_bx   <= orbit_add(anchor_target, {8'd0, lead_step});
+          anchor_seen <= 1'b0;
+        end
+        // a move of the count is taken after ring 8 of a release, when the
+        // frame of the event before has started and no lane holds a ring 0
+        // of the next one
+        move_safe <= release_active && release_ring == 5'd8;
+      end
+    end
+  end
+
+  // BUNCH-CLOCK MEASUREMENT
+  // On the bunch clock the count is fixed by BC0, so number_gap is how many
+  // crossings beyond two the release followed the latest ring 0.
+  assign number_raw = {1'b0, number_bx} - {1'b0, bx};
+  assign number_gap = number_raw[11:0] + (number_raw[12] ? 12'(ORBIT) : 12'd0);
+
+  always_ff @(posedge clk)
+    if (phase0 && number && !crystal && !crystal_schedule && number_gap <= {8'd0, lead_step}) begin
+      pair_lane  <= reference;
+      pair_extra <= number_gap[3:0];
+    end
 
   // LOST REFERENCE
   // A crystal schedule is started by one reference lane, but the reference

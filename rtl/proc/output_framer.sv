@@ -13,6 +13,8 @@ module output_framer (
 
   input  logic [11:0]       bx,
   input  logic              bx_strobe,
+  input  logic              shift_ahead,    // the frames are due one crossing behind bx
+  input  logic              shift_behind,   // one crossing ahead of it
   input  logic [11:0]       latency,
 
   output logic [47:0]       out_hold_a,
@@ -84,10 +86,25 @@ module output_framer (
   // due_event is the event whose word 0 belongs to the next crossing. The
   // sums are formed in phase 0 and reduced modulo the orbit in phase 1, and
   // the result is used through the following crossing.
+  // After a move of the count on the crystal the frames keep the old count
+  // for a while, which the shift puts back.
   logic [11:0] delay_total;
   logic [13:0] due_sum, window_sum;
   logic [11:0] due_event;
   logic [11:0] window_last;      // event due EARLY_WINDOW crossings after due_event
+  logic [13:0] due_base, window_base;
+
+  always_comb begin
+    due_base    = 14'(2 + ORBIT);
+    window_base = 14'(2 + EARLY_WINDOW + ORBIT);
+    if (shift_ahead) begin
+      due_base    = 14'(1 + ORBIT);
+      window_base = 14'(1 + EARLY_WINDOW + ORBIT);
+    end else if (shift_behind) begin
+      due_base    = 14'(3 + ORBIT);
+      window_base = 14'(3 + EARLY_WINDOW + ORBIT);
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -98,8 +115,8 @@ module output_framer (
       window_last <= '0;
     end else begin
       delay_total <= orbit_mod(14'(latency) + 14'(OUTPUT_DELAY));
-      due_sum     <= 14'(bx) + 14'(2 + ORBIT) - 14'(delay_total);
-      window_sum  <= 14'(bx) + 14'(2 + EARLY_WINDOW + ORBIT) - 14'(delay_total);
+      due_sum     <= 14'(bx) + due_base - 14'(delay_total);
+      window_sum  <= 14'(bx) + window_base - 14'(delay_total);
       if (!bx_strobe) begin
         due_event   <= orbit_mod(due_sum);
         window_last <= orbit_mod(window_sum);
@@ -121,6 +138,8 @@ module output_framer (
   logic [11:0] frame_event, frame_flags;
   logic [31:0] frame_crc_mask, frame_missing_mask;
   logic [11:0] empty_start;      // crossing before the empty frame's word 0
+  logic [13:0] empty_base;
+  logic        grid_odd;         // bx[0] while the count is not renumbered
   logic [13:0] empty_sum;
   logic [11:0] empty_event;
 
@@ -202,7 +221,7 @@ module output_framer (
 
   assign early_word = (start_list || word_next == 5'd0) ? 5'd0 : word_next;
   assign early_list = start_list || (frame_list && word_next != 5'd0);
-  assign write_b    = ~bx[0];    // crossing c+1 even: A, odd: B
+  assign write_b    = ~grid_odd;    // crossing c+1 even: A, odd: B
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -223,14 +242,22 @@ module output_framer (
   // crossing count and the senders' numbering alone, so the empty frames
   // after it stay on the grid of the event frames and the output side can
   // hand back from its own frames without cutting one.
+  // The A/B alternation follows the crossings and not bx[0], so that a
+  // renumbering of the count never writes one register twice in a row.
   always_ff @(posedge clk or posedge rst_grid) begin
     if (rst_grid) begin
       word_next   <= '0;
       empty_start <= '0;
+      empty_base  <= 14'(1 + ORBIT);
+      grid_odd    <= 1'b0;
     end else if (bx_strobe) begin
       word_next <= (early_word == 5'(FRAME_WORDS - 1)) ? 5'd0 : early_word + 5'd1;
-      if (!start_list && word_next == 5'd0)
+      if (!start_list && word_next == 5'd0) begin
         empty_start <= bx;
+        empty_base  <= due_base - 14'd1;
+      end
+    end else begin
+      grid_odd <= ~grid_odd;
     end
   end
 
@@ -241,7 +268,7 @@ module output_framer (
       empty_sum   <= '0;
       empty_event <= '0;
     end else begin
-      empty_sum   <= 14'(empty_start) + 14'(1 + ORBIT) - 14'(delay_total);
+      empty_sum   <= 14'(empty_start) + empty_base - 14'(delay_total);
       empty_event <= orbit_mod(empty_sum);
     end
   end
@@ -266,7 +293,7 @@ module output_framer (
         logic [11:0] current;
         logic [11:0] crc_next;
         logic [3:0]  nibble;
-        current  = bx[0] ? out_hold_b[12*k +: 12] : out_hold_a[12*k +: 12];
+        current  = grid_odd ? out_hold_b[12*k +: 12] : out_hold_a[12*k +: 12];
         crc_next = crc12_word((late_word == 5'd0) ? CRC12_INIT : crc[k], current);
         crc[k]  <= crc_next;
         word = next_word[k];

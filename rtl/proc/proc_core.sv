@@ -78,22 +78,24 @@ module proc_core (
 
   // CROSSING COUNTER
   logic        bx_phase, bx_strobe, bx_jump;
-  logic        anchor, desync;
-  logic [11:0] anchor_bx;
+  logic        number, move_safe, desync;
+  logic [11:0] number_bx;
+  logic        shift_ahead, shift_behind;
 
   // The sides take their crossing from clock_gen, so bx_marker is not used.
   /* verilator lint_off PINCONNECTEMPTY */
   bx_counter u_bx_counter (
     .clk, .rst (rst_count),
-    .bc0, .bc0_bx, .crystal (crystal_source), .anchor, .anchor_bx,
-    .bx, .bx_phase, .bx_marker (), .bx_strobe, .bc0_error, .bx_jump
+    .bc0, .bc0_bx, .crystal (crystal_source), .number, .number_bx, .move_safe,
+    .bx, .bx_phase, .bx_marker (), .bx_strobe, .bc0_error, .bx_jump,
+    .shift_ahead, .shift_behind
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // PIPELINE RESTART
   // A renumbering that moves the counter (the first BC0 after a relock, one
-  // that disagrees, or on the crystal an anchor after a lock or a slip of the
-  // reference lane) invalidates every schedule taken from the old count, so
+  // that disagrees, or on the crystal a numbering more than a crossing off)
+  // invalidates every schedule taken from the old count, so
   // the deskew, the sorter and the output framer restart as after a
   // processing reset. The cluster engine keeps running, because its rows
   // carry their event and a reset would drop gain writes in flight.
@@ -169,7 +171,7 @@ module proc_core (
     .event_flags_valid, .event_flags_bx,
     .event_crc_mask, .event_mismatch_mask, .event_missing_mask,
     .schedule_running, .frame_outside,
-    .anchor, .anchor_bx, .desync
+    .number, .number_bx, .move_safe, .desync
   );
 
   // WINDOW COUNTS
@@ -271,7 +273,7 @@ module proc_core (
     .clk, .rst (rst_pipe), .rst_grid (rst_count),
     .list_strobe, .list_event, .list_cand, .list_flags,
     .list_crc_mask, .list_missing_mask,
-    .bx, .bx_strobe, .latency (release_latency),
+    .bx, .bx_strobe, .shift_ahead, .shift_behind, .latency (release_latency),
     .out_hold_a, .out_hold_b, .out_parity, .late_error
   );
 

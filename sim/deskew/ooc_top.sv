@@ -44,12 +44,13 @@ module deskew_ooc_top (
   logic [15:0][16:0] lane_word_l, lane_word_r;
   logic              lane_strobe_l, lane_strobe_r;
   logic [31:0]       frame_outside;
-  logic              anchor;
-  logic [11:0]       anchor_bx;
+  logic              number, move_safe;
+  logic [11:0]       number_bx;
+  logic              shift_ahead, shift_behind;
 
   bx_counter u_bx_counter (
-    .clk, .rst, .bc0, .bc0_bx, .crystal, .anchor, .anchor_bx,
-    .bx, .bx_phase, .bx_marker, .bx_strobe, .bc0_error
+    .clk, .rst, .bc0, .bc0_bx, .crystal, .number, .number_bx, .move_safe,
+    .bx, .bx_phase, .bx_marker, .bx_strobe, .bc0_error, .bx_jump (), .shift_ahead, .shift_behind
   );
 
   handoff_in u_handoff_l (
@@ -73,7 +74,7 @@ module deskew_ooc_top (
     .ring_strobe, .ring_valid, .ring_index, .ring_event, .ring_tower,
     .event_flags_valid, .event_flags_bx,
     .event_crc_mask, .event_mismatch_mask, .event_missing_mask,
-    .schedule_running, .frame_outside, .anchor, .anchor_bx, .desync
+    .schedule_running, .frame_outside, .number, .number_bx, .move_safe, .desync
   );
 
   deskew_window_count u_window_count (

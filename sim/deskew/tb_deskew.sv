@@ -68,8 +68,9 @@ module tb_deskew;
   logic [11:0]       bx;
   logic              bx_phase, bx_marker, bx_strobe, bc0_error, bx_jump;
   logic              crystal;
-  logic              anchor, desync;
-  logic [11:0]       anchor_bx;
+  logic              number, move_safe, desync;
+  logic [11:0]       number_bx;
+  logic              shift_ahead, shift_behind;
   logic              rst_desk = 1'b1;  // rst_proc, or the restart after a renumbering
   int                restart_wait = 0;  // cycles from a renumbering to the restart
 
@@ -104,8 +105,8 @@ module tb_deskew;
   assign crystal     = crystal_mode;
 
   bx_counter u_bx_counter (
-    .clk, .rst (rst_bx), .bc0, .bc0_bx, .crystal, .anchor, .anchor_bx,
-    .bx, .bx_phase, .bx_marker, .bx_strobe, .bc0_error, .bx_jump
+    .clk, .rst (rst_bx), .bc0, .bc0_bx, .crystal, .number, .number_bx, .move_safe,
+    .bx, .bx_phase, .bx_marker, .bx_strobe, .bc0_error, .bx_jump, .shift_ahead, .shift_behind
   );
 
   // A renumbering that moves the count restarts the deskew for one cycle,
@@ -138,7 +139,7 @@ module tb_deskew;
     .ring_strobe, .ring_valid, .ring_index, .ring_event, .ring_tower,
     .event_flags_valid, .event_flags_bx,
     .event_crc_mask, .event_mismatch_mask, .event_missing_mask,
-    .schedule_running, .frame_outside, .anchor, .anchor_bx, .desync
+    .schedule_running, .frame_outside, .number, .number_bx, .move_safe, .desync
   );
 
   deskew_window_count u_window_count (
@@ -407,6 +408,8 @@ module tb_deskew;
   int   ref_next;
   int   reference_lane;                 // lowest-numbered locked lane of the last crossing
   int   reference_arrival [int];        // crossing of the run of its ring 0, by label
+  int   ring0_arrivals [int][$];        // crossings of every locked lane's ring 0, by label
+  int   slip_lead [int];                // release lead of an event whose lanes slipped, -1 unchecked
   int   release_crossing [int];         // crossing of the run of each event's ring 0 release
   bit   exp_active;
   int   exp_ring, exp_event;
@@ -528,6 +531,8 @@ module tb_deskew;
         end
         if (p == lowest_locked && new_label >= 0)
           reference_arrival[new_label] = crossing;
+        if (new_label >= 0)
+          ring0_arrivals[new_label].push_back(crossing);
         label[p]        = new_label;
         pass_pending[p] = 1'b0;
         header_wait[p]  = 1'b0;
@@ -682,7 +687,8 @@ module tb_deskew;
       if (int'(ring_index) != exp_ring || int'(ring_event) != exp_event)
         fail($sformatf("released ring %0d of event %0d at crossing %0d, expected ring %0d of event %0d",
                        ring_index, ring_event, t, exp_ring, exp_event));
-      if (orbit(int'(ring_event) + latency_setting + int'(ring_index)) != t)
+      if (orbit(int'(ring_event) + latency_setting + int'(ring_index))
+          != (int'(ring_event) == moved_event ? orbit(t - moved_by + ORBIT) : t))
         fail($sformatf("ring %0d of event %0d released at crossing %0d", ring_index, ring_event, t));
       if (int'(ring_event) + latency_setting + int'(ring_index) >= ORBIT)
         wrapped_releases++;
@@ -725,7 +731,10 @@ module tb_deskew;
         fail($sformatf("flags of event %0d: bx %0d missing %08h crc %08h mismatch %08h, expected missing %08h crc %08h mismatch %08h",
                        emit_event, event_flags_bx, event_missing_mask, event_crc_mask,
                        event_mismatch_mask, missing, crc, mismatch));
-      if (orbit(emit_event + latency_setting + PERIOD) != t)
+      // an event in release when the count moved back leaves a crossing
+      // earlier on the new count
+      if (orbit(emit_event + latency_setting + PERIOD + ORBIT
+                - (emit_event == moved_event && moved_by < 0 ? 1 : 0)) != t)
         fail($sformatf("flags of event %0d at crossing %0d", emit_event, t));
       if (emitted_bx.size() > 0 && emit_event < emitted_bx[$])
         wrapped_events++;
@@ -767,6 +776,11 @@ module tb_deskew;
   // A BC0 rise numbers the first crossing that starts after the edge at
   // which the counter sees it; the phase itself never moves.
   int expected_bx = -1;
+  bit move_due = 1'b0;
+  int moved_by = 0;
+  int moved_event = -1;
+  int moves_seen = 0;
+  int moves_expected;
   bit counter_aligned = 1'b0;
   int bc0_errors_expected = 0;
   bit bc0_prev = 1'b0;
@@ -800,6 +814,20 @@ module tb_deskew;
         expected_bx  = int'(bx);
         jump_pending = 1'b0;
       end
+      // On the crystal a numbering one crossing off moves the count by that
+      // crossing after ring 8 of the next release, without a jump. The event
+      // still in release keeps the crossings of the old count.
+      if (!bx_phase && move_due) begin
+        move_due = 1'b0;
+        if (int'(bx) == orbit(expected_bx + 1) || int'(bx) == orbit(expected_bx + ORBIT - 1)) begin
+          moved_by    = int'(bx) == orbit(expected_bx + 1) ? 1 : -1;
+          moved_event = exp_event;
+          moves_seen++;
+          expected_bx = int'(bx);
+        end
+      end
+      if (!bx_phase && crystal_mode && move_safe && u_bx_counter.move_pending)
+        move_due = 1'b1;
       if (!bx_phase) begin
         if (rise_pending) begin
           if (expected_bx >= 0 && expected_bx != bc0_bx_setting)
@@ -852,6 +880,7 @@ module tb_deskew;
     slip_at              = -1;
     crystal_mode         = 1'b0;
     jumps_expected       = 0;
+    moves_expected       = 0;
 
     case (scenario)
       "skew0":  ;
@@ -976,7 +1005,6 @@ module tb_deskew;
           unlock_lane   = 0;
           unlock_first  = 8;
           unlock_last   = 10;
-          jumps_expected = 3;
         end
         if (scenario == "crystal_slip") begin
           // every lane gains a crossing before frame 11 and loses one before frame 21
@@ -985,7 +1013,7 @@ module tb_deskew;
             shift_lane.push_back(p); shift_word.push_back(26 * 10 + 25); shift_amount.push_back(1);
             shift_lane.push_back(p); shift_word.push_back(26 * 20 + 25); shift_amount.push_back(-1);
           end
-          jumps_expected = 3;
+          moves_expected = 2;
         end
       end
       default: begin
@@ -1135,28 +1163,29 @@ module tb_deskew;
         expect_clean_events(3, frames_total - 2, 0);
       end
       "crystal_switch": begin
-        expect_clean_events(2, 6, 0);
-        expect_event(9, 32'haaaa_aaa9, 0, 0);
-        expect_event(10, 32'h1, 0, 0);
-        expect_clean_events(13, frames_total - 2, 0);
-        // Frame 7 has left before the restart, because the release follows
-        // the reference lane's ring 0 by two crossings; only its absence
-        // from the lost list is relaxed, its content is not checked.
-        lost = '{8, 11, 12};
-        foreach (lost[i])
-          if (emission_of(lost[i]) >= 0)
-            fail($sformatf("frame %0d released across a change of the reference lane", lost[i]));
+        // Lane 1 is as late as the latest lanes, so the release stays where
+        // it was while it is the reference, and no event is lost.
+        // Lane 0 comes back in frame 11 with no label, so it is missing
+        // there too, and that frame has no ring 0 of the reference lane.
+        expect_clean_events(2, 7, 0);
+        for (int frame = 8; frame <= 11; frame++)
+          expect_event(frame, 32'h1, 0, 0);
+        expect_clean_events(12, frames_total - 2, 0);
+        slip_lead[event_number(11)] = -1;
       end
       "crystal_slip": begin
-        for (int frame = 2; frame <= 22; frame += 10) begin
-          expect_event(frame, 32'haaaa_aaaa, 0, 0);
-          expect_clean_events(frame + 1, frame == 22 ? frames_total - 2 : frame + 7, 0);
-        end
-        // Frame 10 can leave before the restart for the same reason.
-        lost = '{11, 20, 21};
-        foreach (lost[i])
-          if (emission_of(lost[i]) >= 0)
-            fail($sformatf("frame %0d released across a slip of the reference lane", lost[i]));
+        // Every lane arrives a crossing later from frame 11 and a crossing
+        // earlier again from frame 21. The count moves after the release of
+        // the second frame after each slip, and no frame is lost.
+        expect_event(2, 32'haaaa_aaaa, 0, 0);
+        expect_clean_events(3, frames_total - 2, 0);
+        // The numbering of the slipped frame is known after ring 8 of its
+        // release when the latest lane is the reference, so the count moves
+        // with the next frame.
+        slip_lead[event_number(11)] = 1;
+        slip_lead[event_number(12)] = 1;
+        slip_lead[event_number(21)] = 3;
+        slip_lead[event_number(22)] = 3;
       end
       "handoff", "slip": begin
         expect_clean_events(1, 10, 0);
@@ -1168,22 +1197,33 @@ module tb_deskew;
       default: ;
     endcase
     if (crystal_mode) begin
-      // Every event leaves 2 crossings after the reference lane's ring 0,
-      // which the deskew uses until it has seen the lanes on the bunch clock.
+      // Every event leaves 2 crossings after the latest ring 0 of a locked
+      // lane in the 13 crossings after the reference lane's, except one whose
+      // lanes slipped, which leaves where the count stood before.
       foreach (emitted_bx[i]) begin
+        int event_bx, latest, expected_lead;
         if (emission_of(frames_total - 1) >= 0 && i > emission_of(frames_total - 1))
           break;
-        if (!reference_arrival.exists(emitted_bx[i]) || !release_crossing.exists(emitted_bx[i]))
-          fail($sformatf("event %0d: no ring 0 of the reference lane or no release seen", emitted_bx[i]));
-        else if (release_crossing[emitted_bx[i]] - reference_arrival[emitted_bx[i]] != 2)
-          fail($sformatf("event %0d released %0d crossings after the reference lane's ring 0, expected %0d",
-                         emitted_bx[i], release_crossing[emitted_bx[i]] - reference_arrival[emitted_bx[i]],
-                         2));
+        event_bx = emitted_bx[i];
+        if (slip_lead.exists(event_bx) && slip_lead[event_bx] < 0)
+          continue;
+        if (!reference_arrival.exists(event_bx) || !release_crossing.exists(event_bx)) begin
+          fail($sformatf("event %0d: no ring 0 of the reference lane or no release seen", event_bx));
+          continue;
+        end
+        latest = reference_arrival[event_bx];
+        foreach (ring0_arrivals[event_bx][j])
+          if (ring0_arrivals[event_bx][j] > latest && ring0_arrivals[event_bx][j] <= reference_arrival[event_bx] + 13)
+            latest = ring0_arrivals[event_bx][j];
+        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : 2;
+        if (release_crossing[event_bx] - latest != expected_lead)
+          fail($sformatf("event %0d released %0d crossings after the latest ring 0, expected %0d",
+                         event_bx, release_crossing[event_bx] - latest, expected_lead));
       end
-      $display("crystal: %0d renumberings, %0d BC0 errors", jumps_seen, bc0_errors_seen);
-      if (jumps_seen != jumps_expected || bc0_errors_seen != 0)
-        fail($sformatf("%0d renumberings and %0d BC0 errors, expected %0d and none",
-                       jumps_seen, bc0_errors_seen, jumps_expected));
+      $display("crystal: %0d renumberings, %0d moves, %0d BC0 errors", jumps_seen, moves_seen, bc0_errors_seen);
+      if (jumps_seen != jumps_expected || moves_seen != moves_expected || bc0_errors_seen != 0)
+        fail($sformatf("%0d renumberings, %0d moves and %0d BC0 errors, expected %0d, %0d and none",
+                       jumps_seen, moves_seen, bc0_errors_seen, jumps_expected, moves_expected));
     end
     if (scenario != "bc0") begin
       for (int p = 0; p < LANES; p++) begin
@@ -1210,9 +1250,9 @@ module tb_deskew;
       side_lag = 0;
     use_handoff   = 0;
     latency_error = 0;
-    // planted fault: the deskew never gives an anchor, as before crystal mode had one
+    // planted fault: the deskew never numbers the count, as before crystal mode did
     if ($test$plusargs("no_anchor"))
-      force u_deskew.anchor = 1'b0;
+      force u_deskew.number = 1'b0;
     errors        = 0;
     error_prints  = 0;
     configure();
