@@ -81,10 +81,10 @@ pack: $(BUILD)/synth/$(TOP).json
 	  --log $(BUILD)/synth/pack.log
 
 # FULL-SIZE FLOW
-PNR_IN := $(BUILD)/synth/inputs.sha $(LPF) flow/floorplan.py
+PNR_IN := $(BUILD)/synth/inputs.sha $(LPF) flow/floorplan.py flow/reset_globals.py
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/inputs.sha FORCE
 	@mkdir -p $(@D)
-	@{ nextpnr-ecp5 --version 2>&1; echo $(PLACER) $(ROUTER); sha256sum $(LPF) flow/floorplan.py; cat $(BUILD)/synth/inputs.sha; } | sha256sum > $@.new
+	@{ nextpnr-ecp5 --version 2>&1; echo $(PLACER) $(ROUTER) $(TMDRIV); sha256sum $(LPF) flow/floorplan.py flow/reset_globals.py; cat $(BUILD)/synth/inputs.sha; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # The static placer leaves about a quarter less wire than HeAP on this
@@ -98,6 +98,11 @@ PLACER ?= static
 # left, so router1 is the router of the full-size runs (runs/).
 ROUTER ?= router1
 
+# Timing-driven placement left about 9,000 more overused wires after
+# router2's passes than a placement for wire length alone (runs/), so the
+# placement is made for wire length until the design routes.
+TMDRIV ?= off
+
 # nextpnr exits with status 1 after writing its outputs when a clock is
 # missed. The status is kept beside the run and judged by pnr_summary.py with
 # the report, so that every seed is summarized even when one of them fails.
@@ -105,7 +110,7 @@ ROUTER ?= router1
 place_route = rm -f $(3)/routed.config.tmp $(3)/nextpnr.status; \
 	FLOORPLAN_BIND=$(if $(filter heap,$(PLACER)),1,0) \
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(1) --seed $(2) --placer $(PLACER) --router $(ROUTER) \
-	  --pre-place flow/floorplan.py \
+	  $(if $(filter off,$(TMDRIV)),--no-tmdriv) --pre-pack flow/reset_globals.py --pre-place flow/floorplan.py \
 	  --report $(3)/report.json --detailed-timing-report --sdf $(3)/routed.sdf \
 	  --write $(3)/routed.json --textcfg $(3)/routed.config.tmp --log $(3)/nextpnr.log \
 	  > $(3)/console.log 2>&1; echo $$? > $(3)/nextpnr.status; \

@@ -7,6 +7,8 @@ import re
 REGIONS = [
     # next to the candidate pairs (T24, P25, V26, V24 at x 126, y 83 to 92)
     ("output_side", (100, 70, 125, 94), ("u_output_side.",)),
+    # deskew buffers on the right half of block RAM row 70, off the spy's row 46
+    ("deskew", (56, 60, 124, 80), ("u_proc_core.u_deskew.",)),
 ]
 
 for region, (x0, y0, x1, y1), prefixes in REGIONS:
