@@ -39,8 +39,9 @@ module bx_counter (
       bx_next = bx;
   end
 
-  assign bx_ahead  = (bx_next == 12'(ORBIT - 1)) ? 12'd0 : bx_next + 12'd1;
-  assign bx_behind = (bx_next == 12'd0) ? 12'(ORBIT - 1) : bx_next - 12'd1;
+  // numberings and moves come in phase 0, where bx_next is bx
+  assign bx_ahead  = (bx == 12'(ORBIT - 1)) ? 12'd0 : bx + 12'd1;
+  assign bx_behind = (bx == 12'd0) ? 12'(ORBIT - 1) : bx - 12'd1;
 
   assign bc0_rise = bc0 & ~bc0_last & ~crystal;
 
@@ -60,13 +61,19 @@ module bx_counter (
   // waits for move_safe and then moves the count without a restart, and the
   // output frames keep the old count for 26 more crossings, until the frame
   // of the last event released before the move has started.
-  logic crystal_move, move_pending, move_ahead;
+  logic        crystal_move, move_pending, move_ahead;
+  logic [12:0] number_diff;     // number_bx - bx
+  logic        number_same, number_ahead, number_behind;
   logic [4:0] shift_time;
   logic       shift_sign;
 
-  assign crystal_move = crystal && number && number_bx != bx_next
-                        && (number_bx == bx_ahead || number_bx == bx_behind);
-  assign renumber     = bc0_rise || (crystal && number && number_bx != bx_next && !crystal_move);
+  assign number_diff   = {1'b0, number_bx} - {1'b0, bx};
+  assign number_same   = number_diff == 13'd0;
+  assign number_ahead  = number_diff == 13'd1 || number_diff == 13'(8192 - (ORBIT - 1));
+  assign number_behind = number_diff == 13'h1FFF || number_diff == 13'(ORBIT - 1);
+
+  assign crystal_move = crystal && number && !bx_phase && (number_ahead || number_behind);
+  assign renumber     = bc0_rise || (crystal && number && !bx_phase && !number_same && !crystal_move);
   assign new_number   = bc0_rise ? bc0_number : number_bx;
 
   // ALIGNMENT
@@ -108,10 +115,10 @@ module bx_counter (
           if (aligned && bc0_rise)
             bc0_error <= 1'b1;
         end
-      end else if (crystal && number) begin
+      end else if (crystal && number && !bx_phase) begin
         move_pending <= crystal_move;
-        move_ahead   <= number_bx == bx_ahead;
-      end else if (move_safe && move_pending) begin
+        move_ahead   <= number_ahead;
+      end else if (move_safe && move_pending && !bx_phase) begin
         bx           <= move_ahead ? bx_ahead : bx_behind;
         move_pending <= 1'b0;
         shift_time   <= 5'd26;

@@ -513,8 +513,10 @@ module deskew (
 
   // LATEST ARRIVAL
   // latest_gap counts the crossings from a ring 0 of the reference lane to
-  // the last ring 0 of any locked lane in the 13 crossings after it.
-  logic [31:0] ring0_now;
+  // the last ring 0 of any locked lane in the 13 crossings after it. The
+  // ring 0 flags are registered in phase 0 and counted in phase 1, which
+  // keeps this off the lane inputs.
+  logic [31:0] ring0_now, ring0_seen;
   logic        ring0_reference, ring0_any;
   logic        gap_active, gap_done;
   logic [3:0]  gap_count, gap_last, latest_gap;
@@ -523,8 +525,11 @@ module deskew (
     assign ring0_now[p] = lane_word[p][16] && lane_word[p][13:12] == 2'd2;
   end
 
-  assign ring0_reference = |(ring0_now & reference);
-  assign ring0_any       = |ring0_now;
+  always_ff @(posedge clk)
+    ring0_seen <= ring0_now & {32{phase0 && lane_strobe}};
+
+  assign ring0_reference = |(ring0_seen & reference);
+  assign ring0_any       = |ring0_seen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -535,7 +540,7 @@ module deskew (
       latest_gap <= 4'd0;
     end else begin
       gap_done <= 1'b0;
-      if (phase0 && lane_strobe) begin
+      if (!phase0) begin
         if (ring0_reference) begin
           gap_active <= 1'b1;
           gap_count  <= 4'd1;
@@ -558,29 +563,36 @@ module deskew (
   // anchor_target is what the count should read in the crossing after the
   // reference lane's ring 0 of the next event, if the release followed that
   // ring 0 by two crossings. Thirteen crossings later the latest arrival is
-  // known, and number_bx names the following crossing so that the release
-  // follows the latest ring 0 by two crossings, plus the extra crossings
-  // measured on the bunch clock when the reference is that lane.
+  // known, and a crossing after that number_bx names the following crossing
+  // so that the release follows the latest ring 0 by two crossings, plus the
+  // extra crossings measured on the bunch clock when the reference is that
+  // lane. lead_after is registered, so that the sum is off the adder below.
   logic        anchor_seen;
+  logic        number_due;
   logic [11:0] anchor_target;
   logic [4:0]  lead_sum;
-  logic [3:0]  lead_step;
-  logic [12:0] number_raw;
-  logic [11:0] number_gap;
+  logic [3:0]  lead_after;          // 14 - latest_gap - extra, at least 1
 
-  assign lead_sum  = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
-  assign lead_step = (lead_sum > 5'd13) ? 4'd0 : 4'(5'd13 - lead_sum);
+  assign lead_sum = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       anchor_seen   <= 1'b0;
+      number_due    <= 1'b0;
       anchor_target <= 12'd0;
+      lead_after    <= 4'd14;
       number        <= 1'b0;
       number_bx     <= 12'd0;
       move_safe     <= 1'b0;
     end else begin
-      number    <= 1'b0;
-      move_safe <= 1'b0;
+      number     <= 1'b0;
+      move_safe  <= 1'b0;
+      lead_after <= (lead_sum > 5'd13) ? 4'd1 : 4'(5'd14 - lead_sum);
+      // gap_done comes in phase 0
+      if (gap_done && anchor_seen) begin
+        number_due  <= 1'b1;
+        anchor_seen <= 1'b0;
+      end
       if (!phase0) begin
         if (sched_active && |(lane_anchor & reference)) begin
           anchor_seen   <= 1'b1;
@@ -588,10 +600,10 @@ module deskew (
         end else if (|(lane_stray & reference)) begin
           anchor_seen <= 1'b0;
         end
-        if (gap_done && anchor_seen) begin
-          number      <= 1'b1;
-          number_bx   <= orbit_add(anchor_target, {8'd0, lead_step});
-          anchor_seen <= 1'b0;
+        if (number_due) begin
+          number     <= 1'b1;
+          number_bx  <= orbit_add(anchor_target, {8'd0, lead_after});
+          number_due <= 1'b0;
         end
         // a move of the count is taken after ring 8 of a release, when the
         // frame of the event before has started and no lane holds a ring 0
@@ -602,16 +614,23 @@ module deskew (
   end
 
   // BUNCH-CLOCK MEASUREMENT
-  // On the bunch clock the count is fixed by BC0, so number_gap is how many
-  // crossings beyond two the release followed the latest ring 0.
-  assign number_raw = {1'b0, number_bx} - {1'b0, bx};
-  assign number_gap = number_raw[11:0] + (number_raw[12] ? 12'(ORBIT) : 12'd0);
+  // On the bunch clock the count is fixed by BC0, so number_bx minus bx is
+  // how many crossings beyond two the release followed the latest ring 0.
+  // It is formed over three cycles, away from the release paths.
+  logic [12:0] number_raw;
+  logic [11:0] number_gap;
+  logic        measure_raw, measure_gap;
 
-  always_ff @(posedge clk)
-    if (phase0 && number && !crystal && !crystal_schedule && number_gap <= {8'd0, lead_step}) begin
+  always_ff @(posedge clk) begin
+    measure_raw <= phase0 && number && !crystal && !crystal_schedule;
+    number_raw  <= {1'b0, number_bx} - {1'b0, bx};
+    measure_gap <= measure_raw;
+    number_gap  <= number_raw[11:0] + (number_raw[12] ? 12'(ORBIT) : 12'd0);
+    if (measure_gap && number_gap < {8'd0, lead_after}) begin
       pair_lane  <= reference;
       pair_extra <= number_gap[3:0];
     end
+  end
 
   // LOST REFERENCE
   // A crystal schedule is started by one reference lane, but the reference
