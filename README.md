@@ -60,8 +60,7 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-b158de3; later commits change only documents, records and the router
-choice of the full-size flow.
+811dacf; later commits change only documents and records.
 
 ### Met
 
@@ -88,10 +87,20 @@ choice of the full-size flow.
 - Crystal mode: without a timing system, after a loss of the bunch clock and
   with BC0 still present on the crystal, every event equals the model with
   the crystal flag (`crystal_no_bc0`, `crystal_low_latency`,
-  `crystal_clock_lost`, `crystal_lost_late`, `crystal_bc0_present`). On the
-  crystal BC0 is ignored and the crossing count is numbered from the
-  lowest-numbered locked lane with the arrival offset it had on the bunch
-  clock.
+  `crystal_clock_lost`, `crystal_lost_late`, `crystal_bc0_present`,
+  `crystal_skew_15`, `crystal_latency_30`, commit 811dacf). On the crystal
+  BC0 is ignored, and the crossing count is numbered so that the release
+  follows the latest lane's ring 0 by two crossings, or by the lead measured
+  on the bunch clock with the reference lane. Lanes three crossings apart
+  from power-up all reach the candidates (`crystal_skew_power_up`, 40 of 40
+  events equal to the model), a lane outside the window at a clock loss no
+  longer takes the other 31 lanes with it (`crystal_lost_late_lane`,
+  latency 11.291 crossings on the crystal against 11.072 on the bunch
+  clock), and a slip of the senders against the crystal moves the count by
+  one crossing without a restart: no event lost with senders 100 ppm slow,
+  one with senders 100 ppm fast (`crystal_slip_slow`, `crystal_slip_fast`).
+  The latency of the last three is above 12 crossings at some phases (known
+  issues). Record `runs/2026-12-21-crystal-811dacf.md`.
 - WINDOW_ERRORS counts every frame outside the deskew window
   (`window_errors`, 88 of 88 on the late lane, 0 elsewhere).
 - A lost bunch clock with the automatic switch-over off no longer makes the
@@ -100,9 +109,9 @@ choice of the full-size flow.
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke` in CI, commit b158de3): 75 of 77
-  scenarios pass (a bad-input scenario passes when it fails for its named
-  reason), and the 2 that fail are listed in
+- Short top-level run (`make sim-smoke` in CI, commit cd37f03, and the
+  same scenarios in the full run of 811dacf): 79 of 84 scenarios pass (a bad-input scenario passes when it fails for its named
+  reason), and the 5 that fail are listed in
   `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
@@ -111,15 +120,15 @@ choice of the full-size flow.
   Ethernet, readout records, and an access in the first bus cycle after
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
-- Full run (`make sim-full`, commit b158de3): every one of 20,000 events
-  equal to the model, latency 282,551.4 ps (11.326 crossings) on every event
-  against the limit of 12, 1,000 L1As with 1,000 readout records equal to
-  their events, and the 32 lane CRC-error counters read over Ethernet equal
-  to the model. The same run then takes every other scenario (82 of 84
-  pass, the two listed misses fail with their listed failures), and the line
-  coverage of the whole testbench is 96.4 % (5,215 of 5,407 RTL lines)
-  against 90 %. The 20,000-event scenario alone covered 85.2 % on the
-  RTL of 59b8a59.
+- Full run (`make sim-full`, commit 811dacf, record
+  `runs/2026-12-22-sim-full-811dacf.md`): every one of 20,000 events equal
+  to the model, latency 282,551.4 ps (11.326 crossings) on every event
+  against the limit of 12, and 1,000 L1As with 1,000 readout records equal
+  to their events. The same run then takes every other scenario (86 of 91
+  pass, the five listed misses fail with their listed failures), and the
+  line coverage of the whole testbench is 96.5 % (5,295 of 5,487 RTL lines)
+  against 90 %. The 20,000-event scenario alone covered 85.2 % on the RTL
+  of 59b8a59.
 - The flash update region (identification, page read, erase and program of
   the user slot, refusals outside it, the refused bit, reboot key), the
   I2C and MDIO masters with device models, every board, processing and
@@ -130,10 +139,10 @@ choice of the full-size flow.
 - LATENCY is taken into the release logic only while the processing domain
   is in reset, as the interface note says (`latency_running`, which lost all
   40 events when the deskew and framer read it in every cycle).
-- Four-state run (`make xcheck`, Icarus 13, commit b158de3): no unknown
-  value on any output in 206,007 samples from 0.2 us to 200 us after the
-  board reset, every domain out of reset and every lane locked; a forced
-  unknown is caught.
+- Four-state run (`make xcheck`, Icarus 13, commit 811dacf, record
+  `runs/2026-12-22-xcheck-811dacf.md`): no unknown value on any output in
+  205,847 samples from 0.2 us to 200 us after the board reset, every domain
+  out of reset and every lane locked; a forced unknown is caught.
 - Readout rate (`make rate`, commit b158de3): 2,000 accepted events at
   10,008 Hz with random spacing,
   every record received over UDP equal to the model's word for word, BUSY
@@ -142,7 +151,7 @@ choice of the full-size flow.
   passes. Planted faults in both are caught.
 - Clock crossings: every crossing of the synthesized netlist has a row with
   its budget in `flow/crossings.csv` and starts on a register (`make
-  crossings` on commit b158de3: 1,788 crossing register inputs). The
+  crossings` on commit 811dacf: 1,788 crossing register inputs). The
   register bridges, the readout and Ethernet receive FIFOs, the window
   count, the clock source, `last_try` and every reset synchronizer input
   have rows, and the two crossings that started in logic (bridge response,
@@ -170,7 +179,7 @@ choice of the full-size flow.
   | spy and playback | 107.42, 111.37, 103.70, 107.04 | cd64a77 |
   | readout, clk_proc | 121.79, 106.83, 112.47, 120.99 | d5851d1 |
   | readout, clk_bus | 181.49, 214.00, 206.44, 212.81 | d5851d1 |
-  | deskew | 111.82, 108.37, 111.71, 111.27 | d4c2e9c |
+  | deskew | 102.84, 103.39, 103.87, 104.41 (miss) | 811dacf |
   | link side (160) | 175.56, 174.25, 166.20, 171.03 | b158de3 |
   | output side (160) | 172.68, 170.33, 152.88, 162.65 | b312753 |
 
@@ -194,14 +203,11 @@ pass, fails the target.
   `relock_bc0_swap`, with the other start phases, passes.
 - `bad_divider_phase` fails as it must, but its first error is the affected
   bit that the unconfirmed gearing start sets, not the message it names.
-- `crystal_skew_power_up`, `crystal_lost_late_lane`, `crystal_slip_slow`
-  and `crystal_slip_fast` show the crystal-mode rules of the testbench note
-  failing on the RTL of commit f7d7dd6. After a start on the crystal
-  lanes 16 to 31, three crossings behind lane 0, are missing on every event.
-  After a clock loss with lane 0 outside the window, every frame on the
-  crystal misses lanes 1 to 31. A slip of the senders against the crystal
-  restarts the pipeline and loses events (one lost and one empty with slow
-  senders, six lost or wrong with fast ones, where at most one may go).
+- `crystal_skew_power_up`: every event equals the model with all 32 lanes,
+  but the latency is 12.025 crossings at the scenario's sender phase.
+- `crystal_slip_slow` and `crystal_slip_fast`: no event is lost (one at the
+  move with fast senders, as allowed), but the latency follows the drift up
+  to 12.005 and 12.057 crossings before the count moves.
 
 ## Known issues
 
@@ -230,17 +236,17 @@ Missed targets and failing tests:
   limits it is the size, which is still 21 % over the plan, and the spread
   of the processing logic over the die, because the folded floorplan of the
   architecture is not imposed on the placer.
-- Size. Synthesis of commit b158de3 gives 61,803 LUT4 equivalents (73.9 %
-  of the device; 63,011 in the hierarchical netlist), down from 70,276 at
-  4825791, against 51,000 in the plan. By unit (hierarchical, LUT4
-  equivalents, plan in brackets): link receiver 10,736 (9,600), spy and
-  playback 5,979 (2,600), deskew 4,512 (3,500), cluster engine 17,374
-  (21,000), sorter and output 11,202 (6,000), readout 4,317 (2,500),
-  Ethernet and register bus 6,492 (4,000), monitoring 1,695 (1,800). The
-  sorter's stages each run once per ring in back-to-back cycles, so its
-  multiplexers cannot be shared without a further processing cycle, which
-  would take the crystal-mode latency above 12 crossings
-  (`runs/2026-12-21-area-b158de3.md`).
+- Size. Synthesis of commit 811dacf gives 62,038 LUT4 equivalents (74.2 %
+  of the device; 63,500 in the hierarchical netlist), against 51,000 in the
+  plan. By unit (hierarchical, LUT4 equivalents, plan in brackets): link
+  receiver 10,807 (9,600), spy and playback 5,980 (2,600), deskew 4,877
+  (3,500), cluster engine 17,386 (21,000), sorter and output 11,234
+  (6,000), readout 4,318 (2,500), Ethernet and register bus 6,498 (4,000),
+  monitoring 1,696 (1,800). The crystal-mode numbering added about 360 to
+  the deskew. The sorter's stages each run once per ring in back-to-back
+  cycles, so its multiplexers cannot be shared without a further processing
+  cycle, which would take the crystal-mode latency further above 12
+  crossings (`runs/2026-12-21-area-b158de3.md`).
 - The smoke test on the synthesized netlist has not been run.
 - Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
   on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
@@ -249,6 +255,13 @@ Missed targets and failing tests:
   and the readout on seed 2 (106.83); each passes its script on seed 1 and
   another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
   size reduction and still meets 160 MHz on all four.
+- Out of context the deskew reaches 102.84, 103.39, 103.87 and 104.41 MHz
+  on seeds 1 to 4 against 107 (commit 811dacf; 111.82 and 108.37 before the
+  crystal-mode numbering). Its worst path is the lane acceptance into the
+  block RAM enable, which the larger block now places farther apart. The
+  sorter and framer, the output side and the full top level were not timed
+  out of context again after the framer and output side changed for the
+  crystal moves.
 - The host model's own testbench takes over 20 minutes to build, because
   Verilator copies the host's large tasks into every caller. It runs
   outside CI (`make host-model`) and was not run on the final host model,
@@ -259,12 +272,16 @@ Missed targets and failing tests:
   IDDRX1F with SCLK_CENTERED, ODDRX1F output skew, clock network skew), and
   nextpnr 0.11.1 does not time I/O against external figures, so no tool
   checks it.
-- In crystal mode after power-up the release follows the reference lane's
-  ring 0 by two crossings, so the latency is at most 11.83 crossings from
-  that lane's last bit (11.771 measured in `crystal_no_bc0`), and a lane
-  more than one crossing later than the reference lane reads missing. After
-  a switch from the bunch clock the bunch-clock latency is kept, to within a
-  crossing of phase. Every event on the crystal carries the affected bit.
+- Crystal-mode latency above the limit. On the crystal the release follows
+  the latest lane's ring 0 by two whole crossings after it reaches the
+  deskew input, so the latency from the last bit depends on the sender
+  phase: 11.04 to 12.04 crossings over a phase sweep, above 12 for about
+  4 % of the phases (12.025 in `crystal_skew_power_up`), and with drifting
+  senders it follows the drift up to 12.005 and 12.057 crossings before the
+  count moves (`crystal_slip_slow`, `crystal_slip_fast`). Three scenarios
+  fail on it and are listed. Keeping it below 12 needs the sub-crossing
+  phase of the latest lane (its word alignment) in the numbering, which is
+  not built. Record `runs/2026-12-21-crystal-811dacf.md`.
 
 Design limits and open points:
 
@@ -286,17 +303,23 @@ Design limits and open points:
   lane finishes can meet the lane's own word-2 write on the same address.
 - The register bridge rule holds for a domain clock period of at least 3/7
   of the bus clock period; every bridge of this design meets it.
-- A sender 100 ppm slow makes the DELAYF setting cross the transition
-  region tap by tap at each unit-interval move, which damages about two
-  frames in 32; they are flagged, as every crystal-mode event is.
-- Crystal mode takes the lowest-numbered locked lane as its reference even
-  when that lane lies outside the deskew window, and the arrival offset can
-  come from a lane that was the reference only while a lower one relocked
-  (review faults X2 and X4). The other lanes then read missing, flagged,
-  while the board stays on the crystal.
-- On the crystal each slip of the reference lane against the crystal (at
-  100 ppm about once in 10,000 crossings) restarts the pipeline and costs
-  about three events, all flagged.
+- A sender 100 ppm off makes the DELAYF setting cross the transition region
+  tap by tap at each unit-interval move, which damages about two frames in
+  32 per lane; they are flagged with a CRC error, as every crystal-mode
+  event is marked. With every sender off, most events carry such a lane
+  (317 and 214 of 424 in `crystal_slip_slow` and `crystal_slip_fast`).
+- After power-up on the crystal, with no bunch-clock measurement, the
+  reference is the lowest-numbered locked lane, so a lowest lane far from
+  the others takes them out of the window (flagged) while the board stays on
+  the crystal. No scenario covers this, nor review fault X4 (a measurement
+  taken while a lower lane relocks), which was worked by hand.
+- With senders faster than the crystal each move of the count loses the
+  event whose frame the move cuts (at 100 ppm about once in 10,000
+  crossings). With slower senders the pairs carry one extra word between two
+  frames at the move.
+- The output side marks frames itself only in the first 127 crossings of a
+  clock loss mark, which covers the events in flight until the PLL reset;
+  every later event carries the crystal flag from the sorter.
 - Configuration registers changed while events are in flight give
   undefined results for those events, as the interface note says.
 - The spy and playback buffers and the cluster engine rely on a lane strobe
