@@ -253,3 +253,23 @@ led[3]   the crystal is selected
 The LEDs follow the interface note, which the RTL implements. The lane lock
 bits are bit 16 of the lane words in both hold registers of a side. An LED
 output is driven high to light it.
+
+Floorplan
+---------
+
+The full-size flow sets two regions before placement (``flow/floorplan.py``)
+and places everything else freely:
+
+==============  ========================  ================================================
+Region          Tiles (x, y)              Reason
+==============  ========================  ================================================
+output side     100 to 125, 70 to 94      next to the candidate pairs at x 126, y 83 to 92
+deskew          56 to 124, 60 to 80       its 16 block RAMs on the right half of row 70,
+                                          which is otherwise empty, away from the spy's
+                                          block RAMs on row 46
+==============  ========================  ================================================
+
+With the HeAP placer the first register behind each IDDRX2F and the register
+in front of each ODDRX2F are bound to the free tile nearest their pin. The
+folded processing array of the plan is not imposed, because regions for the
+block RAM units stall the static placer's final legalisation.
