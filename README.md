@@ -36,8 +36,8 @@ synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
 folder, and every stage is keyed on the content of its inputs. On this
-machine `.ci/run` passed in 20 minutes from a clean clone of commit c3c6dca
-with an empty HOME, while six place-and-route runs shared the machine.
+machine `.ci/run` passed in 22 minutes from a clean clone of commit 2ac8a49
+with an empty HOME, while five place-and-route runs shared the machine.
 
 Outside CI:
 
@@ -143,7 +143,7 @@ something has its record in `runs/`. The final RTL is that of commit
   `runs/2026-12-22-xcheck-811dacf.md`): no unknown value on any output in
   205,847 samples from 0.2 us to 200 us after the board reset, every domain
   out of reset and every lane locked; a forced unknown is caught.
-- Readout rate (`make rate`, commit b158de3): 2,000 accepted events at
+- Readout rate (`make rate`, commit 811dacf): 2,000 accepted events at
   10,008 Hz with random spacing,
   every record received over UDP equal to the model's word for word, BUSY
   never set. `make burst`: every record equal, BUSY set at 6 records held
