@@ -61,10 +61,23 @@ to x 56 to 124, y 60 to 80, which puts its 16 block RAMs on row 70.
 | same, timing-driven | margin 10 | 33,145 (7) | about 9,000 worse |
 | same plus 2,000 unconnected LUTs in a region | margin 10 or 1.5 | 25,903 to 27,112 | the LUTs bunched in a corner; worse |
 | regions for spy, deskew and readout | | | static placer stuck in its final legalisation for over 12 minutes |
-| `--no-tmdriv`, resets global, deskew region | router1 | 66,156 arcs left of about 292,000 after 4,013 s, 23 arcs per second | still routing when recorded |
+| `--no-tmdriv`, resets global, deskew region | router1 | 0 arcs left after 9,158 s of routing | routed |
 
-The closest placement took 12 minutes with five runs sharing the cores and
-left 576,881 of wire (the committed flow's seed 3: 654,943). Without timing
+router1 on that placement routed the whole design, the first routed layout
+of the complete design:
+
+```
+Info:     865372 |   298172     555202 |   74   250 |         0|       7.58    9157.76|
+Info: Max frequency for clock                  '$glbnet$sclk_l': 85.03 MHz
+Info: Max frequency for clock                  '$glbnet$sclk_r': 55.23 MHz
+Info: Max frequency for clock                 '$glbnet$clk_bus': 67.57 MHz
+Info: Max frequency for clock                '$glbnet$clk_proc': 53.99 MHz
+```
+
+The run was made from the placed netlist without a timing report, so its
+crossing nets and hold were not checked, and the frequency targets were not
+applied to it. The placement took 12 minutes with five runs sharing the
+cores and left 576,881 of wire (the committed flow's seed 3: 654,943). Without timing
 weights its estimates were clk_proc 51.05, clk_bus 60.38, sclk_l 79.83 and
 sclk_r 45.56 MHz.
 
@@ -75,8 +88,10 @@ deskew on row 70, placement for wire length) went into the full-size flow
 (`flow/reset_globals.py`, `flow/floorplan.py`, `TMDRIV` in the Makefile).
 The committed script moves only the LSR pins in each reset's own clock
 domain, so that reset crossings stay on fabric nets where the crossing-net
-check finds them; the study's script moved all of them. At 22,588 wires the
-router2 floor remains, so the design still has to shrink where the block
+check finds them; the study's script moved all of them. router1 routes this
+configuration in about two and a half hours, while router2 stops at
+22,588 wires. For timing the design still has to shrink where the block
 RAM units sit (spy, deskew, readout, output framer), or fewer data
-registers must carry a reset. HeAP, which a floorplan with one block RAM
+registers must carry a reset, and the placement must become timing-driven
+again. HeAP, which a floorplan with one block RAM
 row per unit needs, was not run.
