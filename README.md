@@ -43,7 +43,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | synthesis, place and route on the committed seed and three others (static placer, router1), bitstream, crossing completeness, crossing-net and hold checks, utilization by unit |
+| `make full` | synthesis, place and route on the committed seed and three others (static placer for wire length, widest resets on global buffers, router1), bitstream, crossing completeness, crossing-net and hold checks, utilization by unit |
 | `make pnr-raised` | the in-context run with every frequency raised by a third |
 | `make sim-full` | 20,000 full-rate events and every other scenario in Verilator, with the line coverage of the whole testbench |
 | `make xcheck` | the four-state run of the top level in Icarus |
@@ -155,8 +155,8 @@ something has its record in `runs/`. The final RTL is that of commit
   register bridges, the readout and Ethernet receive FIFOs, the window
   count, the clock source, `last_try` and every reset synchronizer input
   have rows, and the two crossings that started in logic (bridge response,
-  readout ready) are registered. Their routed delays are not checked,
-  because the design does not route (below).
+  readout ready) are registered. On the routed design 33 of the 41 rows
+  meet their budgets and six do not (below).
 - RGMII: the clock and reset plan gives a receive and a transmit budget with
   the PHY strapped for receive clock delay on and transmit delay off; the
   receive inputs pass a DELAYG (SCLK_CENTERED). The device figures in the
@@ -211,29 +211,28 @@ pass, fails the target.
 
 Missed targets and failing tests:
 
-- The full device does not route, so full-device timing is not met. The
-  layout of commit b158de3 (`make full pnr-raised` with the static placer,
-  record `runs/2026-12-21-full-b158de3.md`) packs 67,681 TRELLIS_COMB
-  (80 %, against 92 % at 4825791) and places every run; the placer's
-  estimates are clk_proc 44.01 to 49.94 MHz (80.16), clk_bus 65.36 to 71.92
-  (125), sclk_l 89.47 to 93.77 and sclk_r 79.83 to 91.21 (120.25). router2
-  brought the overused wires from about 130,000 down to 34,905 at best and
-  then up again on every seed, as on 4825791. router1 stalled on seeds 1, 2
-  and 4 and the raised run; on seeds 5 and 3 it was still reducing the arcs
-  left, slower and slower (65,900 and 115,035 of about 292,000 after 7,438
-  and 4,975 s, at about 7 and 12 arcs per second), when this landed. So
-  there are no routed timing, hold, crossing-net or I/O figures and no
-  bitstream of the final RTL, and the crossing-net check of `make full` on
-  the routed design has not run. The best routed figures are still those of
-  commit a159fae (without the MAC, register bus and readout, 79 % of the
-  logic cells and 36,582 flip-flops against 47,817 now, seed 1,
-  `runs/2026-12-20-full-a159fae.md`): clk_proc 59.82 MHz against 80.16,
-  clk_bus 83.14 against 125, sclk_l 135.96 and sclk_r 118.96 against
-  120.25, hold met with 0.394 ns worst slack. Timing closure on the full
-  device has been missed by five full-size runs with different fixes. What
-  limits it is the size, which is still 21 % over the plan, and the spread
-  of the processing logic over the die, because the folded floorplan of the
-  architecture is not imposed on the placer.
+- Full-device timing is not met, and the crossing-net check fails on the
+  routed design. The layout of the final RTL (commit 811dacf, `make full`
+  with the flow of 1d4c901: static placer for wire length, the six widest
+  resets on global buffers, the deskew on block RAM row 70, router1; record
+  `runs/2026-12-22-full-811dacf.md`) routed on seed 3 in 4,763 s: clk_proc
+  51.78 MHz against 80.16, clk_bus 60.86 against 125, sclk_l 92.17 and
+  sclk_r 62.49 against 120.24, rgmii_rxc 187.79 (met). Hold is met on every
+  clock and every crossing with a hold window (worst 0.363 ns), and the
+  bitstream packs. The crossing-net check passes 33 of its 41 rows and fails
+  six: the divider-phase reference of both sides (2.084 and 4.945 ns against
+  1.5, its registers placed apart), the clock loss and unconfirmed marks
+  into the output side (8.800 and 8.888 against 8.0), and the side and
+  processing reset synchronizers, whose OR of sources in a LUT leaves the
+  routed net without a clock, so the check matches no net to those rows.
+  Seeds 1, 2 and 4 were still routing (75,338 to 99,255 arcs left) when
+  this landed, so `make full` itself had not finished and its checks were
+  run by hand on seed 3. Placement for wire length is what made the design
+  route at all (router2 still stops at about 22,600 overused wires), and it
+  costs timing; the size (21 % over the plan) and the spread of the
+  processing logic limit it, and timing closure has been missed by six
+  full-size runs with different fixes. The only other routed run of the
+  whole design is the study of b158de3 (`runs/2026-12-21-route-study-b158de3.md`).
 - Size. Synthesis of commit 811dacf gives 62,038 LUT4 equivalents (74.2 %
   of the device; 63,500 in the hierarchical netlist), against 51,000 in the
   plan. By unit (hierarchical, LUT4 equivalents, plan in brackets): link
