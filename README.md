@@ -224,7 +224,8 @@ Missed targets and failing tests:
   1.5, its registers placed apart), the clock loss and unconfirmed marks
   into the output side (8.800 and 8.888 against 8.0), and the side and
   processing reset synchronizers, whose OR of sources in a LUT leaves the
-  routed net without a clock, so the check matches no net to those rows.
+  routed net without a clock, so the check matches no net to those rows
+  (read by hand, those nets take 8.310 to 11.149 ns against 8.0).
   Seeds 1, 2 and 4 were still routing (75,338 to 99,255 arcs left) when
   this landed, so `make full` itself had not finished and its checks were
   run by hand on seed 3. Placement for wire length is what made the design
