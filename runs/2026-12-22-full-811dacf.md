@@ -82,8 +82,10 @@ ERROR: listed crossing processing resets matched no routed net
 - The side and processing reset synchronizers take an OR of their sources
   in a LUT, so the routed net into them has no clock and the check does not
   match it to its row; the synthesized netlist check finds them (1,788
-  crossing register inputs). The check has to follow such an OR back to its
-  registers. Read from the report by hand, the nets from those LUTs alone
+  crossing register inputs). The check would have to follow such an OR back
+  to its registers, but the report's net timings list only register and
+  RAM pins, not LUT inputs, so the path into the OR is not in it. Read from
+  the report by hand, the nets from those LUTs alone
   take 9.076 to 11.149 ns into the side synchronizers and 8.310 and 10.276
   ns into the processing ones, over the 8 ns of their rows before the nets
   into the LUTs are added, so these rows would fail too.
