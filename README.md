@@ -109,8 +109,8 @@ something has its record in `runs/`. The final RTL is that of commit
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke` in CI, commit cd37f03, and the
-  same scenarios in the full run of 811dacf): 79 of 84 scenarios pass (a bad-input scenario passes when it fails for its named
+- Short top-level run (`make sim-smoke` in CI, on the RTL of 811dacf from
+  a clean clone of 2ac8a49): 79 of 84 scenarios pass (a bad-input scenario passes when it fails for its named
   reason), and the 5 that fail are listed in
   `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
