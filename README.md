@@ -226,8 +226,8 @@ Missed targets and failing tests:
   processing reset synchronizers, whose OR of sources in a LUT leaves the
   routed net without a clock, so the check matches no net to those rows
   (read by hand, those nets take 8.310 to 11.149 ns against 8.0).
-  Seeds 1, 2 and 4 were still routing (75,338 to 99,255 arcs left) when
-  this landed, so `make full` itself had not finished and its checks were
+  Seeds 1, 2 and 4 were still routing (41,595 to 73,662 arcs left after
+  about 7,300 to 8,000 s) when this landed, so `make full` itself had not finished and its checks were
   run by hand on seed 3. Placement for wire length is what made the design
   route at all (router2 still stops at about 22,600 overused wires), and it
   costs timing; the size (21 % over the plan) and the spread of the

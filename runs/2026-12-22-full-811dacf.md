@@ -28,8 +28,9 @@ and packed 67,924 logic cells (81 %). Each placement took about 9 minutes.
 ## Routing
 
 Seed 3 routed in 4,763 s of router1 (282,399 arcs). Seeds 1, 2 and 4 had
-75,338, 83,678 and 99,255 arcs left after 5,185, 5,177 and 4,525 s when
-this was written, so `make full` had not reached its checks. Its check
+41,595, 51,967 and 73,662 arcs left after 7,969, 7,969 and 7,301 s of
+routing when this landed, falling by about 12 arcs per second, so `make
+full` had not reached its checks. Its check
 commands were run by hand on seed 3: `tools/check_crossing_nets.py`,
 `tools/check_hold.py`, `tools/pnr_summary.py`, `tools/placement_png.py` and
 `ecppack`.
