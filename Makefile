@@ -81,10 +81,10 @@ pack: $(BUILD)/synth/$(TOP).json
 	  --log $(BUILD)/synth/pack.log
 
 # FULL-SIZE FLOW
-PNR_IN := $(BUILD)/synth/inputs.sha $(LPF) flow/floorplan.py flow/reset_globals.py
+PNR_IN := $(BUILD)/synth/inputs.sha $(LPF) flow/floorplan.py flow/reset_globals.py flow/crossing_place.py
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/inputs.sha FORCE
 	@mkdir -p $(@D)
-	@{ nextpnr-ecp5 --version 2>&1; echo $(PLACER) $(ROUTER) $(TMDRIV); sha256sum $(LPF) flow/floorplan.py flow/reset_globals.py; cat $(BUILD)/synth/inputs.sha; } | sha256sum > $@.new
+	@{ nextpnr-ecp5 --version 2>&1; echo $(PLACER) $(ROUTER) $(TMDRIV); sha256sum $(LPF) flow/floorplan.py flow/reset_globals.py flow/crossing_place.py; cat $(BUILD)/synth/inputs.sha; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # The static placer leaves about a quarter less wire than HeAP on this
@@ -110,7 +110,7 @@ TMDRIV ?= off
 place_route = rm -f $(3)/routed.config.tmp $(3)/nextpnr.status; \
 	FLOORPLAN_BIND=$(if $(filter heap,$(PLACER)),1,0) \
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(1) --seed $(2) --placer $(PLACER) --router $(ROUTER) \
-	  $(if $(filter off,$(TMDRIV)),--no-tmdriv) --pre-pack flow/reset_globals.py --pre-place flow/floorplan.py \
+	  $(if $(filter off,$(TMDRIV)),--no-tmdriv) --pre-pack flow/reset_globals.py --pre-place flow/floorplan.py --pre-route flow/crossing_place.py \
 	  --report $(3)/report.json --detailed-timing-report --sdf $(3)/routed.sdf \
 	  --write $(3)/routed.json --textcfg $(3)/routed.config.tmp --log $(3)/nextpnr.log \
 	  > $(3)/console.log 2>&1; echo $$? > $(3)/nextpnr.status; \

@@ -499,15 +499,16 @@ side clocks to ``clk_bus``            gearing verdict, check     two-register sy
 side clocks to PLL                    PHASESTEP, PHASEDIR,       registers of the side clock, each pulse two side cycles long and
                                       PHASELOADREG               the direction set before it
 ``clk_bus`` to side clocks            ``last_try``               register of ``clk_bus`` into a two-register synchronizer. It
-                                                                 changes only on the bus edge that drops ``align_enable`` and stops
+                                                                 changes only on the bus edge that raises ``align_stop`` and stops
                                                                  the divider, so it is still whenever the alignment runs
 ``clk_proc`` to ``sclk_r``            ``rst_proc``,              two-register synchronizers in the output side
                                       ``schedule_running``
-``clk_bus`` to ``sclk_r``             ``gear_unconfirmed``       two-register synchronizer in the output side
+``clk_bus`` to ``sclk_r``             ``gear_unconfirmed``       bus-clock register and two-register synchronizer in the output side
 ``clk_bus`` to side clocks            ``gear_ready``, side       reset synchronizers fed by registers of ``clk_bus``
-                                      resets                     (``align_enable``, ``hold``), asserted at once and released on the
+                                      resets                     (``align_stop``, ``hold``), asserted at once and released on the
                                                                  side clock
-``clk_bus`` to ``clk_proc``           processing reset           reset synchronizer
+``clk_bus`` to ``clk_proc``           processing reset           reset synchronizers fed by registers of ``clk_bus`` (``hold_proc``,
+                                                                 ``hold_count``)
 ``clk_bus`` to ``clk_rx``             receive reset              reset synchronizer, following every bus reset
 ``clk_bus`` to ``clk_bus_90``         ``rst_bus_90``             reset synchronizer in front of the RGMII transmit clock register
 PLL LOCK to ``clk_bus``               lock of PLL_UL, PLL_UR     two-register synchronizer and the 1024-cycle steadiness filter
@@ -527,7 +528,7 @@ PLL_LL LOCK to ``clk_bus``            ``eth_pll_locked``         two-register sy
 pins to ``clk_bus``                   ``slot_id``                two registers, read as a static value
 ``clk_bus`` to DCSC select            ``select_crystal``         not synchronized. A runt pulse at the switch is harmless because
                                                                  the link PLLs are reset after every switch
-``clk_bus`` to ``sclk_r``             clock loss mark            two-register synchronizer in the output side
+``clk_bus`` to ``sclk_r``             clock loss mark            bus-clock register and two-register synchronizer in the output side
 ``clk_bus`` to ``clk_proc``           ``crystal_flag``           two-register synchronizer
 ``clk_bus`` to the register domains   ``request``, ``held_*``    request toggle into a two-register synchronizer. The held access
 (five bridges)                                                   is copied straight into the domain registers once the toggle is
@@ -611,7 +612,10 @@ Resets
 Every domain has one reset made by ``reset_sync``. It is asserted
 asynchronously from any of its sources and released after three registers on
 the clock of its domain. The board reset pin asserts every reset at once and
-also resets all three PLLs.
+also resets all three PLLs. The side and processing synchronizers take one
+register of ``clk_bus`` each (``hold``, ``align_stop``, ``hold_proc``,
+``hold_count``), which the control reset presets asynchronously, so the board
+reset reaches them at once and the crossing net starts on a register.
 
 ===============  ============  ==========================================  ====================================  =====================================
 Reset            Clock         Asserted by                                 Clears                                Keeps
@@ -737,8 +741,9 @@ A switch to the crystal goes as follows:
 
 #. At the moment of detection the supervisor sets the clock loss mark and
    selects the crystal on the DCSC.
-#. The mark reaches the output side through a two-register synchronizer on
-   ``sclk_r``, at most 110 ns (4.4 crossings) after the last bunch clock edge.
+#. The mark reaches the output side through a bus-clock register and a
+   two-register synchronizer on ``sclk_r``, both placed in the output side, at
+   most 110 ns (4.4 crossings) after the last bunch clock edge.
    For the next 127 crossings (3.2 us) the output side sets the affected
    bit (bit 31) of every candidate word and flag bits 0 and 1 of every flags
    word that it has not sent yet, and sends a CRC of the words it actually
@@ -801,9 +806,12 @@ the start of any switch until 26 crossings after the processing domain leaves
 the reset of that switch. The supervisor clears it 96 bus cycles (768 ns)
 after it sees ``link_pll_locked`` on the bunch clock. That covers the register
 in ``clock_gen``, the three-register release of ``rst_proc`` and the 26
-crossings (648.5 ns). The clock loss mark is ``crystal_flag`` itself: the
-output side takes it through its own two-register synchronizer on ``sclk_r``
-and the processing domain through another on ``clk_proc``.
+crossings (648.5 ns). The clock loss mark is ``crystal_flag`` itself. The
+output side registers it again on ``clk_bus`` and takes it through its own
+two-register synchronizer on ``sclk_r``, and the processing domain takes it
+through another on ``clk_proc``. The bus-clock register sits in the output
+side so that the crossing net is short, which costs one bus cycle of the mark
+bound.
 
 The unit testbench (``sim/monitor/run.sh``) measures the switch against these
 bounds with a behavioural model of the PLL lock:
@@ -812,8 +820,8 @@ bounds with a behavioural model of the PLL lock:
 Scenario           Switch after the fault           Bound
 =================  ===============================  ==========================
 clock stopped      65.1 to 71.9 ns (8 phases),      80 ns (mark 110 ns)
-                   mark at the output side 80.4
-                   to 80.5 ns
+                   mark at the output side 88.7
+                   to 88.8 ns
 PLL lock lost      20.7 ns                          24 ns
 20 MHz             65.1 ns (missing edges)          1.05 us
 noise              73.1 ns                          1.05 us

@@ -342,8 +342,8 @@ module clock_gen #(
     gear_state_t          state;
     logic [TRY_BITS-1:0]  tries;
     logic                 confirmed;
-    (* keep *) logic      last_try;       // changes only as align_enable falls
-    (* keep *) logic      align_enable;   // registered, so the asynchronous alignment reset cannot glitch
+    (* keep *) logic      last_try;       // changes only as align_stop rises
+    (* keep *) logic      align_stop;     // registered, so the asynchronous alignment reset cannot glitch
     logic                 align_reset;
     logic [LOST_BITS-1:0] lost_count;
     logic [LOST_BITS-1:0] lost_next;
@@ -450,7 +450,7 @@ module clock_gen #(
         tries         <= '0;
         last_try      <= GEAR_TRIES == 1;
         confirmed     <= 1'b0;
-        align_enable  <= 1'b0;
+        align_stop    <= 1'b1;
       end else if (abort || restart) begin
         state         <= WAIT_LOCK;
         step          <= '0;
@@ -459,7 +459,7 @@ module clock_gen #(
         tries         <= abort ? '0 : tries + 1'b1;
         last_try      <= abort ? GEAR_TRIES == 1 : tries == TRY_BITS'(GEAR_TRIES - 2);
         confirmed     <= 1'b0;
-        align_enable  <= 1'b0;
+        align_stop    <= 1'b1;
       end else if (state == ALIGN) begin
         if (done_sync[1]) begin
           state     <= RUN;
@@ -485,7 +485,7 @@ module clock_gen #(
             end
             default: begin
               state        <= ALIGN;
-              align_enable <= 1'b1;
+              align_stop   <= 1'b0;
             end
           endcase
         end
@@ -591,7 +591,7 @@ module clock_gen #(
 
     reset_sync u_align_reset (
       .clk       (sclk[side]),
-      .rst_async (rst_board || !align_enable),
+      .rst_async (align_stop),
       .rst       (align_reset)
     );
 
@@ -774,7 +774,9 @@ module clock_gen #(
       end
 
     // SIDE RESET
-    // Registered here so that the asynchronous reset inputs below cannot glitch.
+    // The synchronizer takes hold alone, so its input net starts on a
+    // register. The board reset still reaches it at once, because
+    // rst_control presets hold asynchronously.
     always_ff @(posedge clk_bus or posedge rst_control)
       if (rst_control)
         hold <= 1'b1;
@@ -783,7 +785,7 @@ module clock_gen #(
 
     reset_sync u_rst_side (
       .clk       (sclk[side]),
-      .rst_async (rst_board || hold),
+      .rst_async (hold),
       .rst       (side_hold)
     );
 
@@ -847,7 +849,7 @@ module clock_gen #(
 
   reset_sync u_rst_proc (
     .clk       (clk_proc),
-    .rst_async (rst_board || hold_proc),
+    .rst_async (hold_proc),
     .rst       (rst_proc)
   );
 
@@ -880,7 +882,7 @@ module clock_gen #(
 
   reset_sync u_rst_count (
     .clk       (clk_proc),
-    .rst_async (rst_board || hold_count),
+    .rst_async (hold_count),
     .rst       (count_hold)
   );
 

@@ -8,8 +8,9 @@ module output_side (
   input  logic            out_parity,
   input  logic            crossing_tick,   // high in side phase 0, from clock_gen
   input  logic            gear_ready,
-  input  logic            clock_loss,      // crystal_flag of the supervisor, clk_bus
-  input  logic            gear_unconfirmed, // clock_gen, clk_bus
+  input  logic            bus_clk,
+  input  logic            clock_loss,      // crystal_flag of the supervisor, bus_clk
+  input  logic            gear_unconfirmed, // clock_gen, bus_clk
   /* verilator lint_off SYNCASYNCNET */
   input  logic            pipe_reset,      // rst_proc, clk_proc, synchronized here
   /* verilator lint_on SYNCASYNCNET */
@@ -143,18 +144,28 @@ module output_side (
     end
 
   // CLOCK LOSS AND ALIGNMENT MARKS
+  // Both marks are registered again on the bus clock beside their
+  // synchronizers, so that the crossing nets stay short although the
+  // supervisor and clock_gen are placed far from the output side.
+  logic       loss_held;
+  logic       unconfirmed_held;
   logic [1:0] mark_sync;
   logic [1:0] unconfirmed_sync;
   logic       mark;
   logic       mark_any;
+
+  always_ff @(posedge bus_clk) begin
+    loss_held        <= clock_loss;
+    unconfirmed_held <= gear_unconfirmed;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       mark_sync        <= '0;
       unconfirmed_sync <= '0;
     end else begin
-      mark_sync        <= {mark_sync[0], clock_loss};
-      unconfirmed_sync <= {unconfirmed_sync[0], gear_unconfirmed};
+      mark_sync        <= {mark_sync[0], loss_held};
+      unconfirmed_sync <= {unconfirmed_sync[0], unconfirmed_held};
     end
 
   // MARK WINDOW
@@ -167,16 +178,21 @@ module output_side (
   // the old grid would cut the frames around the move. Own frames, sent
   // while the framer is not trusted, carry the mark for as long as it is set.
   logic [6:0] mark_age;
+  logic       window_over;        // mark_age has reached MARK_WINDOW
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      mark_age <= '0;
-    else if (!tick_aligned || !mark_sync[1])
-      mark_age <= '0;
-    else if (side_phase == 2'd2 && mark_age != 7'(MARK_WINDOW))
-      mark_age <= mark_age + 7'd1;
+    if (rst) begin
+      mark_age    <= '0;
+      window_over <= 1'b0;
+    end else if (!tick_aligned || !mark_sync[1]) begin
+      mark_age    <= '0;
+      window_over <= 1'b0;
+    end else if (side_phase == 2'd2 && !window_over) begin
+      mark_age    <= mark_age + 7'd1;
+      window_over <= mark_age == 7'(MARK_WINDOW - 1);
+    end
 
-  assign mark     = mark_sync[1] && mark_age != 7'(MARK_WINDOW);
+  assign mark     = mark_sync[1] && !window_over;
   assign mark_any = mark || unconfirmed_sync[1];
 
   // PROCESSING STATE

@@ -362,6 +362,7 @@ module trigger_top
     .out_parity,
     .crossing_tick (crossing_tick_r),
     .gear_ready    (gear_ready_r),
+    .bus_clk       (clk_bus),
     .clock_loss    (crystal_flag),
     .gear_unconfirmed,
     .pipe_reset    (rst_proc),

@@ -216,11 +216,16 @@ module tb_monitor;
   mdio_phy_model  u_phy    (.mdc, .mdio, .drive(phy_drive), .value(phy_value));
 
   // CLOCK LOSS MARK AT THE OUTPUT SIDE
-  // The two-register synchronizer that the output side puts on crystal_flag.
+  // The bus-clock register and the two-register synchronizer that the output
+  // side puts on crystal_flag.
+  logic       loss_held = 1'b0;
   logic [1:0] mark_sync = '0;
 
+  always @(posedge clk)
+    loss_held <= crystal_flag;
+
   always @(posedge sclk)
-    mark_sync <= {mark_sync[0], crystal_flag};
+    mark_sync <= {mark_sync[0], loss_held};
 
   // EVENT TIMES
   realtime select_rise = 0, select_fall = 0, reset_rise = 0, flag_fall = 0, mark_rise = 0;

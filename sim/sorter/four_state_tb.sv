@@ -94,7 +94,7 @@ module four_state_tb;
   output_side u_output_side (
     .clk (sclk), .rst (rst_side),
     .out_hold_a, .out_hold_b, .out_parity, .crossing_tick, .gear_ready (1'b1),
-    .clock_loss (1'b0), .gear_unconfirmed (1'b0), .pipe_reset (rst_proc), .pipe_running (1'b1),
+    .bus_clk (sclk), .clock_loss (1'b0), .gear_unconfirmed (1'b0), .pipe_reset (rst_proc), .pipe_running (1'b1),
     .oddr_data, .tick_aligned
   );
 

@@ -7,6 +7,7 @@ module ooc_side_top (
   input  logic            out_parity,
   input  logic            crossing_tick,
   input  logic            gear_ready,
+  input  logic            bus_clk,
   input  logic            clock_loss,
   input  logic            gear_unconfirmed,
   input  logic            pipe_reset,
@@ -22,7 +23,7 @@ module ooc_side_top (
 
   output_side u_output_side (
     .clk, .rst, .out_hold_a, .out_hold_b, .out_parity,
-    .crossing_tick, .gear_ready, .clock_loss, .gear_unconfirmed, .pipe_reset, .pipe_running, .oddr_data, .tick_aligned
+    .crossing_tick, .gear_ready, .bus_clk, .clock_loss, .gear_unconfirmed, .pipe_reset, .pipe_running, .oddr_data, .tick_aligned
   );
 
 endmodule

@@ -166,6 +166,9 @@ module sorter_tb;
   logic clk_proc = 1'b0;
   logic eclk = 1'b0;
   logic sclk = 1'b0;
+  logic bus_clk = 1'b0;
+
+  always #4000 bus_clk = !bus_clk;
 
   initial begin
     #(FIRST_EDGE);
@@ -385,7 +388,7 @@ module sorter_tb;
   output_side u_output_side (
     .clk (sclk), .rst (rst_side),
     .out_hold_a, .out_hold_b, .out_parity,
-    .crossing_tick, .gear_ready, .clock_loss,
+    .crossing_tick, .gear_ready, .bus_clk, .clock_loss,
     .gear_unconfirmed (1'b0),
     .pipe_reset (rst_proc && !pipe_tied), .pipe_running (pipe_running || pipe_tied),
     .oddr_data, .tick_aligned
