@@ -7,7 +7,7 @@ history of all sixteen lanes in block RAM (``link_history``), the side
 crossing tick, the A/B hold registers and the counters. A lane takes the four
 samples per side cycle of its IDDRX2F, finds the bit offset and the frame
 position at once with a sliding CRC check, drives its DELAYF, counts its own
-lock and loss of lock and hands one 17-bit lane word per crossing to the hold
+lock and loss of lock and hands one 18-bit lane word per crossing to the hold
 register. Everything that acts once per frame (search, pre-track, eye scan,
 confirmation and the phase tracker) runs in the controller, which serves the
 lanes one after another. The lane frame, the lock rules and the lane word are
@@ -69,7 +69,11 @@ number) and written to the hold register in the next side phase 0. The CRC word
 is never written. Its verdict is set in the first write after the frame is
 checked, which is the write with ring 0 of the next frame or a write with type
 0. Bit 16 is set in every write of a locked lane and in the write that carries
-the verdict of the last frame delivered before a loss of lock.
+the verdict of the last frame delivered before a loss of lock. The early bit
+(bit 17) is decided when ring 0 ends, from ``side_phase`` and ``align_q``, and
+is stored with the word. Only a ring 0 that waits 10 or 11 unit intervals
+carries it, the two longest waits of the twelve bit offsets a lane can take.
+The deskew needs it on the crystal only.
 
 The elastic store is one word deep. A word waits at most until the next side
 phase 0, two cycles, and two delivered words end at least three cycles apart,

@@ -134,7 +134,7 @@ Side to processing handoff
 Each side writes one lane word per lane into a hold register in side phase 0
 of every side crossing. There are two hold registers, A and B, written in
 alternate crossings, so each stays still for two crossings. Each lane word
-has 17 bits:
+has 18 bits:
 
 =====  =====================================================================
 Bits   Meaning
@@ -144,6 +144,8 @@ Bits   Meaning
 14     a CRC word was checked in this crossing
 15     CRC error, valid with bit 14
 16     lane locked
+17     early ring 0: set with type 2 when the word ended on sample 0 or 1 of
+       side phase 1, so it waited 11 or 10 unit intervals for this write
 =====  =====================================================================
 
 The CRC word itself never crosses. A crossing can carry a ring or header word
@@ -542,9 +544,10 @@ Taps for the readout and the spy buffers
 ----------------------------------------
 
 The spy and playback unit (``spy_playback``, ``clk_proc``) sits between the two
-``handoff_in`` and ``deskew``: it takes ``lane_word`` (32x17) and
+``handoff_in`` and ``deskew``: it takes ``lane_word`` (32x18) and
 ``lane_strobe``, records them, and passes them on or replaces them with
-playback words. The test of a header against the start window is made once
+playback words. Playback replaces only bits 11-0 of ring words, and the early
+bit is neither recorded nor replaced. The test of a header against the start window is made once
 per lane pair. The even lane is judged in the strobe cycle and the odd lane
 in the next cycle, from a header that it holds, against the window of the
 strobe cycle. The window is stored as ``SPY_START_BX - 26``, a signed number.
@@ -645,8 +648,8 @@ Port                 Width      Dir  Meaning
 ``bx_marker``        1          in   from ``bx_counter``, asynchronous here
 ``alignwd``          1          out  CLKDIVF ALIGNWD request
 ``gear_ready``       1          in   gearing started (synchronous to ``sclk``)
-``hold_a``           16x17      out  hold register A (see the lane word)
-``hold_b``           16x17      out  hold register B
+``hold_a``           16x18      out  hold register A (see the lane word)
+``hold_b``           16x18      out  hold register B
 ``hold_parity``      1          out  0 after a write of A, 1 after B
 ``tick_aligned``     1          out  side crossing tick aligned
 ``lane_status``      16x8       out  per-lane status bits (link receiver note)
@@ -657,7 +660,7 @@ Port                 Width      Dir  Meaning
 
 ``handoff_in`` (``clk_proc``): ``hold_a``, ``hold_b``, ``hold_parity``,
 ``tick_aligned`` from one side, ``bx_phase`` from ``bx_counter``; outputs
-``lane_word`` (16x17), ``lane_strobe`` and ``parity_chosen``.
+``lane_word`` (16x18), ``lane_strobe`` and ``parity_chosen``.
 
 ``bx_counter`` (``clk_proc``): inputs ``bc0`` (already through the input
 register), ``bc0_bx`` (12), ``crystal``, ``number``, ``number_bx`` (12),
@@ -666,7 +669,7 @@ register), ``bc0_bx`` (12), ``crystal``, ``number``, ``number_bx`` (12),
 moved), ``shift_ahead`` and ``shift_behind`` (the output frames keep the
 count before a move).
 
-``deskew`` (``clk_proc``): inputs ``lane_word`` (32x17), ``lane_strobe``,
+``deskew`` (``clk_proc``): inputs ``lane_word`` (32x18), ``lane_strobe``,
 ``bx``, ``bx_strobe``, ``latency`` (12), ``crystal``; outputs
 ``ring_strobe``, ``ring_valid``, ``ring_index``, ``ring_event``,
 ``ring_tower`` (32x12) and the event flag bundle ``event_flags_valid``,

@@ -142,16 +142,16 @@ module trigger_top
   end
 
   // LINK SIDES
-  logic [15:0][16:0] hold_a_l;
-  logic [15:0][16:0] hold_b_l;
+  logic [15:0][17:0] hold_a_l;
+  logic [15:0][17:0] hold_b_l;
   logic              hold_parity_l;
   logic              tick_aligned_l;
   logic [15:0][7:0]  lane_status_l;
   logic [4:0][15:0]  counter_value_l;
   logic [3:0]        counter_sel_l;
   logic              counter_clear_l;
-  logic [15:0][16:0] hold_a_r;
-  logic [15:0][16:0] hold_b_r;
+  logic [15:0][17:0] hold_a_r;
+  logic [15:0][17:0] hold_b_r;
   logic              hold_parity_r;
   logic              tick_aligned_r;
   logic [15:0][7:0]  lane_status_r;
@@ -535,10 +535,10 @@ module trigger_top
   );
 
   // LANE LOCK STATUS
-  function automatic logic all_locked(input logic [15:0][16:0] words);
+  function automatic logic all_locked(input logic [15:0][17:0] words);
     all_locked = 1'b1;
     for (int lane = 0; lane < 16; lane++)
-      all_locked &= |(words[lane] & 17'h1_0000);
+      all_locked &= words[lane][16];
   endfunction
 
   logic       lanes_locked_l;

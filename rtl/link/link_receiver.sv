@@ -20,7 +20,7 @@ module link_receiver #(
   input  logic        tick_aligned,
   input  logic        write_now,          // hold register written at the end of this cycle
   input  logic        settle_tick,        // one cycle in four
-  output logic [16:0] lane_word,          // written to the hold register in side phase 0
+  output logic [17:0] lane_word,          // written to the hold register in side phase 0
 
   // frame report to the controller, held until taken
   output logic        report_valid,
@@ -569,19 +569,30 @@ module link_receiver #(
   // A word waits at most until the next side phase 0, and delivered words
   // end at least three cycles apart, so one entry is enough. The sample
   // gained or lost in a wrap falls in word 25, which is never stored.
+  //
+  // A ring 0 that ends on sample 0 or 1 of side phase 1 waits 11 or 10 unit
+  // intervals for its hold write. It is marked early (bit 17), because the
+  // deskew may then release one crossing sooner after it.
   (* keep *) logic word_ready;
   logic        pending_valid, verdict_valid, verdict_error;
-  logic [13:0] pending_word, word_typed;
+  logic [14:0] pending_word, word_typed;
   logic [1:0]  word_type;
+  logic        word_early;
 
   assign word_ready = delivering && word_slot;
   assign word_type  = ring0_slot ? 2'd2 : header_slot ? 2'd3 : 2'd1;
-  assign word_typed = {word_type, word_now};
+  assign word_early = ring0_slot && side_phase == 2'd1 && !align_q[1];
+  assign word_typed = {word_early, word_type, word_now};
 
   always_comb begin
     lane_word = '0;
-    if (pending_valid)   lane_word[13:0] = pending_word;
-    else if (word_ready) lane_word[13:0] = word_typed;
+    if (pending_valid) begin
+      lane_word[13:0] = pending_word[13:0];
+      lane_word[17]   = pending_word[14];
+    end else if (word_ready) begin
+      lane_word[13:0] = word_typed[13:0];
+      lane_word[17]   = word_typed[14];
+    end
     lane_word[14] = verdict_valid;
     lane_word[15] = verdict_valid && verdict_error;
     lane_word[16] = delivering || verdict_valid;

@@ -16,8 +16,8 @@ module link_side #(
   input  logic [15:0]       delay_cflag,
   input  logic              crossing_tick,       // high in side phase 0, from clock_gen
   input  logic              gear_ready,
-  output logic [15:0][16:0] hold_a,
-  output logic [15:0][16:0] hold_b,
+  output logic [15:0][17:0] hold_a,
+  output logic [15:0][17:0] hold_b,
   output logic              hold_parity,
   output logic              tick_aligned,
   output logic [15:0][7:0]  lane_status,
@@ -92,7 +92,7 @@ module link_side #(
     end
 
   // LANES
-  logic [15:0][16:0] lane_word;
+  logic [15:0][17:0] lane_word;
   logic [15:0][6:0]  receiver_status;
   logic [15:0][3:0]  lane_events;
 

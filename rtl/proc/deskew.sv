@@ -3,7 +3,7 @@ module deskew (
   input  logic              clk,
   input  logic              rst,
 
-  input  logic [31:0][16:0] lane_word,
+  input  logic [31:0][17:0] lane_word,
   input  logic              lane_strobe,
   input  logic [11:0]       bx,
   input  logic              bx_strobe,

@@ -3,7 +3,9 @@ module deskew_lane (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic [16:0] word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [17:0] word,            // early bit 17 is used by the numbering only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        word_valid,      // phase 0
 
   input  logic        sched_active,

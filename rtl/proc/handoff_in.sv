@@ -2,12 +2,12 @@
 module handoff_in (
   input  logic              clk,
   input  logic              rst,
-  input  logic [15:0][16:0] hold_a,
-  input  logic [15:0][16:0] hold_b,
+  input  logic [15:0][17:0] hold_a,
+  input  logic [15:0][17:0] hold_b,
   input  logic              hold_parity,
   input  logic              tick_aligned,
   input  logic              bx_phase,
-  output logic [15:0][16:0] lane_word,
+  output logic [15:0][17:0] lane_word,
   output logic              lane_strobe,
   output logic              parity_chosen
 );
@@ -96,7 +96,7 @@ module handoff_in (
   // READ
   // Each hold register is captured straight into its own register, with no
   // logic on the crossing net, so the routed-delay check sees every arc.
-  logic [15:0][16:0] capture_a, capture_b;
+  logic [15:0][17:0] capture_a, capture_b;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 16; lane++) begin

@@ -10,12 +10,12 @@ module proc_core (
   input  logic              crystal_source,     // crystal selected, BC0 ignored
 
   // left and right input hold registers
-  input  logic [15:0][16:0] hold_a_l,
-  input  logic [15:0][16:0] hold_b_l,
+  input  logic [15:0][17:0] hold_a_l,
+  input  logic [15:0][17:0] hold_b_l,
   input  logic              hold_parity_l,
   input  logic              tick_aligned_l,
-  input  logic [15:0][16:0] hold_a_r,
-  input  logic [15:0][16:0] hold_b_r,
+  input  logic [15:0][17:0] hold_a_r,
+  input  logic [15:0][17:0] hold_b_r,
   input  logic              hold_parity_r,
   input  logic              tick_aligned_r,
 
@@ -120,7 +120,7 @@ module proc_core (
       release_latency <= latency;
 
   // INPUT HANDOFF
-  logic [15:0][16:0] lane_word_l, lane_word_r;
+  logic [15:0][17:0] lane_word_l, lane_word_r;
   logic              lane_strobe_l;
 
   // Neither the second strobe nor the chosen parity has a register yet.
@@ -146,7 +146,7 @@ module proc_core (
   // SPY AND PLAYBACK
   // On the plain processing reset, so a pipeline restart after a BC0 keeps
   // a recording or playback going.
-  logic [31:0][16:0] lane_word;
+  logic [31:0][17:0] lane_word;
   logic              lane_strobe;
 
   spy_playback u_spy_playback (

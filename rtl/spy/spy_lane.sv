@@ -5,10 +5,10 @@ module spy_lane #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic [16:0] word_in,
+  input  logic [17:0] word_in,
   input  logic        strobe,
   input  logic        phase1,          // cycle after the strobe
-  output logic [16:0] word_out,        // valid with strobe, same cycle
+  output logic [17:0] word_out,        // valid with strobe, same cycle
 
   // shared control
   input  logic        start,           // one-cycle pulse, this lane selected
@@ -289,9 +289,9 @@ module spy_lane #(
   );
 
   // PLAYBACK
-  // Only the tower data of ring words are replaced. Type, verdict and lock
-  // stay those of the live frame, so the deskew labels a played event with
-  // the crossing number of the live frame it replaces.
+  // Only the tower data of ring words are replaced. Type, verdict, lock and
+  // early bit stay those of the live frame, so the deskew labels a played
+  // event with the crossing number of the live frame it replaces.
   assign replace = busy && !record_mode && !lost
                 && ((ring0 && !ending && (!open || !count_events || !last_slot)) || (ring_word && open));
 

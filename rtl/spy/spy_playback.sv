@@ -3,9 +3,9 @@ module spy_playback (
   input  logic              clk,
   input  logic              rst,
 
-  input  logic [31:0][16:0] lane_word_in,
+  input  logic [31:0][17:0] lane_word_in,
   input  logic              lane_strobe_in,
-  output logic [31:0][16:0] lane_word_out,
+  output logic [31:0][17:0] lane_word_out,
   output logic              lane_strobe_out,
 
   // register bus slave, region 0x0004_0000

@@ -7,12 +7,12 @@ module deskew_ooc_top (
   input  logic [11:0]       latency,
   input  logic              crystal,
 
-  input  logic [15:0][16:0] hold_a_l,
-  input  logic [15:0][16:0] hold_b_l,
+  input  logic [15:0][17:0] hold_a_l,
+  input  logic [15:0][17:0] hold_b_l,
   input  logic              hold_parity_l,
   input  logic              tick_aligned_l,
-  input  logic [15:0][16:0] hold_a_r,
-  input  logic [15:0][16:0] hold_b_r,
+  input  logic [15:0][17:0] hold_a_r,
+  input  logic [15:0][17:0] hold_b_r,
   input  logic              hold_parity_r,
   input  logic              tick_aligned_r,
 
@@ -41,7 +41,7 @@ module deskew_ooc_top (
 
   logic [11:0]       bx;
   logic              bx_phase, bx_strobe;
-  logic [15:0][16:0] lane_word_l, lane_word_r;
+  logic [15:0][17:0] lane_word_l, lane_word_r;
   logic              lane_strobe_l, lane_strobe_r;
   logic [31:0]       frame_outside;
   logic              number, move_safe;

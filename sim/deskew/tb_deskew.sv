@@ -74,14 +74,14 @@ module tb_deskew;
   logic              rst_desk = 1'b1;  // rst_proc, or the restart after a renumbering
   int                restart_wait = 0;  // cycles from a renumbering to the restart
 
-  logic [1:0][15:0][16:0] hold_a, hold_b;
+  logic [1:0][15:0][17:0] hold_a, hold_b;
   logic [1:0]             hold_parity, tick_aligned;
-  logic [1:0][15:0][16:0] hand_word;
+  logic [1:0][15:0][17:0] hand_word;
   logic [1:0]             hand_strobe, parity_chosen;
 
-  logic [31:0][16:0] direct_word = '0;
+  logic [31:0][17:0] direct_word = '0;
   logic              direct_strobe = 1'b0;
-  logic [31:0][16:0] desk_word;
+  logic [31:0][17:0] desk_word;
   logic              desk_strobe;
   logic [11:0]       latency_dut;
 
@@ -173,14 +173,14 @@ module tb_deskew;
            && (frame > unlock_first || (frame == unlock_first && position >= unlock_position));
   endfunction
 
-  function automatic logic [16:0] lane_source(input int lane, input int crossing);
+  function automatic logic [17:0] lane_source(input int lane, input int crossing);
     int relative, frame, position, number;
-    logic [16:0] word;
+    logic [17:0] word;
     relative = crossing - first_event_crossing - lane_delay[lane];
     foreach (shift_lane[i]) begin
       if (shift_lane[i] == lane && shift_amount[i] > 0) begin
         if (relative == shift_word[i])
-          return 17'h10000;
+          return 18'h10000;
         if (relative > shift_word[i])
           relative--;
       end else if (shift_lane[i] == lane && relative >= shift_word[i]) begin
@@ -188,11 +188,11 @@ module tb_deskew;
       end
     end
     if (relative < 0)
-      return 17'd0;
+      return 18'd0;
     frame    = relative / PERIOD;
     position = relative % PERIOD;
     if (frame >= frames_total || unlocked(lane, frame, position))
-      return 17'd0;
+      return 18'd0;
     number = event_number(frame);
     word = '0;
     word[16] = 1'b1;
@@ -257,7 +257,7 @@ module tb_deskew;
     longint            time_ps;
     bit                register_b;
     int                index;
-    logic [15:0][16:0] data;
+    logic [15:0][17:0] data;
   } write_t;
 
   write_t side_log [2][$];
@@ -266,8 +266,8 @@ module tb_deskew;
   for (genvar s = 0; s < 2; s++) begin : g_side
     logic              side_clk;
     logic [1:0]        marker_sync = 2'b00;
-    logic [15:0][16:0] register_a = '0;
-    logic [15:0][16:0] register_b = '0;
+    logic [15:0][17:0] register_a = '0;
+    logic [15:0][17:0] register_b = '0;
     logic              parity = 1'b1;
     logic              aligned = 1'b0;
     int                side_phase = 0;
@@ -475,7 +475,7 @@ module tb_deskew;
 
   int lowest_locked;
 
-  task automatic reference_word(input int p, input logic [16:0] word);
+  task automatic reference_word(input int p, input logic [17:0] word);
     int   kind, data, new_label;
     bit   verdict_here;
     Frame f;
@@ -597,7 +597,7 @@ module tb_deskew;
 
   // The schedule starts from the headers of the first crossing that has
   // any, when they agree and one of them passes its CRC within three crossings.
-  task automatic reference_start(input logic [31:0][16:0] words);
+  task automatic reference_start(input logic [31:0][17:0] words);
     bit found, agree, passed;
     if (ref_armed && (crossing > armed_crossing + 3 || crossing == disagree_until + 1))
       ref_armed = 1'b0;

@@ -175,7 +175,7 @@ module link_side_tb;
   logic [15:0][3:0]  rx_bits = '0;
   logic [15:0]       delay_move, delay_direction, delay_load_n;
   logic [15:0]       delay_cflag = '0;
-  logic [15:0][16:0] hold_a, hold_b;
+  logic [15:0][17:0] hold_a, hold_b;
   logic              hold_parity, tick_aligned;
   logic [15:0][7:0]  lane_status;
   logic [3:0]        counter_sel = '0;
@@ -215,11 +215,14 @@ module link_side_tb;
     bit  verdict_due;
     int  last_frame;
     bit  resync;                      // skip to the next ring 0
+    bit  early;                       // ring 0 carried the early bit
   } lane_rx_t;
 
   lane_rx_t rx[16];
   int  frames_good[16], frames_flagged[16], frames_corrupt[16], frames_skipped[16];
   real latency_max = 0.0, latency_min = 1.0e9;
+  real early_min = 1.0e9, late_max = 0.0;     // ring 0 latency by its early bit
+  int  early_count = 0, late_count = 0;
   int  escapes = 0;
   int  writes = 0, write_cycle_errors = 0, last_write_cycle = -1, cycle = 0;
   real last_write_time = 0.0;
@@ -272,11 +275,20 @@ module link_side_tb;
         latency = (rx[l].write_time[w] - lane[l].last_bit_time[index]) / SIDE_CYCLE;
         if (latency > latency_max) latency_max = latency;
         if (latency < latency_min) latency_min = latency;
+        if (w == 0 && rx[l].early) begin
+          early_count++;
+          if (latency < early_min) early_min = latency;
+        end else if (w == 0) begin
+          late_count++;
+          if (latency > late_max) late_max = latency;
+        end
       end
   endfunction
 
-  function automatic void lane_word_in(int l, logic [16:0] word, real when);
+  function automatic void lane_word_in(int l, logic [17:0] word, real when);
     logic [1:0] kind = word[13:12];
+    if (word[17] && (kind != 2'd2 || !word[16]))
+      fail($sformatf("lane %0d early bit on a word of type %0d", l, kind));
     if (rx[l].resync) begin
       if (!word[16] || kind != 2'd2) return;
       rx[l].resync = 0;
@@ -304,6 +316,7 @@ module link_side_tb;
         rx[l].words   = 1;
         rx[l].data[0] = word[11:0];
         rx[l].write_time[0] = when;
+        rx[l].early   = word[17];
       end
       2'd1: begin
         if (!rx[l].open || rx[l].words < 1 || rx[l].words > 23)

@@ -71,6 +71,23 @@ function automatic void check_escapes();
   if (escapes > escape_allowance) fail("damaged frames passed the CRC");
 endfunction
 
+// The early bit marks the ring 0 words that wait 10 or 11 unit intervals
+// for their hold write, which are the two latest of the twelve bit offsets.
+// Every early ring 0 must wait longer than every other one, and the twelve
+// offsets must give both kinds.
+task automatic require_early_split();
+  $display("ring 0 hold write latency: %0d early from %.3f side cycles, %0d others up to %.3f",
+           early_count, early_min, late_count, late_max);
+  if (early_count == 0 || late_count == 0)
+    fail("the offsets did not give both early and other ring 0 words");
+  else if (early_min <= late_max)
+    fail($sformatf("an early ring 0 waits %.3f side cycles, not longer than another at %.3f",
+                   early_min, late_max));
+  else if (latency_max - early_min > 0.5 + 0.125)
+    fail($sformatf("early ring 0 words span %.3f to %.3f side cycles, more than two unit intervals",
+                   early_min, latency_max));
+endtask
+
 task automatic run_test(string name);
   int t;
   case (name)
@@ -93,6 +110,7 @@ task automatic run_test(string name);
       require_writes();
       $display("hold write latency after the last bit at the IDDRX2F input: %.2f to %.2f side cycles",
                latency_min, latency_max);
+      require_early_split();
     end
 
     // constant zeros and noise never lock

@@ -20,7 +20,7 @@ module tb_spy;
   always #6250 clk = ~clk;
 
   // DUT
-  logic [31:0][16:0] lane_word_in, lane_word_out;
+  logic [31:0][17:0] lane_word_in, lane_word_out;
   logic              lane_strobe_in, lane_strobe_out;
   logic              bus_valid = 1'b0, bus_write = 1'b0;
   logic [31:0]       bus_address = '0, bus_write_data = '0;
@@ -65,16 +65,18 @@ module tb_spy;
     return (lane + frame) % 5 == 0;
   endfunction
 
-  function automatic logic [16:0] live_word(int lane, int at);
+  function automatic logic [17:0] live_word(int lane, int at);
     int position, frame;
-    logic [16:0] word;
-    word = 17'h1_0000;
+    logic [17:0] word;
+    word = 18'h1_0000;
     if (at < skew(lane))
       return word;
     position = (at - skew(lane)) % 26;
     frame    = (at - skew(lane)) / 26;
     if (position < 24)
       word[13:0] = {position == 0 ? 2'd2 : 2'd1, tower(lane, frame, position)};
+    if (position == 0 && lane % 2 == 1)
+      word[17] = 1'b1;
     else if (position == 24)
       word[13:0] = {2'd3, 12'(frame_n(frame))};
     if (lane % 3 != 0 && position == 25)
@@ -226,7 +228,7 @@ module tb_spy;
 
   // Each strobe is judged at the next one, by when the testbench has seen the
   // answer to a command that executed in the strobe cycle.
-  logic [31:0][16:0] held_in, held_out;
+  logic [31:0][17:0] held_in, held_out;
   int                held_cycle = -1;
 
   int execute_cycle;
@@ -245,9 +247,9 @@ module tb_spy;
     end
   end
 
-  task automatic judge(int at, logic [31:0][16:0] word_in, logic [31:0][16:0] word_out);
+  task automatic judge(int at, logic [31:0][17:0] word_in, logic [31:0][17:0] word_out);
     for (int l = 0; l < 32; l++) begin
-      logic [16:0] want;
+      logic [17:0] want;
       want = word_in[l];
       if (play_from >= 0 && at >= play_from && word_in[l][13:12] == 2'd2) begin
         if (!playing_lane[l] && frames_seen[l] == 0) begin

@@ -2128,14 +2128,14 @@ module tb_top;
     end
   end
 
-  function automatic logic [16:0] deskew_input(int lane);
+  function automatic logic [17:0] deskew_input(int lane);
     return lane < 16 ? dut.u_proc_core.lane_word_l[lane] : dut.u_proc_core.lane_word_r[lane - 16];
   endfunction
 
   task automatic present_missing(input real word0_end, input int lane, input string what);
     bit          found;
     int          words;
-    logic [16:0] word;
+    logic [17:0] word;
     wait_until(word0_end);
     found = 1'b0;
     for (int cycle = 0; cycle < 16 && !found; cycle++) begin
@@ -2509,7 +2509,7 @@ module tb_top;
   // as present_missing shows it, and stays so.
   task automatic freeze_lane(input int lane);
     bit          found;
-    logic [16:0] word;
+    logic [17:0] word;
     found = 1'b0;
     for (int cycle = 0; cycle < 16 && !found; cycle++) begin
       @(posedge dut.clk_proc);
