@@ -513,31 +513,39 @@ module deskew (
 
   // LATEST ARRIVAL
   // latest_gap counts the crossings from a ring 0 of the reference lane to
-  // the last ring 0 of any locked lane in the 13 crossings after it. The
-  // ring 0 flags are registered in phase 0 and counted in phase 1, which
-  // keeps this off the lane inputs.
-  logic [31:0] ring0_now, ring0_seen;
-  logic        ring0_reference, ring0_any;
+  // the last ring 0 of any locked lane in the 13 crossings after it, and
+  // latest_early is set when every ring 0 of that crossing carries the early
+  // bit. The ring 0 flags are registered in phase 0 and counted in phase 1,
+  // which keeps this off the lane inputs.
+  logic [31:0] ring0_now, ring0_seen, early_now, early_seen;
+  logic        ring0_reference, ring0_any, ring0_all_early;
   logic        gap_active, gap_done;
   logic [3:0]  gap_count, gap_last, latest_gap;
+  logic        early_last, latest_early;
 
   for (genvar p = 0; p < 32; p++) begin : g_ring0
     assign ring0_now[p] = lane_word[p][16] && lane_word[p][13:12] == 2'd2;
+    assign early_now[p] = ring0_now[p] && lane_word[p][17];
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     ring0_seen <= ring0_now & {32{phase0 && lane_strobe}};
+    early_seen <= early_now & {32{phase0 && lane_strobe}};
+  end
 
   assign ring0_reference = |(ring0_seen & reference);
   assign ring0_any       = |ring0_seen;
+  assign ring0_all_early = ~|(ring0_seen & ~early_seen);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      gap_active <= 1'b0;
-      gap_done   <= 1'b0;
-      gap_count  <= 4'd0;
-      gap_last   <= 4'd0;
-      latest_gap <= 4'd0;
+      gap_active   <= 1'b0;
+      gap_done     <= 1'b0;
+      gap_count    <= 4'd0;
+      gap_last     <= 4'd0;
+      early_last   <= 1'b0;
+      latest_gap   <= 4'd0;
+      latest_early <= 1'b0;
     end else begin
       gap_done <= 1'b0;
       if (!phase0) begin
@@ -545,14 +553,18 @@ module deskew (
           gap_active <= 1'b1;
           gap_count  <= 4'd1;
           gap_last   <= 4'd0;
+          early_last <= ring0_all_early;
         end else if (gap_active) begin
           gap_count <= gap_count + 4'd1;
-          if (ring0_any)
-            gap_last <= gap_count;
+          if (ring0_any) begin
+            gap_last   <= gap_count;
+            early_last <= ring0_all_early;
+          end
           if (gap_count == 4'd13) begin
-            gap_active <= 1'b0;
-            gap_done   <= 1'b1;
-            latest_gap <= ring0_any ? 4'd13 : gap_last;
+            gap_active   <= 1'b0;
+            gap_done     <= 1'b1;
+            latest_gap   <= ring0_any ? 4'd13 : gap_last;
+            latest_early <= ring0_any ? ring0_all_early : early_last;
           end
         end
       end
@@ -566,14 +578,19 @@ module deskew (
   // known, and a crossing after that number_bx names the following crossing
   // so that the release follows the latest ring 0 by two crossings, plus the
   // extra crossings measured on the bunch clock when the reference is that
-  // lane. lead_after is registered, so that the sum is off the adder below.
+  // lane. It follows by one crossing less when the latest ring 0s are early,
+  // because they reached the receiver in the first two unit intervals of
+  // their crossing. lead_after is registered, so that the sum is off the
+  // adder below.
   logic        anchor_seen;
   logic        number_due;
   logic [11:0] anchor_target;
   logic [4:0]  lead_sum;
-  logic [3:0]  lead_after;          // 14 - latest_gap - extra, at least 1
+  logic [4:0]  lead_most;           // 14, or 15 after early ring 0s
+  logic [3:0]  lead_after;          // lead_most - latest_gap - extra, at least 1
 
-  assign lead_sum = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
+  assign lead_sum  = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
+  assign lead_most = latest_early ? 5'd15 : 5'd14;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -587,7 +604,7 @@ module deskew (
     end else begin
       number     <= 1'b0;
       move_safe  <= 1'b0;
-      lead_after <= (lead_sum > 5'd13) ? 4'd1 : 4'(5'd14 - lead_sum);
+      lead_after <= (lead_sum >= lead_most) ? 4'd1 : 4'(lead_most - lead_sum);
       // gap_done comes in phase 0
       if (gap_done && anchor_seen) begin
         number_due  <= 1'b1;
@@ -615,7 +632,8 @@ module deskew (
 
   // BUNCH-CLOCK MEASUREMENT
   // On the bunch clock the count is fixed by BC0, so number_bx minus bx is
-  // how many crossings beyond two the release followed the latest ring 0.
+  // how many crossings beyond the numbering's own lead (one or two) the
+  // release followed the latest ring 0.
   // It is formed over three cycles, away from the release paths.
   logic [12:0] number_raw;
   logic [11:0] number_gap;

@@ -66,7 +66,8 @@ run_bad() {
 }
 
 for scenario in skew0 skew12 skew14 late16 wrongbx crc unlock partial gap startfail startlost toolate \
-                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip; do
+                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip crystal_early \
+                crystal_early_mixed; do
   run "$scenario" +scenario=$scenario
 done
 
@@ -84,12 +85,14 @@ run_bad slip_assertion "handoff_in: hold register" +scenario=slip +offset_left=2
 run_bad slip_check "handoff side 0" +scenario=slip +offset_left=2079 +verilator+error+limit+1000
 run_bad latency_check "expected ring" +scenario=latency
 run_bad crystal_check "crystal: 0 renumberings" +scenario=crystal +no_anchor
+run_bad early_check "crossings after the latest ring 0, expected 1" +scenario=crystal_early +early_ignored
 
 # The handoff assertion is left out of this build, so the planted slip is not
 # repeated here.
 binary="$OUT/obj_block/Vtb_deskew"
 for scenario in skew0 skew12 skew14 late16 wrongbx crc unlock partial gap startfail startlost toolate \
-                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip; do
+                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip crystal_early \
+                crystal_early_mixed; do
   run "block_$scenario" +scenario=$scenario
 done
 run "block_handoff_1_4158" +scenario=handoff +side_lag=1 +offset_left=4158 +offset_right=$(( (4158 * 5 + 1234) % 8316 ))

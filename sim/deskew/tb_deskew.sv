@@ -20,6 +20,8 @@ module tb_deskew;
   // SCENARIO SETTINGS
   int lane_delay [LANES];
   bit verdict_late [LANES];            // verdict rides on the next ring 0
+  bit early_lane [LANES];              // ring 0 carries the early bit
+  int crystal_lead;                    // crossings from the latest ring 0 to the release
   int latency_setting;
   int frames_total;
   int bc0_crossing, bc0_bx_setting, bc0_shift_at, bc0_stop_at;
@@ -198,6 +200,7 @@ module tb_deskew;
     word[16] = 1'b1;
     if (position < 24) begin
       word[13:12] = position == 0 ? 2'd2 : 2'd1;
+      word[17]    = position == 0 && early_lane[lane];
       word[11:0]  = tower_value(lane, number, position);
       if (position == 0 && verdict_late[lane] && frame > 0 && !unlocked(lane, frame - 1, 25)) begin
         word[14] = 1'b1;
@@ -855,6 +858,7 @@ module tb_deskew;
     for (int p = 0; p < LANES; p++) begin
       lane_delay[p]     = 4;
       verdict_late[p]   = p % 2 == 1;
+      early_lane[p]     = 1'b0;
       outside_frames[p] = 0;
     end
     latency_setting      = 19;
@@ -879,6 +883,7 @@ module tb_deskew;
     bc0_late_at          = -1;
     slip_at              = -1;
     crystal_mode         = 1'b0;
+    crystal_lead         = 2;
     jumps_expected       = 0;
     moves_expected       = 0;
 
@@ -991,7 +996,7 @@ module tb_deskew;
       "latency": latency_error = 1;
       // On the crystal the labels have nothing to do with the count, which
       // runs from the reset, and a disagreeing BC0 arrives in mid-run.
-      "crystal", "crystal_switch", "crystal_slip": begin
+      "crystal", "crystal_switch", "crystal_slip", "crystal_early", "crystal_early_mixed": begin
         crystal_mode    = 1'b1;
         latency_setting = 7;
         bc0_bx_setting  = 3072;
@@ -1006,6 +1011,15 @@ module tb_deskew;
           unlock_first  = 8;
           unlock_last   = 10;
         end
+        // The even lanes are the latest. With the early bit on all of them
+        // the release follows them by one crossing, and with one of them
+        // without it by two, whatever the earlier lanes carry.
+        if (scenario == "crystal_early") begin
+          for (int p = 0; p < 32; p += 2) early_lane[p] = 1'b1;
+          crystal_lead = 1;
+        end
+        if (scenario == "crystal_early_mixed")
+          for (int p = 0; p < 32; p++) early_lane[p] = p != 30;
         if (scenario == "crystal_slip") begin
           // every lane gains a crossing before frame 11 and loses one before frame 21
           for (int p = 0; p < 32; p++) begin
@@ -1153,7 +1167,7 @@ module tb_deskew;
         if (bc0_errors_seen != bc0_errors_expected || bc0_errors_expected < 2)
           fail($sformatf("%0d BC0 errors seen, %0d expected", bc0_errors_seen, bc0_errors_expected));
       end
-      "crystal": begin
+      "crystal", "crystal_early", "crystal_early_mixed": begin
         // The first anchor moves the count and restarts the schedule. After
         // a start the window opens two crossings after the reference lane's
         // header, too late for the odd lanes a crossing ahead of it.
@@ -1197,9 +1211,9 @@ module tb_deskew;
       default: ;
     endcase
     if (crystal_mode) begin
-      // Every event leaves 2 crossings after the latest ring 0 of a locked
-      // lane in the 13 crossings after the reference lane's, except one whose
-      // lanes slipped, which leaves where the count stood before.
+      // Every event leaves crystal_lead crossings after the latest ring 0 of
+      // a locked lane in the 13 crossings after the reference lane's, except
+      // one whose lanes slipped, which leaves where the count stood before.
       foreach (emitted_bx[i]) begin
         int event_bx, latest, expected_lead;
         if (emission_of(frames_total - 1) >= 0 && i > emission_of(frames_total - 1))
@@ -1215,7 +1229,7 @@ module tb_deskew;
         foreach (ring0_arrivals[event_bx][j])
           if (ring0_arrivals[event_bx][j] > latest && ring0_arrivals[event_bx][j] <= reference_arrival[event_bx] + 13)
             latest = ring0_arrivals[event_bx][j];
-        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : 2;
+        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : crystal_lead;
         if (release_crossing[event_bx] - latest != expected_lead)
           fail($sformatf("event %0d released %0d crossings after the latest ring 0, expected %0d",
                          event_bx, release_crossing[event_bx] - latest, expected_lead));
@@ -1253,6 +1267,9 @@ module tb_deskew;
     // planted fault: the deskew never numbers the count, as before crystal mode did
     if ($test$plusargs("no_anchor"))
       force u_deskew.number = 1'b0;
+    // planted fault: the numbering ignores the early bit
+    if ($test$plusargs("early_ignored"))
+      force u_deskew.latest_early = 1'b0;
     errors        = 0;
     error_prints  = 0;
     configure();
