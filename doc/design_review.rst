@@ -414,12 +414,14 @@ means the unit is not built yet and the test is only specified.
      - major
      - The release follows by two crossings the latest ring 0 of any locked
        lane in the 13 crossings after the reference lane's, measured on
-       every frame. The latency from the latest lane then spans 11.04 to
-       12.04 crossings over the sender phase, above the limit for about 4 %
-       of the phases (known issue).
-     - Top-level scenario ``crystal_skew_power_up``: every event equal to
-       the model with all 32 lanes; it still fails on its latency of 12.025
-       crossings and is a listed miss.
+       every frame, and by one when those ring 0s are early (lane word
+       bit 17). The latency from the latest lane then spans 10.87 to 11.87
+       crossings over the sender phase. With a lead of two crossings alone
+       it spanned 11.04 to 12.04, above the limit for about 4 % of the
+       phases.
+     - Top-level scenario ``crystal_skew_power_up``, passing at 11.025
+       crossings, and a sweep of its sender phase; deskew unit scenarios
+       ``crystal_early`` and ``crystal_early_mixed``.
    * - X7
      - After a loss of the bunch clock with lane 0 17 crossings behind the
        others, lane 0 became the reference on the crystal, and lanes 1 to 31
@@ -439,9 +441,8 @@ means the unit is not built yet and the test is only specified.
        26 crossings, and the framer alternates its hold registers on its own
        toggle instead of ``bx[0]``.
      - Top-level scenarios ``crystal_slip_slow`` (no event lost) and
-       ``crystal_slip_fast`` (one event lost at the move), both still listed
-       for latencies of 12.005 and 12.057 crossings; deskew unit scenario
-       ``crystal_slip``.
+       ``crystal_slip_fast`` (one event lost at the move); deskew unit
+       scenario ``crystal_slip``.
    * - X9
      - Found with X8: at a move of the framer's grid the output side lost
        the framer's position, which the clock loss mark needs, and sent its

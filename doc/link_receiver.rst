@@ -497,7 +497,10 @@ Test          Checks                                              Result
 offsets       lock at all 12 bit offsets, at a transition on      pass, lock in 1,510
               tap 0, at the edges of the centre range, with       to 2,005 crossings,
               zero towers; every word equal to the sent one;      latency 1.32 to
-              one hold write per crossing; latency                4.12 cycles
+              one hold write per crossing; latency; the early     4.12 cycles; early
+              bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
+              longer than every other ring 0 and within 2.5       others up to 3.622
+              unit intervals of the longest wait                  cycles
 noise         no lock on constant zeros or noise, status bit 5    pass
 relock        loss of lock on a cut line, relock, one loss        pass, relock after
               counted                                             1,801 crossings

@@ -211,13 +211,16 @@ while they are locked. Otherwise it is the lowest locked lane,
 ``locked & (~locked + 1)`` on the carry chain. Only a header of the reference
 lane starts a crystal schedule. A 4-bit count runs for 13 crossings after
 each ring 0 of the reference lane and keeps ``latest_gap``, the last count in
-which any locked lane showed a ring 0. Each lane registers in phase 0 that
-its ring 0 carries the next scheduled label (the match its acceptance uses
-anyway). When the reference lane's does, phase 1 stores
+which any locked lane showed a ring 0, and ``latest_early``, set when every
+ring 0 of that crossing carried the early bit. Each lane registers in phase 0
+that its ring 0 carries the next scheduled label (the match its acceptance
+uses anyway). When the reference lane's does, phase 1 stores
 ``anchor_target``, the last released event plus ``LATENCY + 25``, which is
 the count of the next crossing for a release two crossings after that
 ring 0. Once ``latest_gap`` is known, ``number_bx`` is ``anchor_target``
-plus ``13 - latest_gap - E`` and names the crossing after. On the bunch
+plus ``lead_after`` and names the crossing after. ``lead_after`` is
+``14 - latest_gap - E``, one more with ``latest_early``, and at least 1. It
+is registered, so the sum stays off the numbering adder. On the bunch
 clock the same pulse measures ``E`` as ``number_bx`` minus ``bx`` and stores
 it with the lane in ``pair_extra`` and ``pair_lane``. These registers and
 ``window_lane`` have no reset, so they keep the measurement through a switch

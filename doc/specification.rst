@@ -379,43 +379,75 @@ instead, so that the release follows their frames:
 - ``K`` (0 to 13) is the number of crossings from a ring 0 of the reference
   lane at the deskew input to the last ring 0 of any locked lane in the 13
   crossings after it, measured on every frame of the reference lane.
+- ``L`` is 1 when every ring 0 in the crossing of that last arrival is
+  early (lane word bit 17), and 2 otherwise. An early ring 0 waited 10 or 11
+  unit intervals for its hold write, so it reached the receiver in the first
+  two unit intervals of its crossing.
 - In crystal mode the counter is numbered from each ring 0 of the reference
   lane that carries the next label of the schedule, so that the release
-  follows the latest of these ring 0s by ``2 + E`` crossings. ``E`` is 0
+  follows the latest of these ring 0s by ``L + E`` crossings. ``E`` is 0
   after power-up. On the bunch clock it is measured on the reference lane
-  as the release's lead on the latest ring 0, less 2, and it is used on the
-  crystal while the reference lane is the lane it was measured on, so that
-  the release and the latency stay where they were on the bunch clock.
-  ``K + E`` is at most 13.
+  as the release's lead on the latest ring 0, less ``L``, and it is used on
+  the crystal while the reference lane is the lane it was measured on, so
+  that the release and the latency stay where they were on the bunch clock.
+  ``K + E`` is at most ``15 - L``.
 - Lane number and ``E`` are kept together through every reset after
   power-up.
 
 Word 8 and the release carry the labels, so on the crystal they follow the
 senders' crossing numbers. LATENCY plays no part in the latency on the
 crystal. The release is placed in whole crossings after a ring 0 reaches the
-deskew input, so the latency depends on where that arrival falls within a
-crossing. Over a sweep of the sender phase the latency from the last bit of
-the latest lane after power-up is 11.04 to 12.04 crossings, which is above
-the limit of 12 crossings for about 4 % of the phases. After a switch it stays
-within a crossing of the one on the bunch clock. Lanes that arrive more than 13 crossings after
-the reference lane, or more than ``13 - K - E`` crossings before it, are
-missing. In particular a lowest-numbered lane far from the others takes them
-out of the window after power-up on the crystal, because it is the reference.
+deskew input, so the latency depends on where the last bit falls within a
+crossing. Over a sweep of the sender phase in ``crystal_skew_power_up`` the
+latency from the last bit of the latest lane after power-up is 10.87 to
+11.87 crossings. It steps by one crossing between 4,500 and 4,525 ps of
+phase, where the latest ring 0 stops being early. After a switch it stays
+within a crossing of the one on the bunch clock. Lanes that arrive more than
+13 crossings after the reference lane, or more than ``15 - L - K - E``
+crossings before it, are missing. In particular a lowest-numbered lane far
+from the others takes them out of the window after power-up on the crystal,
+because it is the reference.
 
 On the crystal the senders run on oscillators of their own, so their frames
 slip a crossing against the crystal, at 100 ppm about once in 10,000
 crossings. A numbering that is one crossing off the counter is such a slip,
-or ``K`` changing by one, and it moves the counter by that crossing without a
-restart. The move is made in the crossing after ring 8 of a release, when the
-frame of the event before has started and no lane holds a ring 0 of the next
-event. That is the next release, or the one after it when the numbering
-comes later, which happens when ``K + E`` is below 5. The output frames keep the old count for 26 more
-crossings. The release after the move follows the one before it by 27
+or ``K`` or ``L`` changing by one, and it moves the counter by that crossing
+without a restart. The move is made in the crossing after ring 8 of a
+release, when the frame of the event before has started and no lane holds a
+ring 0 of the next event. That is the next release, or the one after it when
+the numbering comes later, which happens when ``K + L + E`` is below 7. The
+output frames keep the old count for 26 more crossings. The release after the move follows the one before it by 27
 crossings when the senders are slower than the crystal, and no event is
 lost. With faster senders it follows by 25 crossings, which cuts the frame
 of the event before on the output pairs, so one event is lost per move. The
 latency then changes by one crossing at each move and follows the drift
 between moves.
+
+``L`` keeps one move per crossing of drift, at another sender phase:
+
+- With slower senders the latest ring 0 waits less for its hold write as the
+  senders drift. When its wait falls from 10 to 9 unit intervals, ``L``
+  grows to 2, a move of one crossing later with no event lost. The word
+  leaves its crossing only ten unit intervals of drift later (about 8,300
+  crossings at 100 ppm), long after the move. It then arrives in crossing
+  ``c + 1`` with a wait of 11, so ``L`` is 1 and the release stays where it
+  was.
+- With faster senders the wait grows. From 9 to 10 unit intervals ``L`` falls
+  to 1, a move of one crossing sooner that loses one event, as a slip does.
+  From a wait of 11 in crossing ``c`` to a wait of 0 in crossing
+  ``c - 1``, ``L`` grows to 2 and the release stays where it was.
+- With several lanes in the latest crossing ``L`` is 1 only while all of them
+  are early, so the move comes with the first of them to lose the bit, or
+  the last to gain it.
+
+The early bit changes only where a lane's word end moves by a unit interval,
+at a frame end, so ``L`` does not follow jitter from frame to frame. With
+senders off the crystal the tracker moves a word end only at the ends of its
+tap range (taps 4 to 90), so a lane's centre can lie up to one unit interval
+(83 taps) from where a lock at the same phase would place it, and the latest
+lane by its last bit need not be the one with the shortest wait. The count
+moves at most two events after ``L`` changes. The latency can then exceed
+the sweep by up to 0.09 crossings, to at most 11.96 crossings.
 
 The other rules of crystal mode:
 

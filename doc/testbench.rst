@@ -286,9 +286,11 @@ bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt).
 
 On the crystal the latency is measured from the last bit of the latest lane
 that is not missing in the model. After a start on the crystal the release
-follows the latest ring 0 of the locked lanes by two crossings, so the
-latency must lie within 8.33 crossings (a ring 0 that reaches the deskew at
-once) and the 12.04 crossings that the specification gives. It must not change from event to event while
+follows the latest ring 0 of the locked lanes by two crossings, or by one
+after early ring 0s, so the latency must lie within 8.17 crossings (an early
+ring 0 that reaches the deskew 10 unit intervals after its last bit) and
+the 11.87 crossings that the specification gives, or 11.96 crossings with
+``sender_ppm`` or ``drift_ppm``. It must not change from event to event while
 the senders keep the crystal's rate. With ``sender_ppm`` or ``drift_ppm`` the
 count moves by a crossing at each slip, and the latency must then stay within
 a band of one crossing plus the drift of the latest lane over the events

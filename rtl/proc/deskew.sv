@@ -482,7 +482,7 @@ module deskew (
   /* verilator lint_off PROCASSINIT */
   logic [31:0] window_lane = '0;     // lowest lane present in the last event, bunch clock
   logic [31:0] pair_lane = '0;       // lane of the last bunch-clock measurement
-  logic [3:0]  pair_extra = '0;      // crossings the release followed the latest lane, less 2
+  logic [3:0]  pair_extra = '0;      // release after the latest lane, less the lead of 1 or 2
   /* verilator lint_on PROCASSINIT */
 
   assign lowest_locked = lane_locked & (~lane_locked + 32'd1);

@@ -72,9 +72,10 @@ function automatic void check_escapes();
 endfunction
 
 // The early bit marks the ring 0 words that wait 10 or 11 unit intervals
-// for their hold write, which are the two latest of the twelve bit offsets.
-// Every early ring 0 must wait longer than every other one, and the twelve
-// offsets must give both kinds.
+// for their hold write, the two longest waits of the twelve bit offsets.
+// Every early ring 0 must wait longer than every other one and lie within
+// 2.5 unit intervals of the longest wait, and the twelve offsets must give
+// both kinds.
 task automatic require_early_split();
   $display("ring 0 hold write latency: %0d early from %.3f side cycles, %0d others up to %.3f",
            early_count, early_min, late_count, late_max);

@@ -25,7 +25,8 @@ module tb_top;
   localparam real OUTPUT_DELAY = 31.0;     // crossings, release to output register
   localparam real T_IN        = 2.5;       // crossings, last bit of a word to the deskew buffer
   localparam real T_OUT       = 1.33;      // crossings, output register to the first bit
-  localparam real CRYSTAL_LATENCY_MAX = 12.04; // crossings, after a start on the crystal
+  localparam real CRYSTAL_LATENCY_MAX = 11.87; // crossings, after a start on the crystal
+  localparam real CRYSTAL_DRIFT_EXTRA = 0.09;  // crossings above that with senders off the crystal
 
   // Event classes for the disturbance scenarios
   localparam int CLEAN = 0;
@@ -3514,14 +3515,15 @@ module tb_top;
 
   // CRYSTAL LATENCY
   // After a start on the crystal the release follows the latest ring 0 of
-  // the locked lanes by two crossings at the deskew input, and the frame is
-  // loaded OUTPUT_DELAY crossings after the release, T_out before its first
-  // bit. A ring 0 reaches the deskew input after its own last bit, so the
-  // first output bit leaves at least 8.33 crossings after the last bit of
-  // the latest lane that is not missing. The delay to the deskew input
-  // depends on each receiver's state as well as on the phase, and the
-  // specification gives at most 12.04 crossings, from a sweep of the sender
-  // phase. The value must not change from event to event while the senders
+  // the locked lanes by two crossings at the deskew input, or by one when
+  // they are early, and the frame is loaded OUTPUT_DELAY crossings after the
+  // release, T_out before its first bit. A ring 0 reaches the deskew input
+  // after its own last bit, and an early one at least 10 unit intervals
+  // after it, so the first output bit leaves at least 8.17 crossings after
+  // the last bit of the latest lane that is not missing. The delay to the
+  // deskew input depends on each receiver's state as well as on the phase,
+  // and the specification gives at most 11.87 crossings, from a sweep of the
+  // sender phase, and 0.09 more with senders off the crystal. The value must not change from event to event while the senders
   // keep the crystal's rate. Senders on another oscillator move the count by
   // a crossing at each slip, so then the value must stay within a band of one
   // crossing plus the drift of that lane over the events judged. After
@@ -3564,8 +3566,8 @@ module tb_top;
     wander = lane_last[event_index * LANES + latest] -
              nominal_bit_time(latest, longint'(warmup_frames + event_index + 1) * FRAME_BITS);
     drifting = sender_ppm != 0.0 || drift_ppm != 0.0;
-    low = (2.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
-    high = CRYSTAL_LATENCY_MAX * CROSSING + TOLERANCE;
+    low = (1.0 + 10.0 / 12.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
+    high = (CRYSTAL_LATENCY_MAX + (drifting ? CRYSTAL_DRIFT_EXTRA : 0.0)) * CROSSING + TOLERANCE;
     // bad input for the crystal latency check: the window of a LATENCY four higher
     if (bad_crystal_window) begin
       low += 4.0 * CROSSING;
