@@ -7,7 +7,7 @@ history of all sixteen lanes in block RAM (``link_history``), the side
 crossing tick, the A/B hold registers and the counters. A lane takes the four
 samples per side cycle of its IDDRX2F, finds the bit offset and the frame
 position at once with a sliding CRC check, drives its DELAYF, counts its own
-lock and loss of lock and hands one 17-bit lane word per crossing to the hold
+lock and loss of lock and hands one 18-bit lane word per crossing to the hold
 register. Everything that acts once per frame (search, pre-track, eye scan,
 confirmation and the phase tracker) runs in the controller, which serves the
 lanes one after another. The lane frame, the lock rules and the lane word are
@@ -69,7 +69,11 @@ number) and written to the hold register in the next side phase 0. The CRC word
 is never written. Its verdict is set in the first write after the frame is
 checked, which is the write with ring 0 of the next frame or a write with type
 0. Bit 16 is set in every write of a locked lane and in the write that carries
-the verdict of the last frame delivered before a loss of lock.
+the verdict of the last frame delivered before a loss of lock. The early bit
+(bit 17) is decided when ring 0 ends, from ``side_phase`` and ``align_q``, and
+is stored with the word. Only a ring 0 that waits 10 or 11 unit intervals
+carries it, the two longest waits of the twelve bit offsets a lane can take.
+The deskew needs it on the crystal only.
 
 The elastic store is one word deep. A word waits at most until the next side
 phase 0, two cycles, and two delivered words end at least three cycles apart,
@@ -493,7 +497,10 @@ Test          Checks                                              Result
 offsets       lock at all 12 bit offsets, at a transition on      pass, lock in 1,510
               tap 0, at the edges of the centre range, with       to 2,005 crossings,
               zero towers; every word equal to the sent one;      latency 1.32 to
-              one hold write per crossing; latency                4.12 cycles
+              one hold write per crossing; latency; the early     4.12 cycles; early
+              bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
+              longer than every other ring 0 and within 2.5       others up to 3.622
+              unit intervals of the longest wait                  cycles
 noise         no lock on constant zeros or noise, status bit 5    pass
 relock        loss of lock on a cut line, relock, one loss        pass, relock after
               counted                                             1,801 crossings
