@@ -88,19 +88,23 @@ something has its record in `runs/`. The final RTL is that of commit
   with BC0 still present on the crystal, every event equals the model with
   the crystal flag (`crystal_no_bc0`, `crystal_low_latency`,
   `crystal_clock_lost`, `crystal_lost_late`, `crystal_bc0_present`,
-  `crystal_skew_15`, `crystal_latency_30`, commit 811dacf). On the crystal
-  BC0 is ignored, and the crossing count is numbered so that the release
-  follows the latest lane's ring 0 by two crossings, or by the lead measured
-  on the bunch clock with the reference lane. Lanes three crossings apart
-  from power-up all reach the candidates (`crystal_skew_power_up`, 40 of 40
-  events equal to the model), a lane outside the window at a clock loss no
-  longer takes the other 31 lanes with it (`crystal_lost_late_lane`,
-  latency 11.291 crossings on the crystal against 11.072 on the bunch
-  clock), and a slip of the senders against the crystal moves the count by
-  one crossing without a restart: no event lost with senders 100 ppm slow,
-  one with senders 100 ppm fast (`crystal_slip_slow`, `crystal_slip_fast`).
-  The latency of the last three is above 12 crossings at some phases (known
-  issues). Record `runs/2026-12-21-crystal-811dacf.md`.
+  `crystal_skew_15`, `crystal_latency_30`). On the crystal BC0 is ignored,
+  and the crossing count is numbered so that the release follows the latest
+  lane's ring 0 by one crossing when that ring 0 reached the receiver in the
+  first two unit intervals of its crossing (hold word bit 17) and by two
+  otherwise, plus the lead measured on the bunch clock with the reference
+  lane. The latency from the last bit of the latest lane then spans 10.87 to
+  11.87 crossings over the sender phase (11.04 to 12.04 before). Lanes three
+  crossings apart from power-up all reach the candidates
+  (`crystal_skew_power_up`, 11.025 crossings), a lane outside the window at
+  a clock loss no longer takes the other 31 lanes with it
+  (`crystal_lost_late_lane`, 11.291 crossings on the crystal against 11.072
+  on the bunch clock), and a slip of the senders against the crystal moves
+  the count by one crossing without a restart: no event lost with senders
+  100 ppm slow, one with senders 100 ppm fast, latency 10.876 to 11.837 and
+  10.908 to 11.895 crossings (`crystal_slip_slow`, `crystal_slip_fast`).
+  Records `runs/2026-12-21-crystal-811dacf.md` and
+  `runs/2026-12-22-crystal-early.md` (commit ba44964).
 - WINDOW_ERRORS counts every frame outside the deskew window
   (`window_errors`, 88 of 88 on the late lane, 0 elsewhere).
 - A lost bunch clock with the automatic switch-over off no longer makes the
@@ -201,11 +205,6 @@ pass, fails the target.
   `relock_bc0_swap`, with the other start phases, passes.
 - `bad_divider_phase` fails as it must, but its first error is the affected
   bit that the unconfirmed gearing start sets, not the message it names.
-- `crystal_skew_power_up`: every event equals the model with all 32 lanes,
-  but the latency is 12.025 crossings at the scenario's sender phase.
-- `crystal_slip_slow` and `crystal_slip_fast`: no event is lost (one at the
-  move with fast senders, as allowed), but the latency follows the drift up
-  to 12.005 and 12.057 crossings before the count moves.
 
 ## Known issues
 
@@ -273,16 +272,12 @@ Missed targets and failing tests:
   IDDRX1F with SCLK_CENTERED, ODDRX1F output skew, clock network skew), and
   nextpnr 0.11.1 does not time I/O against external figures, so no tool
   checks it.
-- Crystal-mode latency above the limit. On the crystal the release follows
-  the latest lane's ring 0 by two whole crossings after it reaches the
-  deskew input, so the latency from the last bit depends on the sender
-  phase: 11.04 to 12.04 crossings over a phase sweep, above 12 for about
-  4 % of the phases (12.025 in `crystal_skew_power_up`), and with drifting
-  senders it follows the drift up to 12.005 and 12.057 crossings before the
-  count moves (`crystal_slip_slow`, `crystal_slip_fast`). Three scenarios
-  fail on it and are listed. Keeping it below 12 needs the sub-crossing
-  phase of the latest lane (its word alignment) in the numbering, which is
-  not built. Record `runs/2026-12-21-crystal-811dacf.md`.
+- With drifting senders on the crystal the latency reaches 11.895
+  crossings (`crystal_slip_fast`), past the 11.87 of the phase sweep,
+  because the phase tracker moves a word end only at the ends of its tap
+  range. The testbench allows 0.09 crossings for this (at most 11.96); that
+  allowance is worked out from the tap range and not measured, and leaves
+  0.04 crossings to the limit.
 
 Design limits and open points:
 
