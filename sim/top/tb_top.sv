@@ -292,6 +292,7 @@ module tb_top;
   bit    crystal_held;
   bit    crystal_exact;
   bit    crystal_limit;
+  real   crystal_floor;                  // crossings, no crystal event below it when positive
   bit    bad_crystal_window;
   bit    bad_window_count;
   bit    bad_stop_time;
@@ -349,6 +350,7 @@ module tb_top;
     crystal_held = clock_control[1];
     crystal_exact = $test$plusargs("crystal_exact");
     crystal_limit = $test$plusargs("crystal_limit");
+    if (!$value$plusargs("crystal_floor=%f", crystal_floor)) crystal_floor = 0.0;
     bad_crystal_window = $test$plusargs("bad_crystal_window");
     bad_window_count = $test$plusargs("bad_window_count");
     bad_stop_time = $test$plusargs("bad_stop_time");
@@ -3607,6 +3609,9 @@ module tb_top;
     if (crystal_limit && latency > latency_limit * CROSSING)
       fail($sformatf("%s on the crystal has a latency of %0.3f crossings, above the limit of %0.1f", where,
                      latency / CROSSING, latency_limit));
+    if (crystal_floor > 0.0 && latency < crystal_floor * CROSSING)
+      fail($sformatf("%s on the crystal has a latency of %0.3f crossings, below the floor of %0.2f", where,
+                     latency / CROSSING, crystal_floor));
   endfunction
 
   // One verdict per event, whether its frame arrived or not. Every rule is
