@@ -424,6 +424,7 @@ module link_side_tb;
   end
 
   `include "link_tests.svh"
+  `include "early_tests.svh"
 
   initial begin
     for (int l = 0; l < 16; l++) lane[l] = new(l);

@@ -332,6 +332,9 @@ task automatic run_test(string name);
       require_writes();
     end
 
+    // the early bit of ring 0 at every bit offset
+    "early": early_test();
+
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
