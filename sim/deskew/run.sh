@@ -66,7 +66,8 @@ run_bad() {
 }
 
 for scenario in skew0 skew12 skew14 late16 wrongbx crc unlock partial gap startfail startlost toolate \
-                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip; do
+                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip crystal_early \
+                crystal_early_one; do
   run "$scenario" +scenario=$scenario
 done
 
@@ -89,7 +90,8 @@ run_bad crystal_check "crystal: 0 renumberings" +scenario=crystal +no_anchor
 # repeated here.
 binary="$OUT/obj_block/Vtb_deskew"
 for scenario in skew0 skew12 skew14 late16 wrongbx crc unlock partial gap startfail startlost toolate \
-                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip; do
+                startlate disagree reset orbit bc0 crystal crystal_switch crystal_slip crystal_early \
+                crystal_early_one; do
   run "block_$scenario" +scenario=$scenario
 done
 run "block_handoff_1_4158" +scenario=handoff +side_lag=1 +offset_left=4158 +offset_right=$(( (4158 * 5 + 1234) % 8316 ))

@@ -20,6 +20,7 @@ module tb_deskew;
   // SCENARIO SETTINGS
   int lane_delay [LANES];
   bit verdict_late [LANES];            // verdict rides on the next ring 0
+  bit early_ring0 [LANES];             // ring 0 carries the early bit
   int latency_setting;
   int frames_total;
   int bc0_crossing, bc0_bx_setting, bc0_shift_at, bc0_stop_at;
@@ -199,6 +200,7 @@ module tb_deskew;
     if (position < 24) begin
       word[13:12] = position == 0 ? 2'd2 : 2'd1;
       word[11:0]  = tower_value(lane, number, position);
+      word[17]    = position == 0 && early_ring0[lane];
       if (position == 0 && verdict_late[lane] && frame > 0 && !unlocked(lane, frame - 1, 25)) begin
         word[14] = 1'b1;
         word[15] = crc_bad(lane, frame - 1);
@@ -409,6 +411,7 @@ module tb_deskew;
   int   reference_lane;                 // lowest-numbered locked lane of the last crossing
   int   reference_arrival [int];        // crossing of the run of its ring 0, by label
   int   ring0_arrivals [int][$];        // crossings of every locked lane's ring 0, by label
+  bit   ring0_early [int][$];           // and their early bits
   int   slip_lead [int];                // release lead of an event whose lanes slipped, -1 unchecked
   int   release_crossing [int];         // crossing of the run of each event's ring 0 release
   bit   exp_active;
@@ -531,8 +534,10 @@ module tb_deskew;
         end
         if (p == lowest_locked && new_label >= 0)
           reference_arrival[new_label] = crossing;
-        if (new_label >= 0)
+        if (new_label >= 0) begin
           ring0_arrivals[new_label].push_back(crossing);
+          ring0_early[new_label].push_back(word[17]);
+        end
         label[p]        = new_label;
         pass_pending[p] = 1'b0;
         header_wait[p]  = 1'b0;
@@ -855,6 +860,7 @@ module tb_deskew;
     for (int p = 0; p < LANES; p++) begin
       lane_delay[p]     = 4;
       verdict_late[p]   = p % 2 == 1;
+      early_ring0[p]    = 1'b0;
       outside_frames[p] = 0;
     end
     latency_setting      = 19;
@@ -991,7 +997,7 @@ module tb_deskew;
       "latency": latency_error = 1;
       // On the crystal the labels have nothing to do with the count, which
       // runs from the reset, and a disagreeing BC0 arrives in mid-run.
-      "crystal", "crystal_switch", "crystal_slip": begin
+      "crystal", "crystal_switch", "crystal_slip", "crystal_early", "crystal_early_one": begin
         crystal_mode    = 1'b1;
         latency_setting = 7;
         bc0_bx_setting  = 3072;
@@ -1015,6 +1021,11 @@ module tb_deskew;
           end
           moves_expected = 2;
         end
+        // ring 0 of every lane of the latest crossing is early, or all but lane 30
+        if (scenario == "crystal_early" || scenario == "crystal_early_one")
+          for (int p = 0; p < 32; p += 2) early_ring0[p] = 1'b1;
+        if (scenario == "crystal_early_one")
+          early_ring0[30] = 1'b0;
       end
       default: begin
         $display("ERROR unknown scenario %s", scenario);
@@ -1153,7 +1164,7 @@ module tb_deskew;
         if (bc0_errors_seen != bc0_errors_expected || bc0_errors_expected < 2)
           fail($sformatf("%0d BC0 errors seen, %0d expected", bc0_errors_seen, bc0_errors_expected));
       end
-      "crystal": begin
+      "crystal", "crystal_early", "crystal_early_one": begin
         // The first anchor moves the count and restarts the schedule. After
         // a start the window opens two crossings after the reference lane's
         // header, too late for the odd lanes a crossing ahead of it.
@@ -1197,11 +1208,17 @@ module tb_deskew;
       default: ;
     endcase
     if (crystal_mode) begin
-      // Every event leaves 2 crossings after the latest ring 0 of a locked
-      // lane in the 13 crossings after the reference lane's, except one whose
-      // lanes slipped, which leaves where the count stood before.
+      // Every event leaves 1 crossing after the latest ring 0 of a locked
+      // lane in the 13 crossings after the reference lane's when every ring 0
+      // of that crossing is early, and 2 crossings otherwise. An event whose
+      // lanes slipped leaves where the count stood before.
+      int early_releases;
+      int late_releases;
+      early_releases = 0;
+      late_releases  = 0;
       foreach (emitted_bx[i]) begin
         int event_bx, latest, expected_lead;
+        bit all_early;
         if (emission_of(frames_total - 1) >= 0 && i > emission_of(frames_total - 1))
           break;
         event_bx = emitted_bx[i];
@@ -1215,11 +1232,25 @@ module tb_deskew;
         foreach (ring0_arrivals[event_bx][j])
           if (ring0_arrivals[event_bx][j] > latest && ring0_arrivals[event_bx][j] <= reference_arrival[event_bx] + 13)
             latest = ring0_arrivals[event_bx][j];
-        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : 2;
+        all_early = 1'b1;
+        foreach (ring0_arrivals[event_bx][j])
+          if (ring0_arrivals[event_bx][j] == latest && !ring0_early[event_bx][j])
+            all_early = 1'b0;
+        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : all_early ? 1 : 2;
+        if (expected_lead == 1 && !slip_lead.exists(event_bx))
+          early_releases++;
+        else
+          late_releases++;
         if (release_crossing[event_bx] - latest != expected_lead)
           fail($sformatf("event %0d released %0d crossings after the latest ring 0, expected %0d",
                          event_bx, release_crossing[event_bx] - latest, expected_lead));
       end
+      $display("crystal: %0d events one crossing after the latest ring 0 as early, %0d others",
+               early_releases, late_releases);
+      if (scenario == "crystal_early" ? late_releases != 0 || early_releases < frames_total - 4
+                                      : early_releases != 0)
+        fail($sformatf("%0d events due one crossing after the latest ring 0 and %0d others",
+                       early_releases, late_releases));
       $display("crystal: %0d renumberings, %0d moves, %0d BC0 errors", jumps_seen, moves_seen, bc0_errors_seen);
       if (jumps_seen != jumps_expected || moves_seen != moves_expected || bc0_errors_seen != 0)
         fail($sformatf("%0d renumberings, %0d moves and %0d BC0 errors, expected %0d, %0d and none",
