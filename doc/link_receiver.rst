@@ -529,6 +529,11 @@ tick_move     marker moved by one processing cycle after          pass
               lock, clean frames after
 gear_restart  ``gear_ready`` low in mid-traffic: tick cleared     pass
               at once, set again, lanes relock
+early         twelve lanes on the twelve bit offsets and four     pass, bit 17 on every
+              more on offsets 6 to 9 at 0.8 unit interval: bit    ring 0 of lanes 8, 9,
+              17 on every ring 0 that waits 10 or 11 unit         13 and 14, on no
+              intervals for its hold write, counted from the      other word
+              shortest wait of the twelve, and on no other word
 bad_input     a tower changed together with its CRC must be       caught
               reported by the word check
 ============  ==================================================  ====================

@@ -286,15 +286,20 @@ bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt).
 
 On the crystal the latency is measured from the last bit of the latest lane
 that is not missing in the model. After a start on the crystal the release
-follows the latest ring 0 of the locked lanes by two crossings, so the
-latency must lie within 8.33 crossings (a ring 0 that reaches the deskew at
-once) and the 12.04 crossings that the specification gives. It must not change from event to event while
-the senders keep the crystal's rate. With ``sender_ppm`` or ``drift_ppm`` the
+follows the latest ring 0 of the locked lanes by one crossing when every
+ring 0 of that crossing carries the early bit, and by two otherwise. The
+latency must lie within 7.33 crossings (a ring 0 that reaches the deskew at
+once and is released a crossing later) and 12.04 crossings (the most that a
+release two crossings after the latest ring 0 gives over the sender phase).
+It must not change from event to event while the senders keep the crystal's
+rate. With ``sender_ppm`` or ``drift_ppm`` the
 count moves by a crossing at each slip, and the latency must then stay within
 a band of one crossing plus the drift of the latest lane over the events
 judged. After events on the bunch clock it must stay within a crossing of
 the latency measured there from the same lanes. ``crystal_limit`` adds the
-limit of 12 crossings.
+limit of 12 crossings, or of ``latency_limit`` crossings when the scenario
+sets it, and ``crystal_floor`` fails every crystal event below that many
+crossings.
 
 While the crystal is held the testbench follows the crossing count against a
 free count of two processing cycles per crossing and reports every move. A
@@ -505,6 +510,21 @@ crystal_skew_power_up   showers_pileup, 40 events             crystal held from 
                                                               LATENCY 9: every event from all 32 lanes and
                                                               equal to the model with flag bit 1, latency
                                                               constant and at most 12 crossings
+crystal_phase_early     showers_pileup, 40 events             as crystal_skew_power_up with the senders at
+                                                              1,400 ps, where every ring 0 of lanes 16 to
+                                                              31 waits 11 unit intervals for its hold
+                                                              write: released a crossing sooner, at most
+                                                              11.1 crossings
+crystal_phase_edge      showers_pileup, 40 events             the same at 4,270 ps, about 230 ps inside
+                                                              the wait of 10 unit intervals
+crystal_phase_late      showers_pileup, 40 events             the same at 4,770 ps, about 270 ps into the
+                                                              wait of 9 unit intervals: released two
+                                                              crossings after the latest ring 0, at least
+                                                              11.0 crossings
+crystal_phase_mixed     showers_pileup, 40 events             ramp phases from 13,874 ps, so that lanes 16
+                                                              to 31 reach one crossing with waits of 11
+                                                              down to 5 unit intervals: released two
+                                                              crossings after it, at least 11.0 crossings
 crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock and
                         missing                               BC0 stop after event 30: lane 0 missing and
                                                               counted in WINDOW_ERRORS on both clocks,
@@ -597,6 +617,8 @@ bad_playback           playback without loading the buffers                     
 bad_crystal_latency    crystal_no_bc0 with the crystal latency window four       the crystal latency
                        crossings higher (``bad_crystal_window``)
 bad_crystal_limit      crystal_low_latency with a limit of 11 crossings          the latency above the limit
+bad_crystal_floor      crystal_skew_power_up over 12 events with a floor of      the latency below the floor
+                       12.1 crossings
 bad_window_count       window_errors with one more window error expected          the count of the late lane
                        (``bad_window_count``)
 bad_crystal_band       senders 100 ppm slow on the held crystal, with no          the latency outside the band

@@ -3516,20 +3516,22 @@ module tb_top;
 
   // CRYSTAL LATENCY
   // After a start on the crystal the release follows the latest ring 0 of
-  // the locked lanes by two crossings at the deskew input, and the frame is
-  // loaded OUTPUT_DELAY crossings after the release, T_out before its first
-  // bit. A ring 0 reaches the deskew input after its own last bit, so the
-  // first output bit leaves at least 8.33 crossings after the last bit of
-  // the latest lane that is not missing. The delay to the deskew input
-  // depends on each receiver's state as well as on the phase, and the
-  // specification gives at most 12.04 crossings, from a sweep of the sender
-  // phase. The value must not change from event to event while the senders
+  // the locked lanes at the deskew input by one crossing when every ring 0
+  // of that crossing is early and by two otherwise, and the frame is loaded
+  // OUTPUT_DELAY crossings after the release, T_out before its first bit. A
+  // ring 0 reaches the deskew input after its own last bit, so the first
+  // output bit leaves at least 7.33 crossings after the last bit of the
+  // latest lane that is not missing. The delay to the deskew input depends
+  // on each receiver's state as well as on the phase, and a release two
+  // crossings after the latest ring 0 gives at most 12.04 crossings over a
+  // sweep of the sender phase. The value must not change from event to event while the senders
   // keep the crystal's rate. Senders on another oscillator move the count by
   // a crossing at each slip, so then the value must stay within a band of one
   // crossing plus the drift of that lane over the events judged. After
   // events on the bunch clock the latency stays within a crossing of the one
   // measured there from the same lanes, the crystal having another phase.
-  // The limit of 12 crossings is applied with +crystal_limit.
+  // The limit of 12 crossings is applied with +crystal_limit, and
+  // +crystal_floor adds a lower bound.
   real crystal_latency_first;
   bit  crystal_latency_known = 1'b0;
   real crystal_latency_min;
@@ -3566,7 +3568,7 @@ module tb_top;
     wander = lane_last[event_index * LANES + latest] -
              nominal_bit_time(latest, longint'(warmup_frames + event_index + 1) * FRAME_BITS);
     drifting = sender_ppm != 0.0 || drift_ppm != 0.0;
-    low = (2.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
+    low = (1.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
     high = CRYSTAL_LATENCY_MAX * CROSSING + TOLERANCE;
     // bad input for the crystal latency check: the window of a LATENCY four higher
     if (bad_crystal_window) begin
