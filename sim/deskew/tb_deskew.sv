@@ -20,7 +20,7 @@ module tb_deskew;
   // SCENARIO SETTINGS
   int lane_delay [LANES];
   bit verdict_late [LANES];            // verdict rides on the next ring 0
-  bit early_ring0 [LANES];             // ring 0 carries the early bit
+  bit early_lane [LANES];              // ring 0 carries the early bit
   int latency_setting;
   int frames_total;
   int bc0_crossing, bc0_bx_setting, bc0_shift_at, bc0_stop_at;
@@ -199,8 +199,8 @@ module tb_deskew;
     word[16] = 1'b1;
     if (position < 24) begin
       word[13:12] = position == 0 ? 2'd2 : 2'd1;
+      word[17]    = position == 0 && early_lane[lane];
       word[11:0]  = tower_value(lane, number, position);
-      word[17]    = position == 0 && early_ring0[lane];
       if (position == 0 && verdict_late[lane] && frame > 0 && !unlocked(lane, frame - 1, 25)) begin
         word[14] = 1'b1;
         word[15] = crc_bad(lane, frame - 1);
@@ -860,7 +860,7 @@ module tb_deskew;
     for (int p = 0; p < LANES; p++) begin
       lane_delay[p]     = 4;
       verdict_late[p]   = p % 2 == 1;
-      early_ring0[p]    = 1'b0;
+      early_lane[p]     = 1'b0;
       outside_frames[p] = 0;
     end
     latency_setting      = 19;
@@ -997,7 +997,7 @@ module tb_deskew;
       "latency": latency_error = 1;
       // On the crystal the labels have nothing to do with the count, which
       // runs from the reset, and a disagreeing BC0 arrives in mid-run.
-      "crystal", "crystal_switch", "crystal_slip", "crystal_early", "crystal_early_one": begin
+      "crystal", "crystal_switch", "crystal_slip", "crystal_early", "crystal_early_mixed": begin
         crystal_mode    = 1'b1;
         latency_setting = 7;
         bc0_bx_setting  = 3072;
@@ -1012,6 +1012,13 @@ module tb_deskew;
           unlock_first  = 8;
           unlock_last   = 10;
         end
+        // The even lanes are the latest. With the early bit on all of them
+        // the release follows them by one crossing, and with one of them
+        // without it by two, whatever the earlier lanes carry.
+        if (scenario == "crystal_early")
+          for (int p = 0; p < 32; p += 2) early_lane[p] = 1'b1;
+        if (scenario == "crystal_early_mixed")
+          for (int p = 0; p < 32; p++) early_lane[p] = p != 30;
         if (scenario == "crystal_slip") begin
           // every lane gains a crossing before frame 11 and loses one before frame 21
           for (int p = 0; p < 32; p++) begin
@@ -1021,11 +1028,6 @@ module tb_deskew;
           end
           moves_expected = 2;
         end
-        // ring 0 of every lane of the latest crossing is early, or all but lane 30
-        if (scenario == "crystal_early" || scenario == "crystal_early_one")
-          for (int p = 0; p < 32; p += 2) early_ring0[p] = 1'b1;
-        if (scenario == "crystal_early_one")
-          early_ring0[30] = 1'b0;
       end
       default: begin
         $display("ERROR unknown scenario %s", scenario);
@@ -1164,7 +1166,7 @@ module tb_deskew;
         if (bc0_errors_seen != bc0_errors_expected || bc0_errors_expected < 2)
           fail($sformatf("%0d BC0 errors seen, %0d expected", bc0_errors_seen, bc0_errors_expected));
       end
-      "crystal", "crystal_early", "crystal_early_one": begin
+      "crystal", "crystal_early", "crystal_early_mixed": begin
         // The first anchor moves the count and restarts the schedule. After
         // a start the window opens two crossings after the reference lane's
         // header, too late for the odd lanes a crossing ahead of it.
@@ -1284,6 +1286,9 @@ module tb_deskew;
     // planted fault: the deskew never numbers the count, as before crystal mode did
     if ($test$plusargs("no_anchor"))
       force u_deskew.number = 1'b0;
+    // planted fault: the numbering ignores the early bit
+    if ($test$plusargs("early_ignored"))
+      force u_deskew.latest_early = 1'b0;
     errors        = 0;
     error_prints  = 0;
     configure();
