@@ -614,7 +614,7 @@ bad_record             one tower of event 0 expected with its bit 0 flipped     
 bad_lane_count         one more CRC error expected on lane 0 (``bad_count``)     the count of lane 0
 bad_playback           playback without loading the buffers                      the candidates
                        (``playback_unloaded``)
-bad_crystal_latency    crystal_no_bc0 with the crystal latency window four       the crystal latency
+bad_crystal_latency    crystal_no_bc0 with the crystal latency window five       the crystal latency
                        crossings higher (``bad_crystal_window``)
 bad_crystal_limit      crystal_low_latency with a limit of 11 crossings          the latency above the limit
 bad_crystal_floor      crystal_skew_power_up over 12 events with a floor of      the latency below the floor

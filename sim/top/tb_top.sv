@@ -3570,10 +3570,10 @@ module tb_top;
     drifting = sender_ppm != 0.0 || drift_ppm != 0.0;
     low = (1.0 + OUTPUT_DELAY + T_OUT - 26.0) * CROSSING - TOLERANCE;
     high = CRYSTAL_LATENCY_MAX * CROSSING + TOLERANCE;
-    // bad input for the crystal latency check: the window of a LATENCY four higher
+    // bad input for the crystal latency check: the window moved past its own width
     if (bad_crystal_window) begin
-      low += 4.0 * CROSSING;
-      high += 4.0 * CROSSING;
+      low += 5.0 * CROSSING;
+      high += 5.0 * CROSSING;
     end
     if (!crystal_latency_known) begin
       crystal_latency_known = 1'b1;
