@@ -286,13 +286,12 @@ bits 0 and 1, bit 31 of every candidate, frames and CRC rebuilt).
 
 On the crystal the latency is measured from the last bit of the latest lane
 that is not missing in the model. After a start on the crystal the release
-follows the latest ring 0 of the locked lanes by one crossing when every
-ring 0 of that crossing carries the early bit, and by two otherwise. The
-latency must lie within 7.33 crossings (a ring 0 that reaches the deskew at
-once and is released a crossing later) and 12.04 crossings (the most that a
-release two crossings after the latest ring 0 gives over the sender phase).
-It must not change from event to event while the senders keep the crystal's
-rate. With ``sender_ppm`` or ``drift_ppm`` the
+follows the latest ring 0 of the locked lanes by two crossings, or by one
+after early ring 0s, so the latency must lie within 8.17 crossings (an early
+ring 0 that reaches the deskew 10 unit intervals after its last bit) and
+the 11.87 crossings that the specification gives, or 11.96 crossings with
+``sender_ppm`` or ``drift_ppm``. It must not change from event to event while
+the senders keep the crystal's rate. With ``sender_ppm`` or ``drift_ppm`` the
 count moves by a crossing at each slip, and the latency must then stay within
 a band of one crossing plus the drift of the latest lane over the events
 judged. After events on the bunch clock it must stay within a crossing of
@@ -614,7 +613,7 @@ bad_record             one tower of event 0 expected with its bit 0 flipped     
 bad_lane_count         one more CRC error expected on lane 0 (``bad_count``)     the count of lane 0
 bad_playback           playback without loading the buffers                      the candidates
                        (``playback_unloaded``)
-bad_crystal_latency    crystal_no_bc0 with the crystal latency window five       the crystal latency
+bad_crystal_latency    crystal_no_bc0 with the crystal latency window four       the crystal latency
                        crossings higher (``bad_crystal_window``)
 bad_crystal_limit      crystal_low_latency with a limit of 11 crossings          the latency above the limit
 bad_crystal_floor      crystal_skew_power_up over 12 events with a floor of      the latency below the floor
