@@ -509,9 +509,9 @@ crystal_skew_power_up   showers_pileup, 40 events             crystal held from 
                                                               LATENCY 9: every event from all 32 lanes and
                                                               equal to the model with flag bit 1, latency
                                                               constant and at most 12 crossings
-crystal_phase_early     showers_pileup, 40 events             as crystal_skew_power_up with the senders at
-                                                              1,400 ps, where every ring 0 of lanes 16 to
-                                                              31 waits 11 unit intervals for its hold
+crystal_phase_early     showers_pileup, 40 events             as crystal_skew_power_up with the senders
+                                                              at 1,400 ps, where every ring 0 of lanes 16
+                                                              to 31 waits 11 unit intervals for its hold
                                                               write: released a crossing sooner, at most
                                                               11.1 crossings
 crystal_phase_edge      showers_pileup, 40 events             the same at 4,270 ps, about 230 ps inside
@@ -520,9 +520,9 @@ crystal_phase_late      showers_pileup, 40 events             the same at 4,770 
                                                               wait of 9 unit intervals: released two
                                                               crossings after the latest ring 0, at least
                                                               11.0 crossings
-crystal_phase_mixed     showers_pileup, 40 events             ramp phases from 13,874 ps, so that lanes 16
-                                                              to 31 reach one crossing with waits of 11
-                                                              down to 5 unit intervals: released two
+crystal_phase_mixed     showers_pileup, 40 events             ramp phases from 13,874 ps, so that lanes
+                                                              16 to 31 reach one crossing with waits of
+                                                              11 down to 5 unit intervals: released two
                                                               crossings after it, at least 11.0 crossings
 crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock and
                         missing                               BC0 stop after event 30: lane 0 missing and
