@@ -25,8 +25,8 @@ function automatic void early_clear();
   end
 endfunction
 
-// wait of the ring 0 written at write_time, or -1 when no frame of the lane
-// has that ring 0 as its last word sent before the write
+// wait of the ring 0 written at write_time, or -1 when neither of the last
+// two frames sent that ring 0 before the write
 function automatic real ring0_wait(int l, logic [11:0] data, real write_time);
   longint frame;
   frame = longint'($floor((write_time - lane[l].t0) / lane[l].ui / 312.0));
