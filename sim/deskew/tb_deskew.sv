@@ -21,7 +21,6 @@ module tb_deskew;
   int lane_delay [LANES];
   bit verdict_late [LANES];            // verdict rides on the next ring 0
   bit early_lane [LANES];              // ring 0 carries the early bit
-  int crystal_lead;                    // crossings from the latest ring 0 to the release
   int latency_setting;
   int frames_total;
   int bc0_crossing, bc0_bx_setting, bc0_shift_at, bc0_stop_at;
@@ -412,6 +411,7 @@ module tb_deskew;
   int   reference_lane;                 // lowest-numbered locked lane of the last crossing
   int   reference_arrival [int];        // crossing of the run of its ring 0, by label
   int   ring0_arrivals [int][$];        // crossings of every locked lane's ring 0, by label
+  bit   ring0_early [int][$];           // and their early bits
   int   slip_lead [int];                // release lead of an event whose lanes slipped, -1 unchecked
   int   release_crossing [int];         // crossing of the run of each event's ring 0 release
   bit   exp_active;
@@ -534,8 +534,10 @@ module tb_deskew;
         end
         if (p == lowest_locked && new_label >= 0)
           reference_arrival[new_label] = crossing;
-        if (new_label >= 0)
+        if (new_label >= 0) begin
           ring0_arrivals[new_label].push_back(crossing);
+          ring0_early[new_label].push_back(word[17]);
+        end
         label[p]        = new_label;
         pass_pending[p] = 1'b0;
         header_wait[p]  = 1'b0;
@@ -883,7 +885,6 @@ module tb_deskew;
     bc0_late_at          = -1;
     slip_at              = -1;
     crystal_mode         = 1'b0;
-    crystal_lead         = 2;
     jumps_expected       = 0;
     moves_expected       = 0;
 
@@ -1014,10 +1015,8 @@ module tb_deskew;
         // The even lanes are the latest. With the early bit on all of them
         // the release follows them by one crossing, and with one of them
         // without it by two, whatever the earlier lanes carry.
-        if (scenario == "crystal_early") begin
+        if (scenario == "crystal_early")
           for (int p = 0; p < 32; p += 2) early_lane[p] = 1'b1;
-          crystal_lead = 1;
-        end
         if (scenario == "crystal_early_mixed")
           for (int p = 0; p < 32; p++) early_lane[p] = p != 30;
         if (scenario == "crystal_slip") begin
@@ -1211,11 +1210,17 @@ module tb_deskew;
       default: ;
     endcase
     if (crystal_mode) begin
-      // Every event leaves crystal_lead crossings after the latest ring 0 of
-      // a locked lane in the 13 crossings after the reference lane's, except
-      // one whose lanes slipped, which leaves where the count stood before.
+      // Every event leaves 1 crossing after the latest ring 0 of a locked
+      // lane in the 13 crossings after the reference lane's when every ring 0
+      // of that crossing is early, and 2 crossings otherwise. An event whose
+      // lanes slipped leaves where the count stood before.
+      int early_releases;
+      int late_releases;
+      early_releases = 0;
+      late_releases  = 0;
       foreach (emitted_bx[i]) begin
         int event_bx, latest, expected_lead;
+        bit all_early;
         if (emission_of(frames_total - 1) >= 0 && i > emission_of(frames_total - 1))
           break;
         event_bx = emitted_bx[i];
@@ -1229,11 +1234,25 @@ module tb_deskew;
         foreach (ring0_arrivals[event_bx][j])
           if (ring0_arrivals[event_bx][j] > latest && ring0_arrivals[event_bx][j] <= reference_arrival[event_bx] + 13)
             latest = ring0_arrivals[event_bx][j];
-        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : crystal_lead;
+        all_early = 1'b1;
+        foreach (ring0_arrivals[event_bx][j])
+          if (ring0_arrivals[event_bx][j] == latest && !ring0_early[event_bx][j])
+            all_early = 1'b0;
+        expected_lead = slip_lead.exists(event_bx) ? slip_lead[event_bx] : all_early ? 1 : 2;
+        if (expected_lead == 1 && !slip_lead.exists(event_bx))
+          early_releases++;
+        else
+          late_releases++;
         if (release_crossing[event_bx] - latest != expected_lead)
           fail($sformatf("event %0d released %0d crossings after the latest ring 0, expected %0d",
                          event_bx, release_crossing[event_bx] - latest, expected_lead));
       end
+      $display("crystal: %0d events one crossing after the latest ring 0 as early, %0d others",
+               early_releases, late_releases);
+      if (scenario == "crystal_early" ? late_releases != 0 || early_releases < frames_total - 4
+                                      : early_releases != 0)
+        fail($sformatf("%0d events due one crossing after the latest ring 0 and %0d others",
+                       early_releases, late_releases));
       $display("crystal: %0d renumberings, %0d moves, %0d BC0 errors", jumps_seen, moves_seen, bc0_errors_seen);
       if (jumps_seen != jumps_expected || moves_seen != moves_expected || bc0_errors_seen != 0)
         fail($sformatf("%0d renumberings, %0d moves and %0d BC0 errors, expected %0d, %0d and none",
