@@ -270,12 +270,15 @@ deskew          56 to 124, 60 to 80       its 16 block RAMs on the right half of
 ==============  ========================  ================================================
 
 After placement and before routing (``flow/crossing_place.py``) the
-registers of the short crossings are moved to the free flip-flops nearest
-their partner: the crossing reference toggle of each side and its falling
-sample to the rising sample, the reset synchronizers of both sides and of
-the processing domain to the ``clk_bus`` register that feeds them, and the
-bus-clock registers of both marks in the output side to their synchronizers.
-A flip-flop fed from the LUT of its slice moves with that LUT.
+registers of the short crossings are moved beside their partners. The
+crossing reference toggle of each side, its falling sample and the two
+registers behind the samples come within one tile of the rising sample,
+and a tile there that holds plain logic of other clocks is emptied for them,
+because a tile takes the flip-flops of one clock setting only. The
+``clk_bus`` sources of the side and processing reset synchronizers and the
+bus-clock registers of both marks in the output side move to the free
+places nearest their synchronizers. A flip-flop fed from the LUT of its
+slice moves with that LUT.
 
 With the HeAP placer the first register behind each IDDRX2F and the register
 in front of each ODDRX2F are bound to the free tile nearest their pin. The

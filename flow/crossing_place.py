@@ -1,16 +1,21 @@
 # Registers of the short clock crossings moved beside each other before routing, run with --pre-route.
 import re
 
-# SOURCES
-# Each source register is moved beside the nearest of its registers on
-# another clock, and its other registers there are moved beside it. The
-# placement is made for wire length, which leaves these nets several tiles
-# long, while their budgets in the crossing list allow one to a few tiles of
-# routing. The synchronizers stay near their loads, so the source moves.
+# SOURCES AND GROUPS
+# The placement is made for wire length, which leaves these nets several
+# tiles long, while their budgets in the crossing list allow one to a few
+# tiles of routing. Each source register is moved beside the nearest of its
+# registers on another clock, and its other registers there, so the
+# synchronizers stay near their loads. The crossing reference of each side
+# and the registers behind its two samples are brought within one tile of
+# the rising sample, because the nearest free places of three clock
+# settings are often many tiles apart.
 SOURCES = []
+GROUPS = []
 for side in ("0", "1"):
     prefix = f"u_clock_gen.g_side[{side}]."
-    SOURCES += [prefix + "crossing_toggle", prefix + "hold", prefix + "align_stop"]
+    SOURCES += [prefix + "hold", prefix + "align_stop"]
+    GROUPS.append([prefix + name for name in ("sample_rise", "crossing_toggle", "sample_fall", "fall_held", "rise_last")])
 SOURCES += [
     "u_clock_gen.hold_proc",
     "u_clock_gen.hold_count",
@@ -30,6 +35,10 @@ def ports(cell):
 
 def location(cell):
     return ctx.getBelLocation(cell.bel)
+
+
+def span(place, other):
+    return abs(place.x - other[0]) + abs(place.y - other[1])
 
 
 # FLIP-FLOPS AND THEIR LUTS
@@ -56,16 +65,24 @@ def partner(cell):
     return driver
 
 
-slices = {}           # (x, y, slice letter) -> {"K0": bel, "FF0": bel, ...}
+halves = {}           # (x, y) -> [(FF bel, LUT bel)] of every slice half
 for bel in ctx.getBels():
-    match = re.match(r"X(\d+)/Y(\d+)/SLICE([A-D])\.(K[01]|FF[01])$", str(bel))
+    match = re.match(r"X(\d+)/Y(\d+)/SLICE([A-D])\.FF([01])$", str(bel))
     if match:
-        key = (int(match.group(1)), int(match.group(2)), match.group(3))
-        slices.setdefault(key, {})[match.group(4)] = bel
+        halves.setdefault((int(match.group(1)), int(match.group(2))), [])
+lut_of = {}
+for bel in ctx.getBels():
+    match = re.match(r"X(\d+)/Y(\d+)/SLICE([A-D])\.(K|FF)([01])$", str(bel))
+    if match:
+        key = (int(match.group(1)), int(match.group(2)), match.group(3), match.group(5))
+        lut_of.setdefault(key, {})[match.group(4)] = bel
+for (x, y, letter, half), bels in sorted(lut_of.items()):
+    if "K" in bels and "FF" in bels:
+        halves[(x, y)].append((bels["FF"], bels["K"]))
 
 
-def try_bind(pairs):
-    # pairs of (bel, cell); all or none are bound
+def bind_all(pairs):
+    # all or none of the (bel, cell) pairs are bound, and every one is legal
     bound = []
     for bel, cell in pairs:
         if not ctx.checkBelAvail(bel):
@@ -79,32 +96,58 @@ def try_bind(pairs):
     return False
 
 
+def unit_pairs(unit, ff_bel, lut_bel):
+    register, lut = unit
+    pairs = []
+    if register is not None:
+        pairs.append((ff_bel, register))
+    if lut is not None:
+        pairs.append((lut_bel, lut))
+    return pairs
+
+
+def bind_unit(unit, tile):
+    for ff_bel, lut_bel in halves[tile]:
+        if bind_all(unit_pairs(unit, ff_bel, lut_bel)):
+            return True
+    return False
+
+
+def unbind_unit(unit):
+    for cell in unit:
+        if cell is not None:
+            ctx.unbindBel(cell.bel)
+
+
+def unit_bels(unit):
+    return [(cell.bel, cell) for cell in unit if cell is not None]
+
+
+def tiles_near(place, reach):
+    ordered = sorted(halves, key=lambda tile: (span(place, tile), tile))
+    return [tile for tile in ordered if span(place, tile) <= reach]
+
+
+# SINGLE MOVES
 def move(cell, anchor):
     lut = partner(cell)
-    if lut is False:
-        here = location(cell)
-        print(f"crossing_place: {cell.name} stays at x {here.x} y {here.y}, its LUT feeds other cells")
-        return
-    old = [(cell.bel, cell)] + ([(lut.bel, lut)] if lut is not None else [])
     start = location(cell)
-    for bel, _ in old:
-        ctx.unbindBel(bel)
-    near = sorted(slices, key=lambda key: (abs(key[0] - anchor.x) + abs(key[1] - anchor.y), key))
-    for key in near:
-        if abs(key[0] - anchor.x) + abs(key[1] - anchor.y) > REACH:
-            break
-        for half in ("0", "1"):
-            bels = slices[key]
-            if "FF" + half not in bels or (lut is not None and "K" + half not in bels):
-                continue
-            pairs = [(bels["FF" + half], cell)] + ([(bels["K" + half], lut)] if lut is not None else [])
-            if try_bind(pairs):
-                end = location(cell)
-                print(f"crossing_place: {cell.name} from x {start.x} y {start.y} to x {end.x} y {end.y}")
-                return
-    if not try_bind(old):
+    if lut is False:
+        print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, its LUT feeds other cells")
+        return
+    unit = (cell, lut)
+    old = unit_bels(unit)
+    # only places nearer to the anchor than the cell is now
+    reach = min(REACH, span(anchor, (start.x, start.y)) - 1)
+    unbind_unit(unit)
+    for tile in tiles_near(anchor, reach):
+        if bind_unit(unit, tile):
+            end = location(cell)
+            print(f"crossing_place: {cell.name} from x {start.x} y {start.y} to x {end.x} y {end.y}")
+            return
+    if not bind_all(old):
         raise RuntimeError(f"crossing_place: {cell.name} lost its place")
-    print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, no free place within {REACH} tiles")
+    print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, nothing free nearer")
 
 
 def crossing_sinks(source):
@@ -119,10 +162,125 @@ def crossing_sinks(source):
     return sorted(sinks, key=lambda cell: cell.name)
 
 
-def distance(cell, place):
-    here = location(cell)
-    return abs(here.x - place.x) + abs(here.y - place.y)
+# GROUPS
+# A tile takes the flip-flops of one clock setting only, so the registers of
+# a group go to the tiles next to its first one. A tile there that is taken
+# by plain logic of other clocks is emptied, and its cells go to the free
+# places nearest to it.
+def plain(cell):
+    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        return False
+    if cell.belStrength in (STRENGTH_FIXED, STRENGTH_LOCKED, STRENGTH_USER):
+        return False
+    for entry in cell.params:
+        if entry.first == "MODE" and str(entry.second) not in ("LOGIC", ""):
+            return False
+    for name, port in ports(cell).items():
+        if name in ("FCI", "FCO", "WCK", "WRE", "F1", "OFX0", "OFX1") and port.net is not None:
+            return False
+    return True
 
+
+def units(cells):
+    # flip-flops with their DI LUT, and LUTs without one
+    result, taken = [], set()
+    for cell in cells:
+        if cell.type == "TRELLIS_FF":
+            lut = partner(cell)
+            if lut is False:
+                return None
+            if lut is not None:
+                taken.add(lut.name)
+            result.append((cell, lut))
+    for cell in cells:
+        if cell.type == "TRELLIS_COMB" and cell.name not in taken:
+            result.append((None, cell))
+    return result
+
+
+def evict_into(unit, tile, protected):
+    # empty the tile of other plain cells, bind the unit, re-home the rest
+    held = []
+    for ff_bel, lut_bel in halves[tile]:
+        for bel in (ff_bel, lut_bel):
+            cell = ctx.getBoundBelCell(bel)
+            if cell is not None:
+                if cell.name in protected or not plain(cell):
+                    return False
+                held.append(cell)
+    held_units = units(held)
+    if held_units is None:
+        return False
+    held_old = []
+    for held_unit in held_units:
+        held_old += unit_bels(held_unit)
+        unbind_unit(held_unit)
+    done = []
+    placed = bind_unit(unit, tile)
+    if placed:
+        done.append(unit)
+        others = [other for other in tiles_near(ctx.getBelLocation(halves[tile][0][0]), REACH) if other != tile]
+        for held_unit in held_units:
+            if not any(bind_unit(held_unit, other) for other in others):
+                placed = False
+                break
+            done.append(held_unit)
+    if placed:
+        return True
+    for done_unit in done:
+        unbind_unit(done_unit)
+    if not bind_all(held_old):
+        raise RuntimeError(f"crossing_place: cells of tile x {tile[0]} y {tile[1]} lost their places")
+    return False
+
+
+def gather(group):
+    # group[0] stays, and every other register comes within one tile of it,
+    # or two or three when the tiles nearer hold logic that cannot move
+    protected = set()
+    for cell in group:
+        protected.add(cell.name)
+        lut = partner(cell)
+        if lut:
+            protected.add(lut.name)
+    anchor = location(group[0])
+    for cell in group[1:]:
+        start = location(cell)
+        if span(anchor, (start.x, start.y)) <= 1:
+            continue
+        lut = partner(cell)
+        if lut is False:
+            print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, its LUT feeds other cells")
+            continue
+        unit = (cell, lut)
+        old = unit_bels(unit)
+        unbind_unit(unit)
+        placed = False
+        for reach in (1, 2, 3):
+            if reach >= span(anchor, (start.x, start.y)):
+                break
+            near = tiles_near(anchor, reach)
+            placed = any(bind_unit(unit, tile) for tile in near) or any(evict_into(unit, tile, protected) for tile in near)
+            if placed:
+                break
+        if not placed:
+            if not bind_all(old):
+                raise RuntimeError(f"crossing_place: {cell.name} lost its place")
+            move(cell, anchor)
+            continue
+        end = location(cell)
+        print(f"crossing_place: {cell.name} from x {start.x} y {start.y} to x {end.x} y {end.y}, beside {group[0].name}")
+
+
+# MOVES
+for names in GROUPS:
+    group = []
+    for name in names:
+        cell = registers.get(name + "_TRELLIS_FF_Q")
+        if cell is None:
+            raise RuntimeError(f"crossing_place: no register {name}")
+        group.append(cell)
+    gather(group)
 
 for register in SOURCES:
     source = registers.get(register + "_TRELLIS_FF_Q")
@@ -131,9 +289,9 @@ for register in SOURCES:
     sinks = crossing_sinks(source)
     if not sinks:
         raise RuntimeError(f"crossing_place: {register} feeds no register on another clock")
-    start = location(source)
-    nearest = min(sinks, key=lambda cell: (distance(cell, start), cell.name))
+    start = (location(source).x, location(source).y)
+    nearest = min(sinks, key=lambda cell: (span(location(cell), start), cell.name))
     anchor = location(nearest)
     for cell in [source] + sinks:
-        if cell is not nearest and distance(cell, anchor) > 1:
+        if cell is not nearest and span(anchor, (location(cell).x, location(cell).y)) > 1:
             move(cell, anchor)
