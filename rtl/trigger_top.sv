@@ -536,10 +536,16 @@ module trigger_top
   );
 
   // LANE LOCK STATUS
+  // Icarus cannot select a bit of a word picked by the loop index, so the
+  // simulations take the same bit with a mask.
   function automatic logic all_locked(input logic [15:0][17:0] words);
     all_locked = 1'b1;
     for (int lane = 0; lane < 16; lane++)
+`ifdef SYNTHESIS
       all_locked &= words[lane][16];
+`else
+      all_locked &= |(words[lane] & 18'h1_0000);
+`endif
   endfunction
 
   logic       lanes_locked_l;
