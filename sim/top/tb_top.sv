@@ -299,6 +299,11 @@ module tb_top;
   bit    bad_stop_time;
   int    late_lane;                      // +late_lane=L:crossings, one lane behind the others
   real   late_crossings;
+  int    skewed_lane;                    // +lane_skew=L:crossings, one lane moved alone
+  real   skewed_crossings;
+  bit [31:0] untimed_lanes;              // lanes left out of every event's first and last bit
+  int    require_reference_changes;      // changes of the deskew reference lane the events must meet
+  int    max_restarts;                   // restarts for a lost reference lane allowed during the events
   real   sender_ppm;                     // every sender's unit interval that much longer
   bit    crystal_move_loss;              // one event may go at each move of the count by a crossing
   int    require_moves;                  // moves of one crossing the events must meet
@@ -372,6 +377,21 @@ module tb_top;
         if (colon < text.len()) late_crossings = text.substr(colon + 1, text.len() - 1).atoreal();
       end
     end
+    skewed_lane = -1;
+    skewed_crossings = 0.0;
+    begin
+      string text;
+      int    colon;
+      if ($value$plusargs("lane_skew=%s", text)) begin
+        colon = 0;
+        while (colon < text.len() && text[colon] != ":") colon++;
+        skewed_lane = text.substr(0, colon - 1).atoi();
+        if (colon < text.len()) skewed_crossings = text.substr(colon + 1, text.len() - 1).atoreal();
+      end
+    end
+    if (!$value$plusargs("untimed_lanes=%h", untimed_lanes)) untimed_lanes = '0;
+    if (!$value$plusargs("require_reference_changes=%d", require_reference_changes)) require_reference_changes = 0;
+    if (!$value$plusargs("max_restarts=%d", max_restarts)) max_restarts = -1;
     host.verbose = $test$plusargs("host_verbose");
   end
 
@@ -494,6 +514,7 @@ module tb_top;
       endcase
       lane_offset[lane] += phase_ps + real'(lane < 16 ? skew_left : skew_right) * CROSSING;
       if (lane == late_lane) lane_offset[lane] += late_crossings * CROSSING;
+      if (lane == skewed_lane) lane_offset[lane] += skewed_crossings * CROSSING;
       // Drifting lanes start half their wander over the run away from
       // their place, so that they pass it in the middle of the run.
       lane_offset[lane] += (lane % 2 == 0 ? 0.5 : -0.5) * drift_ppm * 1.0e-6 *
@@ -2339,6 +2360,53 @@ module tb_top;
       fail($sformatf("BC0_ERRORS reads %0d while the crystal is held", host.result_data[0][0]));
   endtask
 
+  // REFERENCE LANE
+  // Every change of the deskew's reference lane, every bunch-clock
+  // measurement stored with its lane and every restart for a lost reference
+  // is reported after the configuration. The changes and restarts during the
+  // events are counted for +require_reference_changes and +max_restarts.
+  int          reference_changes = 0;
+  int          reference_restarts = 0;
+  logic [31:0] reference_shown = '0;
+
+  function automatic int lane_of(logic [31:0] one_hot);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (one_hot[lane]) return lane;
+    return -1;
+  endfunction
+
+  function automatic bit during_events();
+    return $realtime > crossing_time(first_event_crossing) &&
+           $realtime < crossing_time(first_event_crossing + 26 * longint'(events));
+  endfunction
+
+  always @(posedge dut.clk_proc)
+    if (config_done > 0.0 && dut.rst_proc === 1'b0) begin
+      if (dut.u_proc_core.u_deskew.reference !== reference_shown) begin
+        $display("REFERENCE %0.3f us: lane %0d, before lane %0d%s", $realtime / 1.0e6,
+                 lane_of(dut.u_proc_core.u_deskew.reference), lane_of(reference_shown),
+                 dut.select_crystal ? ", on the crystal" : "");
+        if (during_events()) reference_changes++;
+        reference_shown = dut.u_proc_core.u_deskew.reference;
+      end
+      if (trace_resets && |(dut.u_proc_core.u_deskew.reference &
+                            (dut.u_proc_core.u_deskew.lane_stray | dut.u_proc_core.u_deskew.lane_anchor)))
+        $display("TRACE %0.3f us: %s ring 0 of reference lane %0d, schedule %0d, stray count %0d, reference moved %0d",
+                 $realtime / 1.0e6, |(dut.u_proc_core.u_deskew.reference & dut.u_proc_core.u_deskew.lane_stray) ?
+                 "stray" : "scheduled", lane_of(dut.u_proc_core.u_deskew.reference), dut.u_proc_core.u_deskew.state,
+                 dut.u_proc_core.u_deskew.stray_seen, dut.u_proc_core.u_deskew.reference_moved);
+      if (dut.u_proc_core.u_deskew.desync === 1'b1 && during_events()) begin
+        reference_restarts++;
+        $display("RESTART %0.3f us: two stray ring 0s of reference lane %0d restart the pipeline", $realtime / 1.0e6,
+                 lane_of(dut.u_proc_core.u_deskew.reference));
+      end
+    end
+
+  always @(dut.u_proc_core.u_deskew.pair_lane or dut.u_proc_core.u_deskew.pair_extra)
+    if (config_done > 0.0)
+      $display("MEASURED %0.3f us: lane %0d, E %0d", $realtime / 1.0e6, lane_of(dut.u_proc_core.u_deskew.pair_lane),
+               dut.u_proc_core.u_deskew.pair_extra);
+
   // WINDOW COUNTER
   // With +late_lane the late lane's frames all miss the deskew window. A
   // counter clear takes effect over a scan of 64 side cycles, and a count
@@ -3146,7 +3214,7 @@ module tb_top;
           lane_first[event_index * LANES + lane] = lane_start;
           lane_last[event_index * LANES + lane] = lane_end;
           // the late lane misses the window by design and times no event
-          if (lane == late_lane) continue;
+          if (lane == late_lane || untimed_lanes[lane]) continue;
           if (lane_start < first) first = lane_start;
           if (lane_end > last) begin
             last = lane_end;
@@ -4181,6 +4249,12 @@ module tb_top;
     finish_lane_counters();
     finish_crystal();
     if (crystal_exact && crystal_checked == 0) fail("no event was judged on the crystal");
+    if (require_reference_changes > 0 && reference_changes < require_reference_changes)
+      fail($sformatf("the reference lane changed %0d times during the events, the scenario needs %0d",
+                     reference_changes, require_reference_changes));
+    if (max_restarts >= 0 && reference_restarts > max_restarts)
+      fail($sformatf("the deskew restarted the pipeline %0d times for a lost reference lane during the events, the scenario allows %0d",
+                     reference_restarts, max_restarts));
     if (require_moves > 0 && moves_in_events() < require_moves)
       fail($sformatf("the count moved by one crossing %0d times during the events, the scenario needs %0d",
                      moves_in_events(), require_moves));
@@ -4201,6 +4275,9 @@ module tb_top;
                latency_min / CROSSING, latency_max / CROSSING);
     if (crystal_exact)
       $display("SUMMARY %s: %0d events judged on the crystal", scenario, crystal_checked);
+    if (crystal_exact || max_restarts >= 0 || require_reference_changes > 0)
+      $display("SUMMARY %s: %0d changes of the reference lane during the events, %0d restarts for a lost reference",
+               scenario, reference_changes, reference_restarts);
     if (sender_ppm != 0.0)
       $display("SUMMARY %s: %0d events differ from the model with a CRC error from the senders off the crystal",
                scenario, drift_flagged_count);
