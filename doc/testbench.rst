@@ -331,6 +331,19 @@ such a disturbance in which it was locked, because the schedule restarts
 there. Without a relock the late lane must count every frame from the clear
 to the tail and every other lane none.
 
+``lane_skew L:crossings`` moves lane ``L`` alone by that many crossings,
+earlier when negative, and has no other effect. ``untimed_lanes MASK`` leaves
+the lanes of the mask out of every event's first and last bit, as the late
+lane is, for lanes that the deskew window must drop.
+
+After the configuration the testbench reports every change of the deskew's
+reference lane (``REFERENCE``), every bunch-clock measurement stored with its
+lane (``MEASURED``, with ``E``) and every restart of the pipeline for a lost
+reference lane (``RESTART``). ``require_reference_changes N`` fails the run
+unless the reference lane changed at least ``N`` times during the events, and
+``max_restarts N`` fails it when the pipeline restarted for a lost reference
+more than ``N`` times during them.
+
 After a ``halt`` with ``CLOCK_CONTROL`` 0 no frame may leave once the right
 gearing stops, and events that could not leave before may be absent.
 
@@ -436,7 +449,8 @@ the arrival of the mark at the output side 30 ns later.
 ``require_event`` and ``require_after`` name events that must come out.
 
 ``+trace_resets`` logs every domain reset, side tick, BC0 and lane lock
-change, and ``+show_frames`` every output frame.
+change and every scheduled or stray ring 0 of the reference lane, and
+``+show_frames`` every output frame.
 
 Scenarios
 ---------
@@ -536,6 +550,32 @@ crystal_slip_slow       showers_pileup, 424 events            crystal held, ever
                                                               bit 1, latency within the band
 crystal_slip_fast       showers_pileup, 424 events            the same with the senders 100 ppm fast, at
                                                               most one event lost or wrong per move
+crystal_lowest_apart    showers_pileup, 40 events, lanes 1    crystal held from power-up, lane 0 16
+                        to 31 missing                         crossings before the others: lane 0 is the
+                                                              reference, lanes 1 to 31 missing and
+                                                              flagged on every event, latency from lane 0
+                                                              as in crystal_no_bc0
+crystal_reference_move  showers_pileup, 200 events            crystal held, every lane silent for 30       X5
+                                                              frames from event 20: the reference moves
+                                                              down as the lanes lock (lanes 19, 11, 1 and
+                                                              0), no restart for a lost reference, every
+                                                              event present and equal to the model or
+                                                              flagged
+crystal_lost_in_relock  showers_pileup, 260 events            left side 3 crossings late, LATENCY 8, left  X4
+                                                              link reset at event 20 and bunch clock lost
+                                                              after event 40 while the left lanes relock,
+                                                              so E is stored with lane 16: events on the
+                                                              crystal equal to the model within a
+                                                              crossing of their latency on the bunch
+                                                              clock
+crystal_lost_skew_7     showers_pileup, 260 events            the same with the left side 7 crossings      X4
+                                                              late, LATENCY 12
+crystal_lost_relocked   showers_pileup, 300 events            as crystal_lost_in_relock with the loss      X4
+                                                              after event 100, when a left lane has been
+                                                              measured again
+crystal_stray_restart   showers_pileup, 260 events            as crystal_lost_in_relock, no restart for a  X5
+                                                              lost reference during the relock on the
+                                                              crystal
 window_errors           showers_pileup, 40 events, lane 20    lane 20 late by 9.6 crossings: missing in
                         missing                               every event, WINDOW_ERRORS counts each of
                                                               its frames and no other lane's
@@ -627,6 +667,8 @@ bad_move_loss          crystal_slip_slow with a loss allowed per move and the   
                        (``bad_move_drop``)
 bad_crystal_no_slip    crystal_no_bc0 over 40 events needing a move of the        the missing move
                        count (``require_moves``)
+bad_lowest_apart       crystal_lowest_apart over 12 events with every lane       the missing lanes
+                       expected present
 bad_stop_time          manual_clock_stop_1 with the outputs taken as stopped     a frame after the stop
                        at the fault (``bad_stop_time``)
 bad_register_files     register_files expecting a write of ``BOARD_ID`` to be      ``check BOARD_ID_WRITE``
