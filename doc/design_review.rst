@@ -398,14 +398,28 @@ means the unit is not built yet and the test is only specified.
      - minor
      - The lane and its measurement are stored together, and the crystal
        uses the measurement only while the reference is that lane.
-     - Worked by hand, no test.
+     - Top-level scenarios ``crystal_lost_relocked`` (loss after a left lane
+       has been measured again), passing, and ``crystal_lost_in_relock`` and
+       ``crystal_lost_skew_7`` (loss while lanes 0 to 15 relock, left side 3
+       and 7 crossings late), failing. Every lane stays in the window,
+       while a copy of the deskew that uses the measurement with any
+       reference lane loses lanes 16 to 31 in ``crystal_lost_skew_7``.
+       But ``E`` was measured on lane 16 while the
+       later left lanes were unlocked, so the latency on the crystal is
+       14.291 and 17.291 crossings against 11.072 on the bunch clock.
    * - X5
      - One stray ring 0 of a lane that stopped being the reference, and one
        of the new reference lane, counted as two in a row and restarted the
        pipeline once more.
      - minor
      - A change of the reference lane clears the count of stray ring 0s.
-     - Worked by hand, no test.
+     - Top-level scenario ``crystal_reference_move`` (every lane relocks on
+       the held crystal), passing with no restart, and failing with two
+       restarts and a lost event when the clear is removed.
+       ``crystal_stray_restart`` fails: the clear comes a cycle after the
+       first ring 0 of a lane that becomes the reference as it locks, so a
+       stray ring 0 of the old reference and that one still restart the
+       pipeline.
    * - X6
      - From power-up on the crystal the release followed the lowest-numbered
        locked lane's ring 0 by two crossings, so with lanes 16 to 31 three

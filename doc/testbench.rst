@@ -518,11 +518,12 @@ crystal_skew_15         showers_pileup, 120 events            crystal held, both
                                                               LATENCY 20: every event as in
                                                               crystal_no_bc0
 crystal_latency_30      showers_pileup, 120 events            crystal held, LATENCY 30: the same
-crystal_skew_power_up   showers_pileup, 40 events             crystal held from power-up, no BC0, lanes 16
-                                                              to 31 three crossings after lanes 0 to 15,
-                                                              LATENCY 9: every event from all 32 lanes and
-                                                              equal to the model with flag bit 1, latency
-                                                              constant and at most 12 crossings
+crystal_skew_power_up   showers_pileup, 40 events             crystal held from power-up, no BC0, lanes
+                                                              16 to 31 three crossings after lanes 0 to
+                                                              15, LATENCY 9: every event from all 32
+                                                              lanes and equal to the model with flag bit
+                                                              1, latency constant and at most 12
+                                                              crossings
 crystal_phase_early     showers_pileup, 40 events             as crystal_skew_power_up with the senders
                                                               at 1,400 ps, where every ring 0 of lanes 16
                                                               to 31 waits 11 unit intervals for its hold
@@ -538,7 +539,8 @@ crystal_phase_mixed     showers_pileup, 40 events             ramp phases from 1
                                                               16 to 31 reach one crossing with waits of
                                                               11 down to 5 unit intervals: released two
                                                               crossings after it, at least 11.0 crossings
-crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock and
+crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock
+                                                              and
                         missing                               BC0 stop after event 30: lane 0 missing and
                                                               counted in WINDOW_ERRORS on both clocks,
                                                               lanes 1 to 31 equal to the model on the
@@ -866,6 +868,81 @@ when the processing domain leaves reset, so every event must come out as
 before. The processing core now holds its own copy, loaded only in reset.
 On the earlier RTL, where the deskew and the output framer took ``latency``
 in every cycle, all 40 events were missing from the output.
+
+Runs of the crystal review scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from single runs of the scenarios of review rows X4 and X5
+and of the lowest-lane limit after power-up on the crystal.
+
+======================  ======  ===================================================
+Scenario                Result  Figures
+======================  ======  ===================================================
+crystal_lowest_apart    pass    40 events equal to the model with lanes 1 to 31
+                                missing, 11.025 crossings from lane 0
+crystal_reference_move  pass    200 events present, the reference moves from lane
+                                19 to 11, 1 and 0 a frame apart, no restart,
+                                11.025 crossings
+crystal_lost_relocked   pass    68 events on the crystal equal to the model,
+                                11.291 crossings against 11.072 on the bunch clock
+crystal_lost_in_relock  fail    114 events on the crystal equal to the model at
+                                14.291 crossings
+crystal_lost_skew_7     fail    119 events on the crystal equal to the model at
+                                17.291 crossings
+crystal_stray_restart   fail    one restart for a lost reference, at 361.861 us
+======================  ======  ===================================================
+
+In ``crystal_lost_in_relock`` the left link reset makes lane 16 the reference
+on the bunch clock, and the measurement is taken on it while lanes 0 to 15,
+which are 3 crossings later, are unlocked:
+
+::
+
+    MEASURED 294.047 us: lane 16, E 3
+    ACTION 306.625 us: bunch clock stop_after at event 40, fault at 306.621 us
+    REFERENCE 371.928 us: lane 16, before lane -1, on the crystal
+    LATENCY first crystal event 146: 356536.0 ps (14.291 crossings) from the last bit of lane 0, the latest lane not missing
+
+After the relock on the crystal lane 16 is the reference again and its
+measurement is used, but the left lanes are now locked, so ``K`` is 3 as
+well and the release follows them by ``L + 3``. The pairing of lane and
+measurement keeps every lane in the window, as row X4 asks. A copy of the
+deskew that uses the measurement with any reference lane gives the same
+14.291 crossings here, and in ``crystal_lost_skew_7`` it loses lanes 16 to
+31 (missing lanes ``ffff0000``), where the design keeps them at 17.291
+crossings. ``E`` depends on the lanes that were locked when it was
+measured, and with that the latency does not stay within a crossing of the
+one on the bunch clock, nor under 12 crossings.
+
+``crystal_stray_restart`` has the same stimulus, and the lines below come
+from a run of it with ``+trace_resets``. Lane 3 locks first and starts a schedule, and lane 2 locks at its
+next ring 0 and takes over, so the schedule is never numbered. The next
+ring 0 of lane 2 is then stray and counted (schedule 2 is running). Lane 0
+locks a frame later, and its first ring 0 is counted in the cycle before
+the registered change of the reference clears the count:
+
+::
+
+    REFERENCE 360.551 us: lane 2, before lane 3, on the crystal
+    TRACE 361.200 us:     stray ring 0 of reference lane 2, schedule 2, stray count 0, reference moved 0
+    REFERENCE 361.849 us: lane 0, before lane 2, on the crystal
+    TRACE 361.849 us:     stray ring 0 of reference lane 0, schedule 2, stray count 1, reference moved 0
+    RESTART 361.861 us: two stray ring 0s of reference lane 0 restart the pipeline
+
+The restart comes while lanes are still relocking, so no event that the
+scenario judges is lost. On a running crystal schedule the same order
+would drop the events in flight.
+
+Each passing scenario was also run on a planted fault in a copy of the
+tree, which was not kept:
+
+- With the clear of the stray count on a change of the reference removed,
+  ``crystal_reference_move`` restarts twice and fails on event 104, missing
+  from the output on the crystal.
+- With ``E`` stored two crossings high, ``crystal_lost_relocked`` fails on
+  a latency of 13.291 crossings on the crystal.
+
+``bad_lowest_apart`` is the committed bad input of ``crystal_lowest_apart``.
 
 Open points
 -----------
