@@ -331,6 +331,19 @@ such a disturbance in which it was locked, because the schedule restarts
 there. Without a relock the late lane must count every frame from the clear
 to the tail and every other lane none.
 
+``lane_skew L:crossings`` moves lane ``L`` alone by that many crossings,
+earlier when negative, and has no other effect. ``untimed_lanes MASK`` leaves
+the lanes of the mask out of every event's first and last bit, as the late
+lane is, for lanes that the deskew window must drop.
+
+After the configuration the testbench reports every change of the deskew's
+reference lane (``REFERENCE``), every bunch-clock measurement stored with its
+lane (``MEASURED``, with ``E``) and every restart of the pipeline for a lost
+reference lane (``RESTART``). ``require_reference_changes N`` fails the run
+unless the reference lane changed at least ``N`` times during the events, and
+``max_restarts N`` fails it when the pipeline restarted for a lost reference
+more than ``N`` times during them.
+
 After a ``halt`` with ``CLOCK_CONTROL`` 0 no frame may leave once the right
 gearing stops, and events that could not leave before may be absent.
 
@@ -436,7 +449,8 @@ the arrival of the mark at the output side 30 ns later.
 ``require_event`` and ``require_after`` name events that must come out.
 
 ``+trace_resets`` logs every domain reset, side tick, BC0 and lane lock
-change, and ``+show_frames`` every output frame.
+change and every scheduled or stray ring 0 of the reference lane, and
+``+show_frames`` every output frame.
 
 Scenarios
 ---------
@@ -504,11 +518,12 @@ crystal_skew_15         showers_pileup, 120 events            crystal held, both
                                                               LATENCY 20: every event as in
                                                               crystal_no_bc0
 crystal_latency_30      showers_pileup, 120 events            crystal held, LATENCY 30: the same
-crystal_skew_power_up   showers_pileup, 40 events             crystal held from power-up, no BC0, lanes 16
-                                                              to 31 three crossings after lanes 0 to 15,
-                                                              LATENCY 9: every event from all 32 lanes and
-                                                              equal to the model with flag bit 1, latency
-                                                              constant and at most 12 crossings
+crystal_skew_power_up   showers_pileup, 40 events             crystal held from power-up, no BC0, lanes
+                                                              16 to 31 three crossings after lanes 0 to
+                                                              15, LATENCY 9: every event from all 32
+                                                              lanes and equal to the model with flag bit
+                                                              1, latency constant and at most 12
+                                                              crossings
 crystal_phase_early     showers_pileup, 40 events             as crystal_skew_power_up with the senders
                                                               at 1,400 ps, where every ring 0 of lanes 16
                                                               to 31 waits 11 unit intervals for its hold
@@ -524,7 +539,8 @@ crystal_phase_mixed     showers_pileup, 40 events             ramp phases from 1
                                                               16 to 31 reach one crossing with waits of
                                                               11 down to 5 unit intervals: released two
                                                               crossings after it, at least 11.0 crossings
-crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock and
+crystal_lost_late_lane  showers_pileup, 260 events, lane 0    lane 0 late by 17 crossings, bunch clock
+                                                              and
                         missing                               BC0 stop after event 30: lane 0 missing and
                                                               counted in WINDOW_ERRORS on both clocks,
                                                               lanes 1 to 31 equal to the model on the
@@ -536,6 +552,32 @@ crystal_slip_slow       showers_pileup, 424 events            crystal held, ever
                                                               bit 1, latency within the band
 crystal_slip_fast       showers_pileup, 424 events            the same with the senders 100 ppm fast, at
                                                               most one event lost or wrong per move
+crystal_lowest_apart    showers_pileup, 40 events, lanes 1    crystal held from power-up, lane 0 16
+                        to 31 missing                         crossings before the others: lane 0 is the
+                                                              reference, lanes 1 to 31 missing and
+                                                              flagged on every event, latency from lane 0
+                                                              as in crystal_no_bc0
+crystal_reference_move  showers_pileup, 200 events            crystal held, every lane silent for 30       X5
+                                                              frames from event 20: the reference moves
+                                                              down as the lanes lock (lanes 19, 11, 1 and
+                                                              0), no restart for a lost reference, every
+                                                              event present and equal to the model or
+                                                              flagged
+crystal_lost_in_relock  showers_pileup, 260 events            left side 3 crossings late, LATENCY 8, left  X4
+                                                              link reset at event 20 and bunch clock lost
+                                                              after event 40 while the left lanes relock,
+                                                              so E is stored with lane 16: events on the
+                                                              crystal equal to the model within a
+                                                              crossing of their latency on the bunch
+                                                              clock
+crystal_lost_skew_7     showers_pileup, 260 events            the same with the left side 7 crossings      X4
+                                                              late, LATENCY 12
+crystal_lost_relocked   showers_pileup, 300 events            as crystal_lost_in_relock with the loss      X4
+                                                              after event 100, when a left lane has been
+                                                              measured again
+crystal_stray_restart   showers_pileup, 260 events            as crystal_lost_in_relock, no restart for a  X5
+                                                              lost reference during the relock on the
+                                                              crystal
 window_errors           showers_pileup, 40 events, lane 20    lane 20 late by 9.6 crossings: missing in
                         missing                               every event, WINDOW_ERRORS counts each of
                                                               its frames and no other lane's
@@ -627,6 +669,8 @@ bad_move_loss          crystal_slip_slow with a loss allowed per move and the   
                        (``bad_move_drop``)
 bad_crystal_no_slip    crystal_no_bc0 over 40 events needing a move of the        the missing move
                        count (``require_moves``)
+bad_lowest_apart       crystal_lowest_apart over 12 events with every lane       the missing lanes
+                       expected present
 bad_stop_time          manual_clock_stop_1 with the outputs taken as stopped     a frame after the stop
                        at the fault (``bad_stop_time``)
 bad_register_files     register_files expecting a write of ``BOARD_ID`` to be      ``check BOARD_ID_WRITE``
@@ -824,6 +868,81 @@ when the processing domain leaves reset, so every event must come out as
 before. The processing core now holds its own copy, loaded only in reset.
 On the earlier RTL, where the deskew and the output framer took ``latency``
 in every cycle, all 40 events were missing from the output.
+
+Runs of the crystal review scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from single runs of the scenarios of review rows X4 and X5
+and of the lowest-lane limit after power-up on the crystal.
+
+======================  ======  ===================================================
+Scenario                Result  Figures
+======================  ======  ===================================================
+crystal_lowest_apart    pass    40 events equal to the model with lanes 1 to 31
+                                missing, 11.025 crossings from lane 0
+crystal_reference_move  pass    200 events present, the reference moves from lane
+                                19 to 11, 1 and 0 a frame apart, no restart,
+                                11.025 crossings
+crystal_lost_relocked   pass    68 events on the crystal equal to the model,
+                                11.291 crossings against 11.072 on the bunch clock
+crystal_lost_in_relock  fail    114 events on the crystal equal to the model at
+                                14.291 crossings
+crystal_lost_skew_7     fail    119 events on the crystal equal to the model at
+                                17.291 crossings
+crystal_stray_restart   fail    one restart for a lost reference, at 361.861 us
+======================  ======  ===================================================
+
+In ``crystal_lost_in_relock`` the left link reset makes lane 16 the reference
+on the bunch clock, and the measurement is taken on it while lanes 0 to 15,
+which are 3 crossings later, are unlocked:
+
+::
+
+    MEASURED 294.047 us: lane 16, E 3
+    ACTION 306.625 us: bunch clock stop_after at event 40, fault at 306.621 us
+    REFERENCE 371.928 us: lane 16, before lane -1, on the crystal
+    LATENCY first crystal event 146: 356536.0 ps (14.291 crossings) from the last bit of lane 0, the latest lane not missing
+
+After the relock on the crystal lane 16 is the reference again and its
+measurement is used, but the left lanes are now locked, so ``K`` is 3 as
+well and the release follows them by ``L + 3``. The pairing of lane and
+measurement keeps every lane in the window, as row X4 asks. A copy of the
+deskew that uses the measurement with any reference lane gives the same
+14.291 crossings here, and in ``crystal_lost_skew_7`` it loses lanes 16 to
+31 (missing lanes ``ffff0000``), where the design keeps them at 17.291
+crossings. ``E`` depends on the lanes that were locked when it was
+measured, and with that the latency does not stay within a crossing of the
+one on the bunch clock, nor under 12 crossings.
+
+``crystal_stray_restart`` has the same stimulus, and the lines below come
+from a run of it with ``+trace_resets``. Lane 3 locks first and starts a schedule, and lane 2 locks at its
+next ring 0 and takes over, so the schedule is never numbered. The next
+ring 0 of lane 2 is then stray and counted (schedule 2 is running). Lane 0
+locks a frame later, and its first ring 0 is counted in the cycle before
+the registered change of the reference clears the count:
+
+::
+
+    REFERENCE 360.551 us: lane 2, before lane 3, on the crystal
+    TRACE 361.200 us:     stray ring 0 of reference lane 2, schedule 2, stray count 0, reference moved 0
+    REFERENCE 361.849 us: lane 0, before lane 2, on the crystal
+    TRACE 361.849 us:     stray ring 0 of reference lane 0, schedule 2, stray count 1, reference moved 0
+    RESTART 361.861 us: two stray ring 0s of reference lane 0 restart the pipeline
+
+The restart comes while lanes are still relocking, so no event that the
+scenario judges is lost. On a running crystal schedule the same order
+would drop the events in flight.
+
+Each passing scenario was also run on a planted fault in a copy of the
+tree, which was not kept:
+
+- With the clear of the stray count on a change of the reference removed,
+  ``crystal_reference_move`` restarts twice and fails on event 104, missing
+  from the output on the crystal.
+- With ``E`` stored two crossings high, ``crystal_lost_relocked`` fails on
+  a latency of 13.291 crossings on the crystal.
+
+``bad_lowest_apart`` is the committed bad input of ``crystal_lowest_apart``.
 
 Open points
 -----------
