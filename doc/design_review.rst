@@ -394,32 +394,34 @@ means the unit is not built yet and the test is only specified.
      - The arrival offset can be measured on a lane that is the reference
        only while a lower lane relocks on the bunch clock. If the bunch
        clock is lost before the lower lane is measured again, the lanes
-       later than the offset allows read missing on the crystal.
-     - minor
-     - The lane and its measurement are stored together, and the crystal
-       uses the measurement only while the reference is that lane.
-     - Top-level scenarios ``crystal_lost_relocked`` (loss after a left lane
-       has been measured again), passing, and ``crystal_lost_in_relock`` and
-       ``crystal_lost_skew_7`` (loss while lanes 0 to 15 relock, left side 3
-       and 7 crossings late), failing. Every lane stays in the window,
-       while a copy of the deskew that uses the measurement with any
-       reference lane loses lanes 16 to 31 in ``crystal_lost_skew_7``.
-       But ``E`` was measured on lane 16 while the
-       later left lanes were unlocked, so the latency on the crystal is
+       later than the offset allows read missing on the crystal. Storing
+       the lane with its offset ``E`` kept them in the window, but ``E``
+       depended on the lanes locked during the measurement, so with the
+       left lanes 3 and 7 crossings later the latency on the crystal was
        14.291 and 17.291 crossings against 11.072 on the bunch clock.
+     - major
+     - The bunch clock measures the release's lead on the reference lane's
+       ring 0 itself and stores it with the lane. On the crystal, while the
+       reference is that lane, the count is numbered to keep that lead,
+       whichever lanes are locked.
+     - Top-level scenarios ``crystal_lost_relocked``, ``crystal_lost_in_relock``
+       and ``crystal_lost_skew_7``, passing at 11.291 crossings on the
+       crystal; the last two failed on the design with ``E``.
    * - X5
      - One stray ring 0 of a lane that stopped being the reference, and one
        of the new reference lane, counted as two in a row and restarted the
-       pipeline once more.
+       pipeline once more. The first clear of the count came a cycle after
+       the first ring 0 of a lane that becomes the reference as it locks.
      - minor
-     - A change of the reference lane clears the count of stray ring 0s.
-     - Top-level scenario ``crystal_reference_move`` (every lane relocks on
-       the held crystal), passing with no restart, and failing with two
-       restarts and a lost event when the clear is removed.
-       ``crystal_stray_restart`` fails: the clear comes a cycle after the
-       first ring 0 of a lane that becomes the reference as it locks, so a
-       stray ring 0 of the old reference and that one still restart the
-       pipeline.
+     - The count of stray ring 0s is cleared in the crossing that changes
+       the reference lane.
+     - Top-level scenario ``crystal_reference_move``, passing with no
+       restart and failing with two when the clear is removed.
+       ``crystal_stray_restart`` no longer pairs ring 0s of two lanes, but
+       still fails: the schedule that lane 3 started is never numbered, and
+       lane 0, the new reference, gives three stray ring 0s in a row, which
+       restart the pipeline as the specification's rule for a reference
+       lane on other labels says. The scenario allows no restart.
    * - X6
      - From power-up on the crystal the release followed the lowest-numbered
        locked lane's ring 0 by two crossings, so with lanes 16 to 31 three

@@ -219,10 +219,12 @@ uses anyway). When the reference lane's does, phase 1 stores
 the count of the next crossing for a release two crossings after that
 ring 0. Once ``latest_gap`` is known, ``number_bx`` is ``anchor_target``
 plus ``lead_after`` and names the crossing after. ``lead_after`` is
-``14 - latest_gap - E``, one more with ``latest_early``, and at least 1. It
-is registered, so the sum stays off the numbering adder. On the bunch
-clock the same pulse measures ``E`` as ``number_bx`` minus ``bx`` and stores
-it with the lane in ``pair_extra`` and ``pair_lane``. These registers and
+``14 - latest_gap``, one more with ``latest_early``, and at least 1, or
+``pair_lead`` while the reference is the lane measured on the bunch clock.
+It is registered, so the choice stays off the numbering adder. On the bunch
+clock the same pulse measures how many crossings later than the numbering
+the release came (``number_bx`` minus ``bx``) and stores ``lead_after``
+less that gap with the lane in ``pair_lead`` and ``pair_lane``. These registers and
 ``window_lane`` have no reset, so they keep the measurement through a switch
 and every later reset. Nothing of this sits on the acceptance path, which
 stays the critical path of the block. A schedule started on the bunch clock

@@ -385,13 +385,16 @@ instead, so that the release follows their frames:
   two unit intervals of its crossing.
 - In crystal mode the counter is numbered from each ring 0 of the reference
   lane that carries the next label of the schedule, so that the release
-  follows the latest of these ring 0s by ``L + E`` crossings. ``E`` is 0
-  after power-up. On the bunch clock it is measured on the reference lane
-  as the release's lead on the latest ring 0, less ``L``, and it is used on
-  the crystal while the reference lane is the lane it was measured on, so
-  that the release and the latency stay where they were on the bunch clock.
-  ``K + E`` is at most ``15 - L``.
-- Lane number and ``E`` are kept together through every reset after
+  follows the latest of these ring 0s by ``L`` crossings. ``K + L`` is at
+  most 14, because the release must come after the reference lane's ring 0.
+- On the bunch clock the release's lead on the reference lane's ring 0 is
+  measured on every frame. On the crystal, while the reference lane is the
+  lane of the last measurement, the counter is numbered so that the release
+  keeps that lead instead, whichever lanes are locked at the time. The
+  release and the latency then stay where they were on the bunch clock,
+  although lanes that were relocking during the measurement have locked
+  since.
+- Lane number and lead are kept together through every reset after
   power-up.
 
 Word 8 and the release carry the labels, so on the crystal they follow the
@@ -403,8 +406,8 @@ latency from the last bit of the latest lane after power-up is 10.87 to
 11.87 crossings. It steps by one crossing between 4,500 and 4,525 ps of
 phase, where the latest ring 0 stops being early. After a switch it stays
 within a crossing of the one on the bunch clock. Lanes that arrive more than
-13 crossings after the reference lane, or more than ``15 - L - K - E``
-crossings before it, are missing. In particular a lowest-numbered lane far
+13 crossings after the reference lane, or more than 15 crossings before the
+release, are missing. In particular a lowest-numbered lane far
 from the others takes them out of the window after power-up on the crystal,
 because it is the reference.
 
@@ -415,8 +418,10 @@ or ``K`` or ``L`` changing by one, and it moves the counter by that crossing
 without a restart. The move is made in the crossing after ring 8 of a
 release, when the frame of the event before has started and no lane holds a
 ring 0 of the next event. That is the next release, or the one after it when
-the numbering comes later, which happens when ``K + L + E`` is below 7. The
-output frames keep the old count for 26 more crossings. The release after the move follows the one before it by 27
+the numbering comes later, which happens when the release follows the
+reference lane's ring 0 by fewer than 7 crossings. The output frames keep the
+old count for 26 more crossings. The release after the move follows the one
+before it by 27
 crossings when the senders are slower than the crystal, and no event is
 lost. With faster senders it follows by 25 crossings, which cuts the frame
 of the event before on the output pairs, so one event is lost per move. The

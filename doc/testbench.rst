@@ -338,7 +338,7 @@ lane is, for lanes that the deskew window must drop.
 
 After the configuration the testbench reports every change of the deskew's
 reference lane (``REFERENCE``), every bunch-clock measurement stored with its
-lane (``MEASURED``, with ``E``) and every restart of the pipeline for a lost
+lane (``MEASURED``, with the stored lead) and every restart of the pipeline for a lost
 reference lane (``RESTART``). ``require_reference_changes N`` fails the run
 unless the reference lane changed at least ``N`` times during the events, and
 ``max_restarts N`` fails it when the pipeline restarted for a lost reference
@@ -885,53 +885,35 @@ crystal_reference_move  pass    200 events present, the reference moves from lan
                                 11.025 crossings
 crystal_lost_relocked   pass    68 events on the crystal equal to the model,
                                 11.291 crossings against 11.072 on the bunch clock
-crystal_lost_in_relock  fail    114 events on the crystal equal to the model at
-                                14.291 crossings
-crystal_lost_skew_7     fail    119 events on the crystal equal to the model at
-                                17.291 crossings
-crystal_stray_restart   fail    one restart for a lost reference, at 361.861 us
+crystal_lost_in_relock  pass    11.291 crossings on the crystal (14.291 when the
+                                crystal used the offset from the latest lane)
+crystal_lost_skew_7     pass    11.291 crossings on the crystal (17.291 before)
+crystal_stray_restart   fail    one restart for a lost reference, at 363.159 us
 ======================  ======  ===================================================
 
 In ``crystal_lost_in_relock`` the left link reset makes lane 16 the reference
 on the bunch clock, and the measurement is taken on it while lanes 0 to 15,
-which are 3 crossings later, are unlocked:
-
-::
-
-    MEASURED 294.047 us: lane 16, E 3
-    ACTION 306.625 us: bunch clock stop_after at event 40, fault at 306.621 us
-    REFERENCE 371.928 us: lane 16, before lane -1, on the crystal
-    LATENCY first crystal event 146: 356536.0 ps (14.291 crossings) from the last bit of lane 0, the latest lane not missing
-
-After the relock on the crystal lane 16 is the reference again and its
-measurement is used, but the left lanes are now locked, so ``K`` is 3 as
-well and the release follows them by ``L + 3``. The pairing of lane and
-measurement keeps every lane in the window, as row X4 asks. A copy of the
-deskew that uses the measurement with any reference lane gives the same
-14.291 crossings here, and in ``crystal_lost_skew_7`` it loses lanes 16 to
-31 (missing lanes ``ffff0000``), where the design keeps them at 17.291
-crossings. ``E`` depends on the lanes that were locked when it was
-measured, and with that the latency does not stay within a crossing of the
-one on the bunch clock, nor under 12 crossings.
+which are 3 crossings later, are unlocked. The stored lead is the release's
+lead on lane 16 itself, so after the relock on the crystal the release
+keeps its place although lanes 0 to 15 are locked again.
 
 ``crystal_stray_restart`` has the same stimulus, and the lines below come
-from a run of it with ``+trace_resets``. Lane 3 locks first and starts a schedule, and lane 2 locks at its
-next ring 0 and takes over, so the schedule is never numbered. The next
-ring 0 of lane 2 is then stray and counted (schedule 2 is running). Lane 0
-locks a frame later, and its first ring 0 is counted in the cycle before
-the registered change of the reference clears the count:
+from a run of it with ``+trace_resets``. Lane 3 locks first and starts a
+schedule, and lane 2 locks at its next ring 0 and takes over, so the
+schedule is never numbered. The change to lane 0 clears the count, but lane
+0's own ring 0s do not carry the schedule's labels, and the second of them
+in a row restarts the pipeline:
 
 ::
 
-    REFERENCE 360.551 us: lane 2, before lane 3, on the crystal
-    TRACE 361.200 us:     stray ring 0 of reference lane 2, schedule 2, stray count 0, reference moved 0
     REFERENCE 361.849 us: lane 0, before lane 2, on the crystal
-    TRACE 361.849 us:     stray ring 0 of reference lane 0, schedule 2, stray count 1, reference moved 0
-    RESTART 361.861 us: two stray ring 0s of reference lane 0 restart the pipeline
+    TRACE 361.849 us:     stray ring 0 of reference lane 0, schedule 2, stray count 1, reference moved 1
+    TRACE 362.497 us:     stray ring 0 of reference lane 0, schedule 2, stray count 0, reference moved 0
+    TRACE 363.146 us:     stray ring 0 of reference lane 0, schedule 2, stray count 1, reference moved 0
+    RESTART 363.159 us: two stray ring 0s of reference lane 0 restart the pipeline
 
 The restart comes while lanes are still relocking, so no event that the
-scenario judges is lost. On a running crystal schedule the same order
-would drop the events in flight.
+scenario judges is lost.
 
 Each passing scenario was also run on a planted fault in a copy of the
 tree, which was not kept:
@@ -939,8 +921,9 @@ tree, which was not kept:
 - With the clear of the stray count on a change of the reference removed,
   ``crystal_reference_move`` restarts twice and fails on event 104, missing
   from the output on the crystal.
-- With ``E`` stored two crossings high, ``crystal_lost_relocked`` fails on
-  a latency of 13.291 crossings on the crystal.
+- With the offset stored two crossings high (on the design that stored
+  ``E``), ``crystal_lost_relocked`` fails on a latency of 13.291 crossings
+  on the crystal.
 
 ``bad_lowest_apart`` is the committed bad input of ``crystal_lowest_apart``.
 

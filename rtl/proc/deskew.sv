@@ -109,8 +109,7 @@ module deskew (
   // CRYSTAL MODE STATE
   logic [31:0] lane_locked;
   logic [31:0] reference;         // one-hot
-  logic [31:0] reference_last;    // the one before
-  logic        reference_moved;   // they differ
+  logic [31:0] reference_last;    // the one before, until the next lane strobe
   logic        reference_paired;  // the reference is the lane measured on the bunch clock
   logic        crystal_schedule;  // the running schedule started in crystal mode
   logic        start_header;
@@ -482,7 +481,7 @@ module deskew (
   /* verilator lint_off PROCASSINIT */
   logic [31:0] window_lane = '0;     // lowest lane present in the last event, bunch clock
   logic [31:0] pair_lane = '0;       // lane of the last bunch-clock measurement
-  logic [3:0]  pair_extra = '0;      // release after the latest lane, less the lead of 1 or 2
+  logic [3:0]  pair_lead = '0;       // lead_after that gave the bunch-clock release
   /* verilator lint_on PROCASSINIT */
 
   assign lowest_locked = lane_locked & (~lane_locked + 32'd1);
@@ -496,7 +495,6 @@ module deskew (
     if (rst) begin
       reference        <= '0;
       reference_last   <= '0;
-      reference_moved  <= 1'b0;
       reference_paired <= 1'b0;
     end else begin
       if (phase0 && lane_strobe) begin
@@ -507,7 +505,6 @@ module deskew (
         reference_paired <= crystal && paired_locked;
         reference_last   <= reference;
       end
-      reference_moved <= reference != reference_last;
     end
   end
 
@@ -576,20 +573,19 @@ module deskew (
   // reference lane's ring 0 of the next event, if the release followed that
   // ring 0 by two crossings. Thirteen crossings later the latest arrival is
   // known, and a crossing after that number_bx names the following crossing
-  // so that the release follows the latest ring 0 by two crossings, plus the
-  // extra crossings measured on the bunch clock when the reference is that
-  // lane. It follows by one crossing less when the latest ring 0s are early,
-  // because they reached the receiver in the first two unit intervals of
-  // their crossing. lead_after is registered, so that the sum is off the
-  // adder below.
+  // so that the release follows the latest ring 0 by two crossings, or by
+  // one when the latest ring 0s are early, because they reached the
+  // receiver in the first two unit intervals of their crossing. While the
+  // reference is the lane measured on the bunch clock, the lead of that
+  // measurement is used instead, so the release keeps its place after the
+  // reference lane whichever lanes are locked now. lead_after is
+  // registered, so that the choice is off the adder below.
   logic        anchor_seen;
   logic        number_due;
   logic [11:0] anchor_target;
-  logic [4:0]  lead_sum;
   logic [4:0]  lead_most;           // 14, or 15 after early ring 0s
-  logic [3:0]  lead_after;          // lead_most - latest_gap - extra, at least 1
+  logic [3:0]  lead_after;          // lead_most - latest_gap, at least 1, or pair_lead
 
-  assign lead_sum  = {1'b0, latest_gap} + {1'b0, reference_paired ? pair_extra : 4'd0};
   assign lead_most = latest_early ? 5'd15 : 5'd14;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -604,7 +600,10 @@ module deskew (
     end else begin
       number     <= 1'b0;
       move_safe  <= 1'b0;
-      lead_after <= (lead_sum >= lead_most) ? 4'd1 : 4'(lead_most - lead_sum);
+      if (reference_paired)
+        lead_after <= pair_lead;
+      else
+        lead_after <= ({1'b0, latest_gap} >= lead_most) ? 4'd1 : 4'(lead_most - {1'b0, latest_gap});
       // gap_done comes in phase 0
       if (gap_done && anchor_seen) begin
         number_due  <= 1'b1;
@@ -632,9 +631,9 @@ module deskew (
 
   // BUNCH-CLOCK MEASUREMENT
   // On the bunch clock the count is fixed by BC0, so number_bx minus bx is
-  // how many crossings beyond the numbering's own lead (one or two) the
-  // release followed the latest ring 0.
-  // It is formed over three cycles, away from the release paths.
+  // how many crossings the release came later than the numbering would
+  // place it, and lead_after less that gap reproduces the release. It is
+  // formed over three cycles, away from the release paths.
   logic [12:0] number_raw;
   logic [11:0] number_gap;
   logic        measure_raw, measure_gap;
@@ -645,8 +644,8 @@ module deskew (
     measure_gap <= measure_raw;
     number_gap  <= number_raw[11:0] + (number_raw[12] ? 12'(ORBIT) : 12'd0);
     if (measure_gap && number_gap < {8'd0, lead_after}) begin
-      pair_lane  <= reference;
-      pair_extra <= number_gap[3:0];
+      pair_lane <= reference;
+      pair_lead <= lead_after - number_gap[3:0];
     end
   end
 
@@ -655,7 +654,9 @@ module deskew (
   // moves to a lower lane when that one locks, or the lane relocks on other
   // labels. Its ring 0 then never matches and the count is never numbered
   // again, so two such ring 0s in a row restart the pipeline, and the next
-  // schedule starts from the new reference lane.
+  // schedule starts from the new reference lane. The count is cleared in the
+  // crossing that changes the reference, so a ring 0 of the new reference
+  // in that crossing never pairs with one of the old.
   logic stray_seen;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -664,7 +665,7 @@ module deskew (
       desync     <= 1'b0;
     end else begin
       desync <= 1'b0;
-      if (reference_moved) begin
+      if (reference != reference_last) begin
         stray_seen <= 1'b0;
       end else if (!phase0 && crystal_schedule && state == RUNNING) begin
         if (|(lane_stray & reference)) begin

@@ -2394,7 +2394,8 @@ module tb_top;
         $display("TRACE %0.3f us: %s ring 0 of reference lane %0d, schedule %0d, stray count %0d, reference moved %0d",
                  $realtime / 1.0e6, |(dut.u_proc_core.u_deskew.reference & dut.u_proc_core.u_deskew.lane_stray) ?
                  "stray" : "scheduled", lane_of(dut.u_proc_core.u_deskew.reference), dut.u_proc_core.u_deskew.state,
-                 dut.u_proc_core.u_deskew.stray_seen, dut.u_proc_core.u_deskew.reference_moved);
+                 dut.u_proc_core.u_deskew.stray_seen,
+                 dut.u_proc_core.u_deskew.reference != dut.u_proc_core.u_deskew.reference_last);
       if (dut.u_proc_core.u_deskew.desync === 1'b1 && during_events()) begin
         reference_restarts++;
         $display("RESTART %0.3f us: two stray ring 0s of reference lane %0d restart the pipeline", $realtime / 1.0e6,
@@ -2402,10 +2403,10 @@ module tb_top;
       end
     end
 
-  always @(dut.u_proc_core.u_deskew.pair_lane or dut.u_proc_core.u_deskew.pair_extra)
+  always @(dut.u_proc_core.u_deskew.pair_lane or dut.u_proc_core.u_deskew.pair_lead)
     if (config_done > 0.0)
-      $display("MEASURED %0.3f us: lane %0d, E %0d", $realtime / 1.0e6, lane_of(dut.u_proc_core.u_deskew.pair_lane),
-               dut.u_proc_core.u_deskew.pair_extra);
+      $display("MEASURED %0.3f us: lane %0d, lead %0d", $realtime / 1.0e6, lane_of(dut.u_proc_core.u_deskew.pair_lane),
+               dut.u_proc_core.u_deskew.pair_lead);
 
   // WINDOW COUNTER
   // With +late_lane the late lane's frames all miss the deskew window. A
