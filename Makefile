@@ -13,7 +13,8 @@ RTL := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard $(addsuffix /*.sv,$(
 SIM_PRIM := $(sort $(wildcard sim/primitives/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard sim/primitives/*.sv))) \
   sim/eth/IDDRX1F.sv
 
-.PHONY: test lint model-test pins units sim-smoke synth crossings pack full pnr sim-full model mutants clean FORCE
+.PHONY: test lint model-test pins units sim-smoke synth crossings pack full pnr sim-full sim-netlist model mutants \
+  clean FORCE
 
 # CI entry point
 test: lint model-test pins units sim-smoke synth crossings pack mutants
@@ -52,6 +53,27 @@ sim-full:
 	BUILD=$(abspath $(BUILD)) JOBS=$(SMOKE_JOBS) bash sim/top/run.sh full > $(BUILD)/full.log 2>&1 || true
 	cat $(BUILD)/full.log
 	$(PYTHON) tools/check_misses.py --list tests/known_misses.txt $(BUILD)/full.log
+
+# NETLIST SMOKE TEST (outside CI)
+# The synthesized netlist is written as Verilog with the cell names of the
+# JSON netlist, and the scenarios marked netlist (smoke and a bad
+# expectation) run on it in the top-level testbench.
+NETLIST_DIR := $(BUILD)/netlist
+NETLIST_JOBS ?= 8
+
+$(NETLIST_DIR)/$(TOP).v: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(@D)
+	yosys -q -p "read_json $<; write_verilog -noattr $@.tmp.v"
+	mv $@.tmp.v $@
+
+$(NETLIST_DIR)/netlist_probes.svh: $(NETLIST_DIR)/$(TOP).v tools/netlist_probes.py
+	$(PYTHON) tools/netlist_probes.py $< $@
+
+sim-netlist: $(NETLIST_DIR)/$(TOP).v $(NETLIST_DIR)/netlist_probes.svh
+	BUILD=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST_DIR)/$(TOP).v) JOBS=2 BUILD_JOBS=$(NETLIST_JOBS) \
+	  bash sim/top/run.sh netlist > $(BUILD)/netlist.log 2>&1 || true
+	cat $(BUILD)/netlist.log
+	$(PYTHON) tools/check_misses.py --netlist --list tests/known_misses.txt $(BUILD)/netlist.log
 
 # SYNTHESIS
 # Stages are keyed on the content of their inputs, so a restored build

@@ -53,3 +53,28 @@ def test_list_without_expected_failure_is_refused():
                              str(CASES / "good.log")], capture_output=True, text=True)
     assert result.returncode != 0
     assert "scenario | failure it shows | reason" in result.stderr
+
+
+def run_netlist(log):
+    return subprocess.run([sys.executable, str(TOOL), "--netlist", "--list", str(CASES / "list_netlist.txt"),
+                           str(CASES / log)], capture_output=True, text=True)
+
+
+def test_netlist_run_takes_only_the_netlist_entries():
+    result = run_netlist("netlist_good.log")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "KNOWN MISS netlist_smoke" in result.stdout
+
+
+def test_netlist_run_with_an_unlisted_failure_fails():
+    result = run_netlist("netlist_unlisted.log")
+    assert result.returncode == 1
+    assert "netlist_bad_candidate failed and is not a known miss" in result.stdout
+    assert "netlist_smoke is listed as a known miss but passed" in result.stdout
+
+
+def test_rtl_run_leaves_the_netlist_entries_out():
+    result = subprocess.run([sys.executable, str(TOOL), "--list", str(CASES / "list_netlist.txt"),
+                             str(CASES / "good.log")], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "netlist_smoke" not in result.stdout

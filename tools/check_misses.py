@@ -5,6 +5,7 @@ import re
 import sys
 
 RESULT = re.compile(r"^(PASS|FAIL) (\S+)(?: \((.*)\))?$")
+NETLIST = "netlist_"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
@@ -27,10 +28,15 @@ def read_list(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--list", required=True)
+    # Runs on the synthesized netlist report their scenarios as netlist_<name>.
+    # Such a run is judged only against the list entries of that form, and
+    # every other run only against the others.
+    parser.add_argument("--netlist", action="store_true")
     parser.add_argument("log")
     args = parser.parse_args()
 
-    known = read_list(args.list)
+    known = {name: entry for name, entry in read_list(args.list).items()
+             if name.startswith(NETLIST) == args.netlist}
 
     results = {}
     closing = None

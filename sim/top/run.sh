@@ -25,6 +25,9 @@ fi
 if [ "$coverage" = 1 ]; then
   command -v verilator_coverage > /dev/null || { echo "MISSING TOOL: verilator_coverage"; missing_tool=1; }
 fi
+if [ "$mode" = netlist ]; then
+  command -v yosys-config > /dev/null || { echo "MISSING TOOL: yosys-config"; missing_tool=1; }
+fi
 if [ $missing_tool -ne 0 ]; then
   echo "0 passed, 1 failed"
   exit 1
@@ -38,6 +41,27 @@ rtl_files=$( { for dir in $rtl_dirs; do ls $dir/*_pkg.sv; done | sort
                for dir in $rtl_dirs; do ls $dir/*.sv; done | grep -v '_pkg\.sv$' | LC_ALL=C sort; } 2> /dev/null)
 primitive_files="$(grep -v '^\s*$' sim/primitives/sources.f) sim/eth/IDDRX1F.sv"
 sources="$rtl_files $primitive_files"
+
+# NETLIST SOURCES
+# The netlist run replaces the RTL with the netlist that Yosys wrote from the
+# synthesis result, in the folder of NETLIST, next to the testbench's forces
+# (netlist_probes.svh). Fabric cells come from the installed Yosys models.
+# Their cells_sim.v declares DP16KD as an empty black box, so only the files
+# that it includes for the fabric cells are read, and DP16KD, PDPW16KD and
+# MULT18X18D take the project's models.
+netlist_flags=()
+if [ "$mode" = netlist ]; then
+  netlist=${NETLIST:-}
+  if [ -z "$netlist" ] || [ ! -f "$netlist" ] || [ ! -f "$(dirname "$netlist")/netlist_probes.svh" ]; then
+    echo "MISSING FILE: NETLIST=$netlist and netlist_probes.svh beside it"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  cells=$(yosys-config --datdir)
+  sources="$cells/ecp5/common_sim.vh $cells/ecp5/ccu2c_sim.vh $cells/simcells.v $primitive_files
+           sim/link/PDPW16KD.sv sim/netlist/DP16KD.sv sim/netlist/MULT18X18D.sv $netlist"
+  netlist_flags=(+define+NETLIST +define+NO_INCLUDES "-I$cells/ecp5" "-I$(dirname "$netlist")" --timescale 1ps/1ps)
+fi
 
 # ICARUS: FOUR-STATE RUN
 if [ "$mode" = icarus ]; then
@@ -95,9 +119,15 @@ if [ "$coverage" = 1 ]; then
   variant=coverage
   flags+=(--coverage-line)
 fi
+if [ "$mode" = netlist ]; then
+  variant=netlist
+  flags+=("${netlist_flags[@]}")
+fi
 objects=$build/obj_$variant
 bench_files="sim/monitor/spi_flash_model.sv sim/monitor/bus_models.sv sim/top/eth_host.sv sim/top/tb_top.sv"
-key=$( { verilator --version; echo "${flags[*]}"; sha256sum $sources $bench_files; } | sha256sum | cut -c1-16)
+included=""
+[ "$mode" = netlist ] && included="$(dirname "$netlist")/netlist_probes.svh"
+key=$( { verilator --version; echo "${flags[*]}"; sha256sum $sources $bench_files $included; } | sha256sum | cut -c1-16)
 if [ -x "$objects/tb_top" ] && [ "$(cat "$objects/key" 2> /dev/null)" = "$key" ]; then
   echo "verilator model $variant is up to date"
 else
@@ -139,6 +169,7 @@ select_scenarios() {
     case "$mode" in
       smoke) grep -qE '^modes( .*)? smoke( |$)' "$file" && echo "$name" ;;
       all)   grep -qE '^modes( .*)? (smoke|all)( |$)' "$file" && echo "$name" ;;
+      netlist) grep -qE '^modes( .*)? netlist( |$)' "$file" && echo "$name" ;;
       *)     [ "$name" = "$mode" ] && echo "$name" ;;
     esac
   done
@@ -176,8 +207,18 @@ prepare_set() {
   echo "$directory"
 }
 
+# A scenario run on the netlist is reported as netlist_<name>, so that its
+# verdict and its entry in the known-miss list stay apart from the RTL run's.
+# The netlist runs far slower, so the time limits of the scenario files do not
+# apply to it.
+label_of() {
+  if [ "$mode" = netlist ]; then echo "netlist_$1"; else echo "$1"; fi
+}
+
 run_scenario() {
-  local name=$1 file=tests/cases/top/$1.scn
+  local file=tests/cases/top/$1.scn
+  local name
+  name=$(label_of "$1")
   local out=$build/runs/$name
   local set plusargs=() must_fail="" limit=1800 words start status reason
   rm -rf "$out"
@@ -200,6 +241,7 @@ run_scenario() {
   if [ "$coverage" = 1 ]; then
     plusargs+=("+verilator+coverage+file+$out/coverage.dat")
   fi
+  [ "$mode" = netlist ] && limit=${NETLIST_TIMEOUT:-14400}
 
   start=$(date +%s)
   timeout "$limit" "$objects/tb_top" "${plusargs[@]}" > "$out/log" 2>&1
@@ -250,7 +292,8 @@ wait
 
 passed=0
 failed=0
-for name in $scenarios; do
+for scenario in $scenarios; do
+  name=$(label_of "$scenario")
   result=$(cat "$build/runs/$name/result" 2> /dev/null || echo "FAIL $name (no result)")
   echo "$result"
   grep -h "^LATENCY $name\|^SUMMARY $name" "$build/runs/$name/log" 2> /dev/null | sed 's/^/      /'

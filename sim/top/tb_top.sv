@@ -115,6 +115,22 @@ module tb_top;
 
   trigger_top dut (.*);
 
+  // INTERNAL PROBES
+  // The synthesized netlist keeps the nets of the top level under their own
+  // names, with packed arrays flattened, and a net of a lower unit under its
+  // full path as one escaped name. A net that synthesis merges into logic
+  // has no name there (gear_ready_l, the output side's marks,
+  // link_pll_reset), so the checks that read one are left out on the netlist
+  // and the settings that need one are refused (netlist_refusal).
+`ifdef NETLIST
+  wire [271:0] lane_word_left  = dut.\u_proc_core.lane_word_l ;
+  wire [271:0] lane_word_right = dut.\u_proc_core.lane_word_r ;
+  wire         lane_strobe     = dut.\u_proc_core.lane_strobe_l ;
+  `define LANE_STROBE_L lane_strobe
+`else
+  `define LANE_STROBE_L dut.u_proc_core.lane_strobe_l
+`endif
+
   // FLASH, SENSOR AND PHY
   // The flash clock leaves through the USRMCLK model. The open-drain lines
   // and PROGRAMN have their pull-ups on the board.
@@ -554,8 +570,13 @@ module tb_top;
   real all_locked_times [$];
 
   function automatic bit hold_locked(int lane);
+`ifdef NETLIST
+    if (lane < 16) return dut.hold_a_l[17 * lane + 16] && dut.hold_b_l[17 * lane + 16];
+    return dut.hold_a_r[17 * (lane - 16) + 16] && dut.hold_b_r[17 * (lane - 16) + 16];
+`else
     if (lane < 16) return dut.hold_a_l[lane][16] && dut.hold_b_l[lane][16];
     return dut.hold_a_r[lane - 16][16] && dut.hold_b_r[lane - 16][16];
+`endif
   endfunction
 
   initial begin
@@ -603,7 +624,11 @@ module tb_top;
       fail("the right side holds tick_aligned high in its link reset");
 
   always @(negedge dut.rst_proc)
+`ifdef NETLIST
+    if (board_reset_n && !dut.gear_ready_r)
+`else
     if (board_reset_n && !(dut.gear_ready_l && dut.gear_ready_r))
+`endif
       fail("rst_proc was released before both gearing starts were done");
 
   // RESET MONITORS
@@ -664,6 +689,7 @@ module tb_top;
   // slot may stay empty.
   real mark_times [$];
 
+`ifndef NETLIST
   always @(posedge dut.u_output_side.mark_any) mark_times.push_back($realtime);
 
   // Only a mark within 2 us of the fault is timed. A later rise comes after
@@ -690,6 +716,7 @@ module tb_top;
     if (started_on_bunch)
       $display("PLLRESET %0.3f us: link PLL reset, %0.1f ns after the switch", $realtime / 1.0e6,
                ($realtime - switch_time) / 1000.0);
+`endif
 
   // DIVIDER PHASE
   // Every gearing start must leave each side clock on the same edge-clock
@@ -701,10 +728,12 @@ module tb_top;
 
   initial begin
     block_gear_retry = $test$plusargs("block_gear_retry");
+`ifndef NETLIST
     if (block_gear_retry) begin
       force dut.u_clock_gen.g_side[0].last_try = 1'b1;
       force dut.u_clock_gen.g_side[1].last_try = 1'b1;
     end
+`endif
   end
 
   // The phase is taken against the reference in use. The crystal's rising
@@ -731,18 +760,22 @@ module tb_top;
     end
   endtask
 
+`ifndef NETLIST
   always @(posedge dut.gear_ready_l) check_divider_phase(0);
+`endif
   always @(posedge dut.gear_ready_r) check_divider_phase(1);
 
   // RESET TRACE
   // With +trace_resets every domain reset, side tick, BC0 and lane lock
   // change is logged.
+`ifndef NETLIST
   always @(dut.rst_proc or dut.rst_sclk_l or dut.rst_sclk_r or dut.rst_out_r or dut.tick_aligned_l or
            dut.tick_aligned_r or dut.tick_aligned_out or dut.link_pll_locked or bc0)
     if (trace_resets)
       $display("TRACE %0.3f us: rst_proc %b rst_sclk_l %b rst_sclk_r %b rst_out_r %b tick_aligned %b%b%b link_pll_locked %b bc0 %b",
                $realtime / 1.0e6, dut.rst_proc, dut.rst_sclk_l, dut.rst_sclk_r, dut.rst_out_r, dut.tick_aligned_l,
                dut.tick_aligned_r, dut.tick_aligned_out, dut.link_pll_locked, bc0);
+`endif
 
   // BC0
   // Driven a quarter crossing before the bunch clock edge of its crossing,
@@ -1261,6 +1294,7 @@ module tb_top;
       when = crossing_time(first_event_crossing - 13) - SPY_LEAD;
       if ($realtime > when) fail("the playback could not be started before the first event");
       wait_until(when);
+`ifndef NETLIST
       fork
         begin
           wait (dut.spy_valid && dut.spy_write && dut.spy_address[15:0] == 16'h8000);
@@ -1268,6 +1302,7 @@ module tb_top;
                    $realtime / 1.0e6, (crossing_time(first_event_crossing) - $realtime) / CROSSING);
         end
       join_none
+`endif
       // A processing reset restores SPY_EVENTS, so it is written with the command.
       host_claim();
       host.clear_operations(0);
@@ -2110,6 +2145,11 @@ module tb_top;
   logic [LANES-1:0] lane_held_unlocked = '0;
   logic [LANES-1:0] lane_word_dropped = '0;
 
+`ifdef NETLIST
+  // On the netlist each forced bit is the net that drives it, which
+  // tools/netlist_probes.py finds in the written netlist.
+  `include "netlist_probes.svh"
+`else
   for (genvar lane = 0; lane < LANES; lane++) begin : g_missing
     if (lane < 16) begin : g_left
       always @(lane_held_unlocked[lane])
@@ -2127,9 +2167,14 @@ module tb_top;
         else release dut.u_proc_core.lane_word_r[lane - 16][13:12];
     end
   end
+`endif
 
   function automatic logic [16:0] deskew_input(int lane);
+`ifdef NETLIST
+    return lane < 16 ? lane_word_left[17 * lane +: 17] : lane_word_right[17 * (lane - 16) +: 17];
+`else
     return lane < 16 ? dut.u_proc_core.lane_word_l[lane] : dut.u_proc_core.lane_word_r[lane - 16];
+`endif
   endfunction
 
   task automatic present_missing(input real word0_end, input int lane, input string what);
@@ -2142,7 +2187,7 @@ module tb_top;
       @(posedge dut.clk_proc);
       #1;
       word = deskew_input(lane);
-      if (dut.u_proc_core.lane_strobe_l && word[13:12] == 2'd2) found = 1'b1;
+      if (`LANE_STROBE_L && word[13:12] == 2'd2) found = 1'b1;
     end
     if (!found) begin
       fail($sformatf("%s: ring 0 of lane %0d did not reach the deskew input, the lane cannot be presented as missing",
@@ -2159,7 +2204,7 @@ module tb_top;
     while (words < 23) begin
       @(posedge dut.clk_proc);
       #1;
-      if (dut.u_proc_core.lane_strobe_l) words++;
+      if (`LANE_STROBE_L) words++;
     end
     @(posedge dut.clk_proc);
     #1;
@@ -2515,7 +2560,7 @@ module tb_top;
       @(posedge dut.clk_proc);
       #1;
       word = deskew_input(lane);
-      if (dut.u_proc_core.lane_strobe_l && word[13:12] == 2'd2) found = 1'b1;
+      if (`LANE_STROBE_L && word[13:12] == 2'd2) found = 1'b1;
     end
     if (!found) begin
       fail($sformatf("ring 0 of lane %0d did not reach the deskew input, the window count cannot be stopped", lane));
@@ -2612,6 +2657,7 @@ module tb_top;
     real landed;
     sent = $realtime;
     landed = -1.0;
+`ifndef NETLIST
     fork
       begin
         wait (dut.reset_request[2:0] != 3'b000);
@@ -2623,6 +2669,7 @@ module tb_top;
         end
       end
     join_none
+`endif
     host_claim();
     case (name)
       "left_reset":  host_write(RESET_REQUEST, 32'h1, "left reset request");
@@ -2829,6 +2876,7 @@ module tb_top;
 
   // Waits for the end of the domain reset, then for the access at its region.
   task automatic watch_reset_and_access(input string name);
+`ifndef NETLIST
     case (name)
       "left_access":  begin wait (dut.rst_sclk_l); wait (!dut.rst_sclk_l); end
       "right_access": begin wait (dut.rst_sclk_r); wait (!dut.rst_sclk_r); end
@@ -2841,9 +2889,11 @@ module tb_top;
     endcase
     domain_reset_edge = bus_edges;
     domain_reset_end = $realtime;
+`endif
   endtask
 
   task automatic watch_access(input string name);
+`ifndef NETLIST
     case (name)
       "left_access":  begin wait (dut.rst_sclk_l); wait (dut.region_valid[3]); end
       "right_access": begin wait (dut.rst_sclk_r); wait (dut.region_valid[4]); end
@@ -2851,6 +2901,7 @@ module tb_top;
       default:        begin wait (dut.u_readout.rst_read); wait (dut.region_valid[6]); end
     endcase
     access_edge = bus_edges;
+`endif
   endtask
 
   // Counts the clear pulses of the lane registers, which must follow only the
@@ -2988,6 +3039,7 @@ module tb_top;
         wait (rgmii_rx_ctl === 1'b1);
         if (name == "bus_reset") #(800000);
         else #(300000);
+`ifndef NETLIST
         if (name == "bus_reset") begin
           force dut.u_clock_gen.reset_request_bus = 1'b1;
           #(200000);
@@ -2997,6 +3049,7 @@ module tb_top;
           #(200000);
           release dut.rst_rx;
         end
+`endif
         $display("ACTION %0.3f us: %s released", $realtime / 1.0e6, name);
       end
     join
@@ -3421,7 +3474,9 @@ module tb_top;
   initial
     if (!$value$plusargs("switch_gap=%f", switch_gap_ps)) switch_gap_ps = SWITCH_GAP;
 
+`ifndef NETLIST
   always @(posedge dut.link_pll_reset) pll_reset_start.push_back($realtime);
+`endif
 
   function automatic bit gap_allowed(real from, real to);
     if (to - from > switch_gap_ps) return 1'b0;
@@ -4065,6 +4120,19 @@ module tb_top;
     end
   endtask
 
+`ifdef NETLIST
+  // Scenario settings whose actions or checks read or force nets that
+  // synthesis merges into logic
+  function automatic string netlist_refusal();
+    if (actions != "") return $sformatf("+actions=%s", actions);
+    if (playback) return "+playback";
+    if ($test$plusargs("block_mark")) return "+block_mark";
+    if (block_gear_retry) return "+block_gear_retry";
+    if (trace_resets) return "+trace_resets";
+    return "";
+  endfunction
+`endif
+
   // MAIN SEQUENCE
   bit   set_ok;
   bit   finishing;
@@ -4089,6 +4157,12 @@ module tb_top;
       set_ok = 1'b0;
     end
     if (set_ok) set_ok = parse_actions();
+`ifdef NETLIST
+    if (set_ok && netlist_refusal() != "") begin
+      fail($sformatf("%s needs internal nets that the netlist does not keep", netlist_refusal()));
+      set_ok = 1'b0;
+    end
+`endif
     if (!set_ok) begin
       $display("RESULT FAIL %s: %s", scenario, first_error);
       $fatal(1, "the scenario could not run");
