@@ -853,6 +853,135 @@ datagram is given. The spy commands are written once with every lane idle
 and once with every lane in a free-running record, where a stop would end
 the record.
 
+Netlist run
+-----------
+
+``make sim-netlist`` runs the top-level testbench on the synthesized netlist
+instead of the RTL. It runs outside CI, because the Verilator model of the
+netlist takes over half an hour to build. Yosys writes the netlist of the
+synthesis stage (``$(BUILD)/synth/trigger_top.json``) as Verilog with
+``write_verilog -noattr``, which keeps every cell and net name of the JSON
+netlist that the crossing and hold checks read. ``bash sim/top/run.sh
+netlist`` then builds the testbench with ``NETLIST`` defined and runs the
+scenarios whose ``modes`` line names ``netlist``:
+
+- ``smoke``, the 40 events of the smoke set with ``LATENCY`` 5, which must
+  pass.
+- ``bad_candidate``, the first 8 events against an expectation with one
+  wrong candidate, which must fail with that candidate's message.
+
+A netlist verdict is reported as ``netlist_<scenario>``, and
+``tools/check_misses.py --netlist`` judges the log against the list entries of
+that form only, so a netlist miss and an RTL miss of one scenario stay apart.
+The scenario time limits do not apply to the netlist, whose limit is 4 h
+(``NETLIST_TIMEOUT``).
+
+Cell models
+~~~~~~~~~~~
+
+The fabric cells take the Yosys simulation models from the installed share
+folder (``yosys-config --datdir``) at run time. The ECP5 ``cells_sim.v``
+declares DP16KD as an empty black box, so the testbench reads only the two
+files that it includes for the fabric cells, with ``NO_INCLUDES`` set.
+
+==========================================  ==========================================
+Cell                                        Model
+==========================================  ==========================================
+LUT4, TRELLIS_FF, TRELLIS_DPR16X4           Yosys ``ecp5/common_sim.vh``
+CCU2C                                       Yosys ``ecp5/ccu2c_sim.vh``
+``$_TBUF_`` (the four open-drain pins)      Yosys ``simcells.v``
+DP16KD                                      ``sim/netlist/DP16KD.sv``
+MULT18X18D                                  ``sim/netlist/MULT18X18D.sv``
+PDPW16KD                                    ``sim/link/PDPW16KD.sv``
+EHXPLLL, DCSC, DCCA, ECLKSYNCB,             ``sim/primitives``, as in the RTL run
+ECLKBRIDGECS, CLKDIVF, DELAYF, DELAYG,
+IDDRX2F, ODDRX2F, ODDRX1F, USRMCLK
+IDDRX1F                                     ``sim/eth/IDDRX1F.sv``, as in the RTL run
+==========================================  ==========================================
+
+Yosys has only black boxes for the clock and I/O primitives, MULT18X18D and
+PDPW16KD, so no cell is modelled in both places except DP16KD, whose Yosys
+declaration has no behaviour. The DP16KD model covers the widths of 1 to 36
+bits, the three write modes, both reset modes and the output register. Ports
+narrower than 9 bits use the 16 data bits of a word and never its two ninth
+bits, which is the layout that the Yosys memory mapping assumes; the initial
+values of the L1A quotient table (4 bits wide, written by the mapping from
+the 18-bit words) decode to the RTL's table through it. In the 36-bit mode
+port B reads onto both output buses with its own clock and REGMODE_B, as the
+readout RAM expects. The multiplier model has no registers and refuses any
+other setting.
+
+Internal nets
+~~~~~~~~~~~~~
+
+The netlist keeps the nets of ``trigger_top`` under their own names with
+packed arrays flattened (``hold_a_l[17 * lane + 16]``), and the nets of lower
+units under their full path as one escaped name. The testbench reads the
+hold registers, ``rst_proc``, ``bx``, the side clocks and their resets,
+``gear_ready_r``, ``crystal_flag`` and ``select_crystal`` this way.
+
+The RTL run presents a lane as missing by forcing the lock and type bits of
+``lane_word_l`` and ``lane_word_r`` at the deskew input. In the netlist
+those bits drive nothing (synthesis folds them into the deskew logic), so the
+netlist run makes the same words one step earlier, in the lane's hold
+registers. Each hold register takes a word every second crossing and is read
+12.5 to 37.4 ns after the write, so a force that is set or released at the
+side-clock edge after a write acts on that word alone. The register that
+takes ring 0 gets type 0, and rings 1 to 23 get the lock bit cleared in
+whichever register holds them. The testbench checks that each word arrives
+in the expected register one crossing after the one before, and its lock
+monitor ignores the lane while it is presented.
+
+A force on a name that the netlist only assigns from another net does not
+reach the cells. ``tools/netlist_probes.py`` therefore follows the
+assignments in the written netlist from each forced bit (lock bit and the
+two type bits of both hold registers of every lane) to the net that the cells
+use, and writes the forces into ``netlist_probes.svh`` next to the netlist.
+It stops with an error when a bit is a constant, a name is missing, or the
+net reaches no cell.
+
+Synthesis leaves no name, or no connected net, for ``gear_ready_l``, the
+output side's ``mark`` and ``mark_any``, ``link_pll_reset``, ``spy_valid``,
+``reset_request``, ``region_valid``, ``rst_rx`` and the deskew input. On the netlist the testbench therefore does
+not make these checks of the RTL run:
+
+- the divider phase at the left gearing start, and the left half of the
+  check that ``rst_proc`` is released only after both gearing starts,
+- the time from a clock fault to the mark at the output side, and the empty
+  slots that a mark excuses,
+- the link PLL resets that excuse a gap in the output frames.
+
+In the smoke scenario each side starts its gearing once and the bunch clock
+never stops, so on the RTL these checks only record a first value there. A scenario with actions, ``playback``,
+``block_mark``, ``block_gear_retry``, ``trace_resets`` or ``late_lane``
+needs a force or a watch on a missing net, and the netlist build refuses it
+before the run.
+
+What passes is the judgement of the output pairs, which is the same code as
+in the RTL run: every event's frame on the four pairs equal to the model's
+words, candidates, flags and lane masks, two events (8 and 27) with lanes
+presented as missing, every event in its slot of the
+output grid, and the latency from the last input bit to the first candidate
+bit equal on every event to within 100 ps and below 12 crossings.
+
+Results on the netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the netlist of the final RTL the 40 smoke events all equal the model,
+with a latency of 282,551.4 ps (11.326 crossings) on every event, as in the
+RTL run, and ``bad_candidate`` fails as it must. The model builds in about
+29 min with 12 jobs on a shared machine and peaks at 13.6 GB, and each
+scenario then runs in under 40 s (8 us of simulated time per second). The
+zero-delay netlist showed no race at the derived and gated clocks: the
+gearing starts, the 3:2 handoff and the output grid behave as in the RTL
+run, so no model was changed for it. A LUT of the sorter set to its
+complement in a copy of the netlist makes every event differ from the model.
+
+``netlist_smoke`` still fails, on the testbench's own check of the
+hold-register schedule at words 2 and 25 of each presented lane, and is a
+listed miss. The record ``runs/2026-12-22-netlist-smoke-811dacf.md`` gives
+the lines, the cause and the fix that is not yet built.
+
 Planted bugs
 ------------
 

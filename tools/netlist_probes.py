@@ -14,6 +14,7 @@ NAME = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 DECLARATION = re.compile(r"^\s*(?:wire|input|output|inout|reg)\s+(?:\[(\d+):(\d+)\]\s+)?(" + NAME + r")\s*;")
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;\s*$")
 REFERENCE = re.compile(r"^(" + NAME + r")\s*(?:\[(\d+)(?::(\d+))?\])?$")
+CONNECTION = re.compile(r"^\s*\.\w+\((.+)\),?\s*$")
 CONSTANT = re.compile(r"^\d*'[bhd][0-9a-fA-FxXzZ_]+$")
 
 
@@ -70,7 +71,19 @@ def read_aliases(lines):
             continue
         for target_bit, source_bit in zip(target_bits, source_bits):
             aliases[target_bit] = source_bit
-    return aliases
+    return aliases, ranges
+
+
+def connection_bits(text, ranges):
+    """Bits named in a cell's port connection, as formatted by format_bit."""
+    text = text.strip()
+    parts = text[1:-1].split(",") if text.startswith("{") and text.endswith("}") else [text]
+    bits = set()
+    for part in parts:
+        part = part.strip()
+        if REFERENCE.match(part):
+            bits.update(format_bit(bit).strip() for bit in bits_of(part, ranges))
+    return bits
 
 
 def driver(bit, aliases):
@@ -91,46 +104,58 @@ def format_bit(bit):
     return name + separator if index is None else f"{name}{separator}[{index}]"
 
 
-def forced_net(name, index, aliases, declared):
+def forced_net(name, index, aliases, declared, connected):
     if name not in declared:
         raise NetlistError(f"the netlist has no net {name}")
     net = driver((name, index), aliases)
     if isinstance(net, str):
         raise NetlistError(f"{format_bit((name, index))} is the constant {net} in the netlist, "
                            "so a missing lane cannot be presented")
-    return "dut." + format_bit(net)
+    text = format_bit(net)
+    if text.strip() not in connected:
+        raise NetlistError(f"{format_bit((name, index))} reaches {text.strip()}, which no cell uses")
+    return "dut." + text
 
 
-# A lane is presented as missing by forcing bits of u_proc_core.lane_word_l
-# and lane_word_r. In the written netlist those names are mostly aliases
-# (assign name = driver), and a force on an alias does not reach the cells, so
-# every forced bit is traced back to the net that the cells are connected to.
+# A lane is presented as missing by forcing bits of its hold registers
+# (hold_a_l, hold_b_l, hold_a_r, hold_b_r of trigger_top). In the written
+# netlist those names are mostly aliases (assign name = driver), and a force
+# on an alias does not reach the cells, so every forced bit is traced back to
+# the net that the cells are connected to. A name whose net no cell drives or
+# reads is refused, because a force on it would change nothing.
 def write_forces(lines, out):
-    aliases = read_aliases(lines)
+    aliases, ranges = read_aliases(lines)
     declared = set()
+    connected = set()
     for line in lines:
         match = DECLARATION.match(line)
         if match:
             declared.add(match.group(3))
+            continue
+        match = CONNECTION.match(line)
+        if match:
+            connected.update(connection_bits(match.group(1), ranges))
 
     for side, suffix in ((0, "l"), (1, "r")):
-        word = rf"\u_proc_core.lane_word_{suffix}"
-        for position in range(LANES_PER_SIDE):
-            lane = LANES_PER_SIDE * side + position
-            base = WORD_BITS * position
-            locked = forced_net(word, base + LOCKED_BIT, aliases, declared)
-            types = [forced_net(word, base + bit, aliases, declared) for bit in TYPE_BITS]
-            out.write(f"  always @(lane_held_unlocked[{lane}])\n"
-                      f"    if (lane_held_unlocked[{lane}]) force {locked} = 1'b0;\n"
-                      f"    else release {locked};\n")
-            out.write(f"  always @(lane_word_dropped[{lane}])\n"
-                      f"    if (lane_word_dropped[{lane}]) begin\n")
-            for net in types:
-                out.write(f"      force {net} = 1'b0;\n")
-            out.write("    end else begin\n")
-            for net in types:
-                out.write(f"      release {net};\n")
-            out.write("    end\n")
+        for register, letter in ((0, "a"), (1, "b")):
+            name = f"hold_{letter}_{suffix}"
+            for position in range(LANES_PER_SIDE):
+                lane = LANES_PER_SIDE * side + position
+                base = WORD_BITS * position
+                locked = forced_net(name, base + LOCKED_BIT, aliases, declared, connected)
+                types = [forced_net(name, base + bit, aliases, declared, connected) for bit in TYPE_BITS]
+                flag = f"[{register}][{lane}]"
+                out.write(f"  always @(hold_lock_forced{flag})\n"
+                          f"    if (hold_lock_forced{flag}) force {locked} = 1'b0;\n"
+                          f"    else release {locked};\n")
+                out.write(f"  always @(hold_type_forced{flag})\n"
+                          f"    if (hold_type_forced{flag}) begin\n")
+                for net in types:
+                    out.write(f"      force {net} = 1'b0;\n")
+                out.write("    end else begin\n")
+                for net in types:
+                    out.write(f"      release {net};\n")
+                out.write("    end\n")
 
 
 def main():

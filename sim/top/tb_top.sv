@@ -120,15 +120,11 @@ module tb_top;
   // names, with packed arrays flattened, and a net of a lower unit under its
   // full path as one escaped name. A net that synthesis merges into logic
   // has no name there (gear_ready_l, the output side's marks,
-  // link_pll_reset), so the checks that read one are left out on the netlist
-  // and the settings that need one are refused (netlist_refusal).
+  // link_pll_reset, the deskew input), so the checks that read one are left
+  // out on the netlist and the settings that need one are refused
+  // (netlist_refusal).
 `ifdef NETLIST
-  wire [271:0] lane_word_left  = dut.\u_proc_core.lane_word_l ;
-  wire [271:0] lane_word_right = dut.\u_proc_core.lane_word_r ;
-  wire         lane_strobe     = dut.\u_proc_core.lane_strobe_l ;
-  `define LANE_STROBE_L lane_strobe
-`else
-  `define LANE_STROBE_L dut.u_proc_core.lane_strobe_l
+  bit [31:0] lane_presented = '0;        // shown missing in its hold registers
 `endif
 
   // FLASH, SENSOR AND PHY
@@ -571,6 +567,8 @@ module tb_top;
 
   function automatic bit hold_locked(int lane);
 `ifdef NETLIST
+    // a lane presented as missing keeps its lock at the receiver
+    if (lane_presented[lane]) return 1'b1;
     if (lane < 16) return dut.hold_a_l[17 * lane + 16] && dut.hold_b_l[17 * lane + 16];
     return dut.hold_a_r[17 * (lane - 16) + 16] && dut.hold_b_r[17 * (lane - 16) + 16];
 `else
@@ -2146,9 +2144,60 @@ module tb_top;
   logic [LANES-1:0] lane_word_dropped = '0;
 
 `ifdef NETLIST
-  // On the netlist each forced bit is the net that drives it, which
-  // tools/netlist_probes.py finds in the written netlist.
+  // NETLIST: MISSING LANES
+  // The netlist has no nets for the lock and type bits of the deskew input,
+  // which synthesis folds into the deskew logic, so the same words are made
+  // one step earlier in the lane's hold registers. Each register is written
+  // every second crossing and read 12.5 to 37.4 ns after its write, so a force
+  // set or released at the side-clock edge after a write takes that word
+  // only. The register that takes ring 0 has its type cleared, and both
+  // registers have the lock bit cleared for rings 1 to 23.
+  // tools/netlist_probes.py writes the forces on the driving nets.
+  logic [1:0][LANES-1:0] hold_lock_forced = '0;  // register A, B
+  logic [1:0][LANES-1:0] hold_type_forced = '0;
+
   `include "netlist_probes.svh"
+
+  function automatic logic [1:0] hold_type(int lane, int register);
+    if (lane < 16)
+      return register == 0 ? dut.hold_a_l[17 * lane + 12 +: 2] : dut.hold_b_l[17 * lane + 12 +: 2];
+    return register == 0 ? dut.hold_a_r[17 * (lane - 16) + 12 +: 2] : dut.hold_b_r[17 * (lane - 16) + 12 +: 2];
+  endfunction
+
+  task automatic side_edge(int lane);
+    if (lane < 16) @(negedge dut.sclk_l);
+    else           @(negedge dut.sclk_r);
+  endtask
+
+  task automatic present_missing(input real word0_end, input int lane, input string what);
+    int ring0_register;
+    int register;
+    ring0_register = -1;
+    wait_until(word0_end);
+    for (int cycle = 0; cycle < 24 && ring0_register < 0; cycle++) begin
+      side_edge(lane);
+      if (hold_type(lane, 0) == 2'd2) ring0_register = 0;
+      else if (hold_type(lane, 1) == 2'd2) ring0_register = 1;
+    end
+    if (ring0_register < 0) begin
+      fail($sformatf("%s: ring 0 of lane %0d did not reach its hold registers, the lane cannot be presented as missing",
+                     what, lane));
+      return;
+    end
+    lane_presented[lane] = 1'b1;
+    hold_type_forced[ring0_register][lane] = 1'b1;
+    for (int word = 1; word < 26; word++) begin
+      repeat (3) side_edge(lane);
+      register = (ring0_register + word) % 2;
+      if (word == 2) hold_type_forced[register][lane] = 1'b0;
+      #1;
+      if (hold_type(lane, register) != (word < 24 ? 2'd1 : 2'd3))
+        fail($sformatf("%s: word %0d of lane %0d is not in hold register %s one crossing after the word before",
+                       what, word, lane, register == 0 ? "A" : "B"));
+      hold_lock_forced[register][lane] = word < 24;
+    end
+    lane_presented[lane] = 1'b0;
+  endtask
 `else
   for (genvar lane = 0; lane < LANES; lane++) begin : g_missing
     if (lane < 16) begin : g_left
@@ -2167,14 +2216,9 @@ module tb_top;
         else release dut.u_proc_core.lane_word_r[lane - 16][13:12];
     end
   end
-`endif
 
   function automatic logic [16:0] deskew_input(int lane);
-`ifdef NETLIST
-    return lane < 16 ? lane_word_left[17 * lane +: 17] : lane_word_right[17 * (lane - 16) +: 17];
-`else
     return lane < 16 ? dut.u_proc_core.lane_word_l[lane] : dut.u_proc_core.lane_word_r[lane - 16];
-`endif
   endfunction
 
   task automatic present_missing(input real word0_end, input int lane, input string what);
@@ -2187,7 +2231,7 @@ module tb_top;
       @(posedge dut.clk_proc);
       #1;
       word = deskew_input(lane);
-      if (`LANE_STROBE_L && word[13:12] == 2'd2) found = 1'b1;
+      if (dut.u_proc_core.lane_strobe_l && word[13:12] == 2'd2) found = 1'b1;
     end
     if (!found) begin
       fail($sformatf("%s: ring 0 of lane %0d did not reach the deskew input, the lane cannot be presented as missing",
@@ -2204,12 +2248,14 @@ module tb_top;
     while (words < 23) begin
       @(posedge dut.clk_proc);
       #1;
-      if (`LANE_STROBE_L) words++;
+      if (dut.u_proc_core.lane_strobe_l) words++;
     end
     @(posedge dut.clk_proc);
     #1;
     lane_held_unlocked[lane] = 1'b0;
   endtask
+
+`endif
 
   // CRYSTAL HELD
   // Before the first event every lane must report itself locked and the
@@ -2553,6 +2599,9 @@ module tb_top;
   // The lane loses lock at the deskew input at the end of the frame before,
   // as present_missing shows it, and stays so.
   task automatic freeze_lane(input int lane);
+`ifdef NETLIST
+    fail("a lane cannot be frozen at the deskew input of the netlist");
+`else
     bit          found;
     logic [16:0] word;
     found = 1'b0;
@@ -2560,7 +2609,7 @@ module tb_top;
       @(posedge dut.clk_proc);
       #1;
       word = deskew_input(lane);
-      if (`LANE_STROBE_L && word[13:12] == 2'd2) found = 1'b1;
+      if (dut.u_proc_core.lane_strobe_l && word[13:12] == 2'd2) found = 1'b1;
     end
     if (!found) begin
       fail($sformatf("ring 0 of lane %0d did not reach the deskew input, the window count cannot be stopped", lane));
@@ -2571,6 +2620,7 @@ module tb_top;
     #1;
     lane_word_dropped[lane] = 1'b0;
     lane_held_unlocked[lane] = 1'b1;
+`endif
   endtask
 
   // ACTIONS
@@ -4129,6 +4179,7 @@ module tb_top;
     if ($test$plusargs("block_mark")) return "+block_mark";
     if (block_gear_retry) return "+block_gear_retry";
     if (trace_resets) return "+trace_resets";
+    if (late_lane >= 0) return "+late_lane";
     return "";
   endfunction
 `endif
