@@ -116,6 +116,18 @@ module tb_top;
 
   trigger_top dut (.*);
 
+  // INTERNAL PROBES
+  // The synthesized netlist keeps the nets of the top level under their own
+  // names, with packed arrays flattened, and a net of a lower unit under its
+  // full path as one escaped name. A net that synthesis merges into logic
+  // has no name there (gear_ready_l, the output side's marks,
+  // link_pll_reset, the deskew input), so the checks that read one are left
+  // out on the netlist and the settings that need one are refused
+  // (netlist_refusal).
+`ifdef NETLIST
+  bit [31:0] lane_presented = '0;        // shown missing in its hold registers
+`endif
+
   // FLASH, SENSOR AND PHY
   // The flash clock leaves through the USRMCLK model. The open-drain lines
   // and PROGRAMN have their pull-ups on the board.
@@ -578,8 +590,15 @@ module tb_top;
   real all_locked_times [$];
 
   function automatic bit hold_locked(int lane);
+`ifdef NETLIST
+    // a lane presented as missing keeps its lock at the receiver
+    if (lane_presented[lane]) return 1'b1;
+    if (lane < 16) return dut.hold_a_l[17 * lane + 16] && dut.hold_b_l[17 * lane + 16];
+    return dut.hold_a_r[17 * (lane - 16) + 16] && dut.hold_b_r[17 * (lane - 16) + 16];
+`else
     if (lane < 16) return dut.hold_a_l[lane][16] && dut.hold_b_l[lane][16];
     return dut.hold_a_r[lane - 16][16] && dut.hold_b_r[lane - 16][16];
+`endif
   endfunction
 
   initial begin
@@ -627,7 +646,11 @@ module tb_top;
       fail("the right side holds tick_aligned high in its link reset");
 
   always @(negedge dut.rst_proc)
+`ifdef NETLIST
+    if (board_reset_n && !dut.gear_ready_r)
+`else
     if (board_reset_n && !(dut.gear_ready_l && dut.gear_ready_r))
+`endif
       fail("rst_proc was released before both gearing starts were done");
 
   // RESET MONITORS
@@ -688,6 +711,7 @@ module tb_top;
   // slot may stay empty.
   real mark_times [$];
 
+`ifndef NETLIST
   always @(posedge dut.u_output_side.mark_any) mark_times.push_back($realtime);
 
   // Only a mark within 2 us of the fault is timed. A later rise comes after
@@ -714,6 +738,7 @@ module tb_top;
     if (started_on_bunch)
       $display("PLLRESET %0.3f us: link PLL reset, %0.1f ns after the switch", $realtime / 1.0e6,
                ($realtime - switch_time) / 1000.0);
+`endif
 
   // DIVIDER PHASE
   // Every gearing start must leave each side clock on the same edge-clock
@@ -725,10 +750,12 @@ module tb_top;
 
   initial begin
     block_gear_retry = $test$plusargs("block_gear_retry");
+`ifndef NETLIST
     if (block_gear_retry) begin
       force dut.u_clock_gen.g_side[0].last_try = 1'b1;
       force dut.u_clock_gen.g_side[1].last_try = 1'b1;
     end
+`endif
   end
 
   // The phase is taken against the reference in use. The crystal's rising
@@ -755,18 +782,22 @@ module tb_top;
     end
   endtask
 
+`ifndef NETLIST
   always @(posedge dut.gear_ready_l) check_divider_phase(0);
+`endif
   always @(posedge dut.gear_ready_r) check_divider_phase(1);
 
   // RESET TRACE
   // With +trace_resets every domain reset, side tick, BC0 and lane lock
   // change is logged.
+`ifndef NETLIST
   always @(dut.rst_proc or dut.rst_sclk_l or dut.rst_sclk_r or dut.rst_out_r or dut.tick_aligned_l or
            dut.tick_aligned_r or dut.tick_aligned_out or dut.link_pll_locked or bc0)
     if (trace_resets)
       $display("TRACE %0.3f us: rst_proc %b rst_sclk_l %b rst_sclk_r %b rst_out_r %b tick_aligned %b%b%b link_pll_locked %b bc0 %b",
                $realtime / 1.0e6, dut.rst_proc, dut.rst_sclk_l, dut.rst_sclk_r, dut.rst_out_r, dut.tick_aligned_l,
                dut.tick_aligned_r, dut.tick_aligned_out, dut.link_pll_locked, bc0);
+`endif
 
   // BC0
   // Driven a quarter crossing before the bunch clock edge of its crossing,
@@ -1285,6 +1316,7 @@ module tb_top;
       when = crossing_time(first_event_crossing - 13) - SPY_LEAD;
       if ($realtime > when) fail("the playback could not be started before the first event");
       wait_until(when);
+`ifndef NETLIST
       fork
         begin
           wait (dut.spy_valid && dut.spy_write && dut.spy_address[15:0] == 16'h8000);
@@ -1292,6 +1324,7 @@ module tb_top;
                    $realtime / 1.0e6, (crossing_time(first_event_crossing) - $realtime) / CROSSING);
         end
       join_none
+`endif
       // A processing reset restores SPY_EVENTS, so it is written with the command.
       host_claim();
       host.clear_operations(0);
@@ -2134,6 +2167,62 @@ module tb_top;
   logic [LANES-1:0] lane_held_unlocked = '0;
   logic [LANES-1:0] lane_word_dropped = '0;
 
+`ifdef NETLIST
+  // NETLIST: MISSING LANES
+  // The netlist has no nets for the lock and type bits of the deskew input,
+  // which synthesis folds into the deskew logic, so the same words are made
+  // one step earlier in the lane's hold registers. Each register is written
+  // every second crossing and read 12.5 to 37.4 ns after its write, so a force
+  // set or released at the side-clock edge after a write takes that word
+  // only. The register that takes ring 0 has its type cleared, and both
+  // registers have the lock bit cleared for rings 1 to 23.
+  // tools/netlist_probes.py writes the forces on the driving nets.
+  logic [1:0][LANES-1:0] hold_lock_forced = '0;  // register A, B
+  logic [1:0][LANES-1:0] hold_type_forced = '0;
+
+  `include "netlist_probes.svh"
+
+  function automatic logic [1:0] hold_type(int lane, int register);
+    if (lane < 16)
+      return register == 0 ? dut.hold_a_l[17 * lane + 12 +: 2] : dut.hold_b_l[17 * lane + 12 +: 2];
+    return register == 0 ? dut.hold_a_r[17 * (lane - 16) + 12 +: 2] : dut.hold_b_r[17 * (lane - 16) + 12 +: 2];
+  endfunction
+
+  task automatic side_edge(int lane);
+    if (lane < 16) @(negedge dut.sclk_l);
+    else           @(negedge dut.sclk_r);
+  endtask
+
+  task automatic present_missing(input real word0_end, input int lane, input string what);
+    int ring0_register;
+    int register;
+    ring0_register = -1;
+    wait_until(word0_end);
+    for (int cycle = 0; cycle < 24 && ring0_register < 0; cycle++) begin
+      side_edge(lane);
+      if (hold_type(lane, 0) == 2'd2) ring0_register = 0;
+      else if (hold_type(lane, 1) == 2'd2) ring0_register = 1;
+    end
+    if (ring0_register < 0) begin
+      fail($sformatf("%s: ring 0 of lane %0d did not reach its hold registers, the lane cannot be presented as missing",
+                     what, lane));
+      return;
+    end
+    lane_presented[lane] = 1'b1;
+    hold_type_forced[ring0_register][lane] = 1'b1;
+    for (int word = 1; word < 26; word++) begin
+      repeat (3) side_edge(lane);
+      register = (ring0_register + word) % 2;
+      if (word == 2) hold_type_forced[register][lane] = 1'b0;
+      #1;
+      if (hold_type(lane, register) != (word < 24 ? 2'd1 : 2'd3))
+        fail($sformatf("%s: word %0d of lane %0d is not in hold register %s one crossing after the word before",
+                       what, word, lane, register == 0 ? "A" : "B"));
+      hold_lock_forced[register][lane] = word < 24;
+    end
+    lane_presented[lane] = 1'b0;
+  endtask
+`else
   for (genvar lane = 0; lane < LANES; lane++) begin : g_missing
     if (lane < 16) begin : g_left
       always @(lane_held_unlocked[lane])
@@ -2189,6 +2278,8 @@ module tb_top;
     #1;
     lane_held_unlocked[lane] = 1'b0;
   endtask
+
+`endif
 
   // CRYSTAL HELD
   // Before the first event every lane must report itself locked and the
@@ -2580,6 +2671,9 @@ module tb_top;
   // The lane loses lock at the deskew input at the end of the frame before,
   // as present_missing shows it, and stays so.
   task automatic freeze_lane(input int lane);
+`ifdef NETLIST
+    fail("a lane cannot be frozen at the deskew input of the netlist");
+`else
     bit          found;
     logic [17:0] word;
     found = 1'b0;
@@ -2598,6 +2692,7 @@ module tb_top;
     #1;
     lane_word_dropped[lane] = 1'b0;
     lane_held_unlocked[lane] = 1'b1;
+`endif
   endtask
 
   // ACTIONS
@@ -2684,6 +2779,7 @@ module tb_top;
     real landed;
     sent = $realtime;
     landed = -1.0;
+`ifndef NETLIST
     fork
       begin
         wait (dut.reset_request[2:0] != 3'b000);
@@ -2695,6 +2791,7 @@ module tb_top;
         end
       end
     join_none
+`endif
     host_claim();
     case (name)
       "left_reset":  host_write(RESET_REQUEST, 32'h1, "left reset request");
@@ -2901,6 +2998,7 @@ module tb_top;
 
   // Waits for the end of the domain reset, then for the access at its region.
   task automatic watch_reset_and_access(input string name);
+`ifndef NETLIST
     case (name)
       "left_access":  begin wait (dut.rst_sclk_l); wait (!dut.rst_sclk_l); end
       "right_access": begin wait (dut.rst_sclk_r); wait (!dut.rst_sclk_r); end
@@ -2913,9 +3011,11 @@ module tb_top;
     endcase
     domain_reset_edge = bus_edges;
     domain_reset_end = $realtime;
+`endif
   endtask
 
   task automatic watch_access(input string name);
+`ifndef NETLIST
     case (name)
       "left_access":  begin wait (dut.rst_sclk_l); wait (dut.region_valid[3]); end
       "right_access": begin wait (dut.rst_sclk_r); wait (dut.region_valid[4]); end
@@ -2923,6 +3023,7 @@ module tb_top;
       default:        begin wait (dut.u_readout.rst_read); wait (dut.region_valid[6]); end
     endcase
     access_edge = bus_edges;
+`endif
   endtask
 
   // Counts the clear pulses of the lane registers, which must follow only the
@@ -3060,6 +3161,7 @@ module tb_top;
         wait (rgmii_rx_ctl === 1'b1);
         if (name == "bus_reset") #(800000);
         else #(300000);
+`ifndef NETLIST
         if (name == "bus_reset") begin
           force dut.u_clock_gen.reset_request_bus = 1'b1;
           #(200000);
@@ -3069,6 +3171,7 @@ module tb_top;
           #(200000);
           release dut.rst_rx;
         end
+`endif
         $display("ACTION %0.3f us: %s released", $realtime / 1.0e6, name);
       end
     join
@@ -3493,7 +3596,9 @@ module tb_top;
   initial
     if (!$value$plusargs("switch_gap=%f", switch_gap_ps)) switch_gap_ps = SWITCH_GAP;
 
+`ifndef NETLIST
   always @(posedge dut.link_pll_reset) pll_reset_start.push_back($realtime);
+`endif
 
   function automatic bit gap_allowed(real from, real to);
     if (to - from > switch_gap_ps) return 1'b0;
@@ -4142,6 +4247,20 @@ module tb_top;
     end
   endtask
 
+`ifdef NETLIST
+  // Scenario settings whose actions or checks read or force nets that
+  // synthesis merges into logic
+  function automatic string netlist_refusal();
+    if (actions != "") return $sformatf("+actions=%s", actions);
+    if (playback) return "+playback";
+    if ($test$plusargs("block_mark")) return "+block_mark";
+    if (block_gear_retry) return "+block_gear_retry";
+    if (trace_resets) return "+trace_resets";
+    if (late_lane >= 0) return "+late_lane";
+    return "";
+  endfunction
+`endif
+
   // MAIN SEQUENCE
   bit   set_ok;
   bit   finishing;
@@ -4166,6 +4285,12 @@ module tb_top;
       set_ok = 1'b0;
     end
     if (set_ok) set_ok = parse_actions();
+`ifdef NETLIST
+    if (set_ok && netlist_refusal() != "") begin
+      fail($sformatf("%s needs internal nets that the netlist does not keep", netlist_refusal()));
+      set_ok = 1'b0;
+    end
+`endif
     if (!set_ok) begin
       $display("RESULT FAIL %s: %s", scenario, first_error);
       $fatal(1, "the scenario could not run");
