@@ -6,7 +6,7 @@ import re
 import sys
 
 LANES_PER_SIDE = 16
-WORD_BITS = 17
+WORD_BITS = 18
 LOCKED_BIT = 16
 TYPE_BITS = (13, 12)
 
@@ -139,9 +139,16 @@ def write_forces(lines, out):
     for side, suffix in ((0, "l"), (1, "r")):
         for register, letter in ((0, "a"), (1, "b")):
             name = f"hold_{letter}_{suffix}"
+            # the hold word width is read from the declaration
+            msb, lsb = ranges.get(name, (None, None))
+            if msb is None:
+                raise NetlistError(f"the netlist has no net {name}")
+            if (abs(msb - lsb) + 1) % LANES_PER_SIDE:
+                raise NetlistError(f"{name} is not declared with {LANES_PER_SIDE} words")
+            word_bits = (abs(msb - lsb) + 1) // LANES_PER_SIDE
             for position in range(LANES_PER_SIDE):
                 lane = LANES_PER_SIDE * side + position
-                base = WORD_BITS * position
+                base = word_bits * position
                 locked = forced_net(name, base + LOCKED_BIT, aliases, declared, connected)
                 types = [forced_net(name, base + bit, aliases, declared, connected) for bit in TYPE_BITS]
                 flag = f"[{register}][{lane}]"

@@ -593,8 +593,8 @@ module tb_top;
 `ifdef NETLIST
     // a lane presented as missing keeps its lock at the receiver
     if (lane_presented[lane]) return 1'b1;
-    if (lane < 16) return dut.hold_a_l[17 * lane + 16] && dut.hold_b_l[17 * lane + 16];
-    return dut.hold_a_r[17 * (lane - 16) + 16] && dut.hold_b_r[17 * (lane - 16) + 16];
+    if (lane < 16) return dut.hold_a_l[18 * lane + 16] && dut.hold_b_l[18 * lane + 16];
+    return dut.hold_a_r[18 * (lane - 16) + 16] && dut.hold_b_r[18 * (lane - 16) + 16];
 `else
     if (lane < 16) return dut.hold_a_l[lane][16] && dut.hold_b_l[lane][16];
     return dut.hold_a_r[lane - 16][16] && dut.hold_b_r[lane - 16][16];
@@ -2184,8 +2184,8 @@ module tb_top;
 
   function automatic logic [1:0] hold_type(int lane, int register);
     if (lane < 16)
-      return register == 0 ? dut.hold_a_l[17 * lane + 12 +: 2] : dut.hold_b_l[17 * lane + 12 +: 2];
-    return register == 0 ? dut.hold_a_r[17 * (lane - 16) + 12 +: 2] : dut.hold_b_r[17 * (lane - 16) + 12 +: 2];
+      return register == 0 ? dut.hold_a_l[18 * lane + 12 +: 2] : dut.hold_b_l[18 * lane + 12 +: 2];
+    return register == 0 ? dut.hold_a_r[18 * (lane - 16) + 12 +: 2] : dut.hold_b_r[18 * (lane - 16) + 12 +: 2];
   endfunction
 
   task automatic side_edge(int lane);
@@ -2213,9 +2213,11 @@ module tb_top;
     for (int word = 1; word < 26; word++) begin
       repeat (3) side_edge(lane);
       register = (ring0_register + word) % 2;
+      // Word 2 shows the type forced on ring 0 until its register is
+      // written again, and the CRC slot of word 25 carries no word.
       if (word == 2) hold_type_forced[register][lane] = 1'b0;
       #1;
-      if (hold_type(lane, register) != (word < 24 ? 2'd1 : 2'd3))
+      if (word != 2 && word != 25 && hold_type(lane, register) != (word < 24 ? 2'd1 : 2'd3))
         fail($sformatf("%s: word %0d of lane %0d is not in hold register %s one crossing after the word before",
                        what, word, lane, register == 0 ? "A" : "B"));
       hold_lock_forced[register][lane] = word < 24;
