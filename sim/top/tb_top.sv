@@ -2473,6 +2473,8 @@ module tb_top;
            $realtime < crossing_time(first_event_crossing + 26 * longint'(events));
   endfunction
 
+  // The deskew's own registers have no names in the netlist.
+`ifndef NETLIST
   always @(posedge dut.clk_proc)
     if (config_done > 0.0 && dut.rst_proc === 1'b0) begin
       if (dut.u_proc_core.u_deskew.reference !== reference_shown) begin
@@ -2500,6 +2502,7 @@ module tb_top;
     if (config_done > 0.0)
       $display("MEASURED %0.3f us: lane %0d, lead %0d", $realtime / 1.0e6, lane_of(dut.u_proc_core.u_deskew.pair_lane),
                dut.u_proc_core.u_deskew.pair_lead);
+`endif
 
   // WINDOW COUNTER
   // With +late_lane the late lane's frames all miss the deskew window. A
