@@ -47,6 +47,7 @@ Outside CI:
 | `make pnr-raised` | the in-context run with every frequency raised by a third |
 | `make sim-full` | 20,000 full-rate events and every other scenario in Verilator, with the line coverage of the whole testbench |
 | `make xcheck` | the four-state run of the top level in Icarus |
+| `make sim-netlist` | the smoke scenario and a bad expectation on the synthesized netlist in Verilator (model build about 30 minutes, runs under a minute) |
 | `make rate`, `make burst` | readout at 10,000 accepted events per second, and derandomizer bursts, through the MAC |
 | `make bus-mutants` | broken variants of the control unit and the bridge, each caught by its case |
 | `make flash-image` | golden and user images and the flash file from the routed design |
@@ -60,7 +61,8 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-811dacf; later commits change only documents and records.
+370ad72; later commits change only the testbench, scripts, documents and
+records.
 
 ### Met
 
@@ -92,19 +94,25 @@ something has its record in `runs/`. The final RTL is that of commit
   and the crossing count is numbered so that the release follows the latest
   lane's ring 0 by one crossing when that ring 0 reached the receiver in the
   first two unit intervals of its crossing (hold word bit 17) and by two
-  otherwise, plus the lead measured on the bunch clock with the reference
-  lane. The latency from the last bit of the latest lane then spans 10.87 to
-  11.87 crossings over the sender phase (11.04 to 12.04 before). Lanes three
-  crossings apart from power-up all reach the candidates
+  otherwise. While the reference is the lane measured on the bunch clock,
+  the release keeps the lead it had there on that lane's ring 0. The latency
+  from the last bit of the latest lane then spans 10.87 to 11.87 crossings
+  over the sender phase (11.04 to 12.04 before; `crystal_phase_early`,
+  `crystal_phase_edge`, `crystal_phase_late`, `crystal_phase_mixed`). Lanes
+  three crossings apart from power-up all reach the candidates
   (`crystal_skew_power_up`, 11.025 crossings), a lane outside the window at
   a clock loss no longer takes the other 31 lanes with it
   (`crystal_lost_late_lane`, 11.291 crossings on the crystal against 11.072
-  on the bunch clock), and a slip of the senders against the crystal moves
-  the count by one crossing without a restart: no event lost with senders
-  100 ppm slow, one with senders 100 ppm fast, latency 10.876 to 11.837 and
-  10.908 to 11.895 crossings (`crystal_slip_slow`, `crystal_slip_fast`).
-  Records `runs/2026-12-21-crystal-811dacf.md` and
-  `runs/2026-12-22-crystal-early.md` (commit ba44964).
+  on the bunch clock), a clock loss while half the lanes relock keeps that
+  latency (`crystal_lost_in_relock`, `crystal_lost_skew_7`, review row X4),
+  a change of the reference lane no longer counts a stray ring 0 of the old
+  lane with one of the new (`crystal_reference_move`, row X5), and a slip
+  of the senders against the crystal moves the count by one crossing
+  without a restart: no event lost with senders 100 ppm slow, one with
+  senders 100 ppm fast, latency 10.876 to 11.837 and 10.908 to 11.895
+  crossings (`crystal_slip_slow`, `crystal_slip_fast`). Records
+  `runs/2026-12-21-crystal-811dacf.md` and
+  `runs/2026-12-22-crystal-early.md`.
 - WINDOW_ERRORS counts every frame outside the deskew window
   (`window_errors`, 88 of 88 on the late lane, 0 elsewhere).
 - A lost bunch clock with the automatic switch-over off no longer makes the
@@ -124,15 +132,14 @@ something has its record in `runs/`. The final RTL is that of commit
   Ethernet, readout records, and an access in the first bus cycle after
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
-- Full run (`make sim-full`, commit 811dacf, record
-  `runs/2026-12-22-sim-full-811dacf.md`): every one of 20,000 events equal
+- Full run (`make sim-full` on the final RTL of 370ad72, record
+  `runs/2026-12-22-sim-full-370ad72.md`): every one of 20,000 events equal
   to the model, latency 282,551.4 ps (11.326 crossings) on every event
   against the limit of 12, and 1,000 L1As with 1,000 readout records equal
-  to their events. The same run then takes every other scenario (86 of 91
-  pass, the five listed misses fail with their listed failures), and the
-  line coverage of the whole testbench is 96.5 % (5,295 of 5,487 RTL lines)
-  against 90 %. The 20,000-event scenario alone covered 85.2 % on the RTL
-  of 59b8a59.
+  to their events. The same run then takes every other scenario (100 of 103
+  pass, the three listed misses fail with their listed failures), and the
+  line coverage of the whole testbench is 96.5 % (5,311 of 5,503 RTL lines)
+  against 90 %.
 - The flash update region (identification, page read, erase and program of
   the user slot, refusals outside it, the refused bit, reboot key), the
   I2C and MDIO masters with device models, every board, processing and
@@ -143,11 +150,13 @@ something has its record in `runs/`. The final RTL is that of commit
 - LATENCY is taken into the release logic only while the processing domain
   is in reset, as the interface note says (`latency_running`, which lost all
   40 events when the deskew and framer read it in every cycle).
-- Four-state run (`make xcheck`, Icarus 13, commit 811dacf, record
-  `runs/2026-12-22-xcheck-811dacf.md`): no unknown value on any output in
-  205,847 samples from 0.2 us to 200 us after the board reset, every domain
-  out of reset and every lane locked; a forced unknown is caught.
-- Readout rate (`make rate`, commit 811dacf): 2,000 accepted events at
+- Four-state run (`make xcheck`, Icarus 13, on the final RTL of 370ad72,
+  record `runs/2026-12-22-xcheck-370ad72.md`): no unknown value on any
+  output in 205,847 samples from 0.2 us to 200 us after the board reset,
+  every domain out of reset and every lane locked; a forced unknown is
+  caught.
+- Readout rate (`make rate`, commit 811dacf, whose MAC, readout and rate
+  testbench sources are those of the final tree): 2,000 accepted events at
   10,008 Hz with random spacing,
   every record received over UDP equal to the model's word for word, BUSY
   never set. `make burst`: every record equal, BUSY set at 6 records held
@@ -184,13 +193,15 @@ something has its record in `runs/`. The final RTL is that of commit
   | readout, clk_proc | 121.79, 106.83, 112.47, 120.99 | d5851d1 |
   | readout, clk_bus | 181.49, 214.00, 206.44, 212.81 | d5851d1 |
   | link side (160) | 175.56, 174.25, 166.20, 171.03 | b158de3 |
+  | output side (160) | 165.62, 175.59, 168.78, 171.59 | b4f4729 |
+  | deskew | 109.49, 106.64, 107.23, 108.01 | 370ad72 |
 
   The figures before the size reduction and the equivalence runs of each
   change are in `runs/2026-12-21-area-b158de3.md`.
 
-- Memories: 108 of 208 block RAMs (plan 112). The readout uses 27 DP16KD,
-  within the budget of review fault R9 (28), the deskew buffers 16 and the
-  link receiver 26.
+- Memories: 108 of 208 block RAMs (plan 112, synthesis of 370ad72). The
+  readout uses 27 DP16KD, within the budget of review fault R9 (28), the
+  deskew buffers 16, the link receivers 30 and the spy buffers 32.
 
 ### Results of the short top-level run
 
@@ -233,17 +244,17 @@ Missed targets and failing tests:
   processing logic limit it, and timing closure has been missed by six
   full-size runs with different fixes. The only other routed run of the
   whole design is the study of b158de3 (`runs/2026-12-21-route-study-b158de3.md`).
-- Size. Synthesis of commit 811dacf gives 62,038 LUT4 equivalents (74.2 %
-  of the device; 63,500 in the hierarchical netlist), against 51,000 in the
-  plan. By unit (hierarchical, LUT4 equivalents, plan in brackets): link
-  receiver 10,807 (9,600), spy and playback 5,980 (2,600), deskew 4,877
-  (3,500), cluster engine 17,386 (21,000), sorter and output 11,234
-  (6,000), readout 4,318 (2,500), Ethernet and register bus 6,498 (4,000),
-  monitoring 1,696 (1,800). The crystal-mode numbering added about 360 to
-  the deskew. The sorter's stages each run once per ring in back-to-back
+- Size. Synthesis of commit 370ad72 gives 62,137 LUT4 equivalents (74.3 %
+  of the device; 63,723 in the hierarchical netlist), 48,148 flip-flops and
+  108 block RAMs, against 51,000 LUT4 equivalents in the plan. By unit
+  (hierarchical, LUT4 equivalents, plan in brackets): link receiver 10,966
+  (9,600), spy and playback 6,002 (2,600), deskew 4,937 (3,500), cluster
+  engine 17,414 (21,000), sorter and output 11,206 (6,000), readout 4,309
+  (2,500), Ethernet and register bus 6,494 (4,000), monitoring 1,695
+  (1,800). The sorter's stages each run once per ring in back-to-back
   cycles, so its multiplexers cannot be shared without a further processing
-  cycle, which would take the crystal-mode latency further above 12
-  crossings (`runs/2026-12-21-area-b158de3.md`).
+  cycle, which would add a crossing to the latency
+  (`runs/2026-12-21-area-b158de3.md`).
 - The smoke test on the synthesized netlist has not been run.
 - Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
   on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
@@ -251,17 +262,8 @@ Missed targets and failing tests:
   and 166.78 MHz (commit b158de3) against 167. The spy misses 107 MHz on seed 3 (103.70)
   and the readout on seed 2 (106.83); each passes its script on seed 1 and
   another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
-  size reduction and still meets 160 MHz on all four.
-- Out of context the deskew reaches 102.84, 103.39, 103.87 and 104.41 MHz
-  on seeds 1 to 4 against 107 (commit 811dacf; 111.82 and 108.37 before the
-  crystal-mode numbering). Its worst path is the lane acceptance into the
-  block RAM enable, which the larger block now places farther apart.
-- Out of context the output side reaches 160.26, 155.98, 154.13 and 156.79
-  MHz on seeds 1 to 4 against 160 (commit 811dacf; 172.68 and 170.33 at
-  b312753), so its script fails. The worst path runs from the counter of the
-  clock loss mark window through its compare into the marking of the
-  nibbles; the compare can be registered, which was not done, so that the
-  layout of 811dacf stays the layout of the final RTL.
+  size reduction and still meets 160 MHz on all four. The deskew misses 107
+  MHz on seed 2 (106.64, commit 370ad72) and meets it on the other three.
 - The host model's own testbench takes over 20 minutes to build, because
   Verilator copies the host's large tasks into every caller. It runs
   outside CI (`make host-model`) and was not run on the final host model,
@@ -307,8 +309,15 @@ Design limits and open points:
 - After power-up on the crystal, with no bunch-clock measurement, the
   reference is the lowest-numbered locked lane, so a lowest lane far from
   the others takes them out of the window (flagged) while the board stays on
-  the crystal. No scenario covers this, nor review fault X4 (a measurement
-  taken while a lower lane relocks), which was worked by hand.
+  the crystal (`crystal_lowest_apart`, 40 events equal to the model with
+  lanes 1 to 31 missing).
+- When a crystal schedule is started by a lane that stops being the
+  reference before it numbers the count, the new reference lane's ring 0s
+  do not carry the schedule's labels and two of them in a row restart the
+  pipeline, as specified. `crystal_stray_restart` allows no restart in the
+  relock after a clock loss and fails on this one (listed); no event that
+  it judges is lost, but why lane 0's labels differ from the schedule that
+  lane 3 started is not explained.
 - With senders faster than the crystal each move of the count loses the
   event whose frame the move cuts (at 100 ppm about once in 10,000
   crossings). With slower senders the pairs carry one extra word between two
