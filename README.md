@@ -36,8 +36,9 @@ synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
 folder, and every stage is keyed on the content of its inputs. On this
-machine `.ci/run` passed in 22 minutes from a clean clone of commit 2ac8a49
-with an empty HOME, while five place-and-route runs shared the machine.
+machine `.ci/run` passed in 22 minutes (1,338 s) from a clean clone of
+commit fbb8c6e with an empty HOME, while eight place-and-route runs shared
+the machine.
 
 Outside CI:
 
@@ -121,10 +122,10 @@ records.
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke` in CI, on the RTL of 811dacf from
-  a clean clone of 2ac8a49): 79 of 84 scenarios pass (a bad-input scenario passes when it fails for its named
-  reason), and the 5 that fail are listed in
-  `tests/known_misses.txt` with the failure each must show, which
+- Short top-level run (`make sim-smoke` in CI, from the clean clone of
+  fbb8c6e, final RTL): 93 of 96 scenarios pass (a bad-input scenario
+  passes when it fails for its named reason), and the 3 that fail are
+  listed in `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
   side within 110 ns and relocks every lane, and the pairs are silent for
@@ -132,6 +133,12 @@ records.
   Ethernet, readout records, and an access in the first bus cycle after
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
+- Smoke test on the synthesized netlist (`make sim-netlist`, final RTL,
+  record `runs/2026-12-22-netlist-smoke-370ad72.md`): all 40 events equal
+  to the model at the latency of the RTL run (11.326 crossings), and the
+  bad expectation fails as it must. The fabric cells use the installed
+  Yosys models, DP16KD and MULT18X18D the project's own. A few checks that
+  read internal names are left out of the netlist run (testbench note).
 - Full run (`make sim-full` on the final RTL of 370ad72, record
   `runs/2026-12-22-sim-full-370ad72.md`): every one of 20,000 events equal
   to the model, latency 282,551.4 ps (11.326 crossings) on every event
@@ -216,6 +223,10 @@ pass, fails the target.
   `relock_bc0_swap`, with the other start phases, passes.
 - `bad_divider_phase` fails as it must, but its first error is the affected
   bit that the unconfirmed gearing start sets, not the message it names.
+- `crystal_stray_restart` allows no restart of the pipeline in the relock
+  after a clock loss, and the deskew restarts it once: the schedule that
+  lane 3 started is never numbered, and lane 0, which becomes the reference
+  as it locks, gives two stray ring 0s in a row (known issues).
 
 ## Known issues
 
@@ -255,7 +266,6 @@ Missed targets and failing tests:
   cycles, so its multiplexers cannot be shared without a further processing
   cycle, which would add a crossing to the latency
   (`runs/2026-12-21-area-b158de3.md`).
-- The smoke test on the synthesized netlist has not been run.
 - Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
   on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
   register bus 151.13 and 154.25 MHz on two seeds and the monitor 157.46
