@@ -418,10 +418,12 @@ means the unit is not built yet and the test is only specified.
      - Top-level scenario ``crystal_reference_move``, passing with no
        restart and failing with two when the clear is removed.
        ``crystal_stray_restart`` no longer pairs ring 0s of two lanes, but
-       still fails: the schedule that lane 3 started is never numbered, and
-       lane 0, the new reference, gives three stray ring 0s in a row, which
-       restart the pipeline as the specification's rule for a reference
-       lane on other labels says. The scenario allows no restart.
+       still fails: the schedule that lane 3 started is never numbered,
+       because the reference moves before lane 3's next ring 0, so the
+       release follows the unnumbered count and lane 0, the new reference,
+       gives stray ring 0s, two of which in a row restart the pipeline as
+       the specification's rule for a reference lane on other labels says.
+       The scenario allows no restart.
    * - X6
      - From power-up on the crystal the release followed the lowest-numbered
        locked lane's ring 0 by two crossings, so with lanes 16 to 31 three

@@ -900,9 +900,10 @@ keeps its place although lanes 0 to 15 are locked again.
 ``crystal_stray_restart`` has the same stimulus, and the lines below come
 from a run of it with ``+trace_resets``. Lane 3 locks first and starts a
 schedule, and lane 2 locks at its next ring 0 and takes over, so the
-schedule is never numbered. The change to lane 0 clears the count, but lane
-0's own ring 0s do not carry the schedule's labels, and the second of them
-in a row restarts the pipeline:
+schedule is never numbered and its release follows the unnumbered count.
+The change to lane 0 clears the count of stray ring 0s, but no ring 0 of
+lane 0 matches the released event, and the second of them in a row
+restarts the pipeline:
 
 ::
 

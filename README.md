@@ -225,7 +225,7 @@ pass, fails the target.
   bit that the unconfirmed gearing start sets, not the message it names.
 - `crystal_stray_restart` allows no restart of the pipeline in the relock
   after a clock loss, and the deskew restarts it once: the schedule that
-  lane 3 started is never numbered, and lane 0, which becomes the reference
+  lane 3 started is never numbered, so lane 0, which becomes the reference
   as it locks, gives two stray ring 0s in a row (known issues).
 
 ## Known issues
@@ -322,12 +322,13 @@ Design limits and open points:
   the crystal (`crystal_lowest_apart`, 40 events equal to the model with
   lanes 1 to 31 missing).
 - When a crystal schedule is started by a lane that stops being the
-  reference before it numbers the count, the new reference lane's ring 0s
-  do not carry the schedule's labels and two of them in a row restart the
-  pipeline, as specified. `crystal_stray_restart` allows no restart in the
-  relock after a clock loss and fails on this one (listed); no event that
-  it judges is lost, but why lane 0's labels differ from the schedule that
-  lane 3 started is not explained.
+  reference before its next ring 0 numbers the count, the release follows
+  the unnumbered count, no ring 0 of the new reference matches the released
+  event, and two of them in a row restart the pipeline, as specified.
+  `crystal_stray_restart` allows no restart in the relock after a clock
+  loss and fails on this one (listed); no event that it judges is lost.
+  Starting a crystal schedule only from a reference lane that stays the
+  reference would avoid the restart, and is not built.
 - With senders faster than the crystal each move of the count loses the
   event whose frame the move cuts (at 100 ppm about once in 10,000
   crossings). With slower senders the pairs carry one extra word between two
