@@ -271,10 +271,11 @@ deskew          56 to 124, 60 to 80       its 16 block RAMs on the right half of
 
 After placement and before routing (``flow/crossing_place.py``) the
 registers of the short crossings are moved beside their partners. The
-crossing reference toggle of each side, its falling sample and the two
-registers behind the samples come within one tile of the rising sample,
-and a tile there that holds plain logic of other clocks is emptied for them,
-because a tile takes the flip-flops of one clock setting only. The
+crossing reference toggle of each side stays next to its PLL, because
+CLKOS2 reaches it on fabric routing, and its two samples and the two
+registers behind them come within one tile of it. A tile there that holds
+plain logic of other clocks is emptied for them, because a tile takes the
+flip-flops of one clock setting only. The
 ``clk_bus`` sources of the side and processing reset synchronizers and the
 bus-clock registers of both marks in the output side move to the free
 places nearest their synchronizers. A flip-flop fed from the LUT of its

@@ -6,16 +6,18 @@ import re
 # tiles long, while their budgets in the crossing list allow one to a few
 # tiles of routing. Each source register is moved beside the nearest of its
 # registers on another clock, and its other registers there, so the
-# synchronizers stay near their loads. The crossing reference of each side
-# and the registers behind its two samples are brought within one tile of
-# the rising sample, because the nearest free places of three clock
-# settings are often many tiles apart.
+# synchronizers stay near their loads. The crossing reference toggle of
+# each side stays where the placer put it, next to its PLL, because CLKOS2
+# reaches it on fabric routing and its insertion delay adds to the delay
+# that decides the divider phase. Its two samples and the registers behind
+# them are brought within one tile of it, because the nearest free places of
+# three clock settings are often many tiles apart.
 SOURCES = []
 GROUPS = []
 for side in ("0", "1"):
     prefix = f"u_clock_gen.g_side[{side}]."
     SOURCES += [prefix + "hold", prefix + "align_stop"]
-    GROUPS.append([prefix + name for name in ("sample_rise", "crossing_toggle", "sample_fall", "fall_held", "rise_last")])
+    GROUPS.append([prefix + name for name in ("crossing_toggle", "sample_rise", "sample_fall", "fall_held", "rise_last")])
 SOURCES += [
     "u_clock_gen.hold_proc",
     "u_clock_gen.hold_count",
