@@ -171,12 +171,12 @@ records.
   passes. Planted faults in both are caught.
 - Clock crossings: every crossing of the synthesized netlist has a row with
   its budget in `flow/crossings.csv` and starts on a register (`make
-  crossings` on commit 811dacf: 1,788 crossing register inputs). The
-  register bridges, the readout and Ethernet receive FIFOs, the window
-  count, the clock source, `last_try` and every reset synchronizer input
-  have rows, and the two crossings that started in logic (bridge response,
-  readout ready) are registered. On the routed design 33 of the 41 rows
-  meet their budgets and six do not (below).
+  crossings` in CI on the final tree: 1,852 crossing register inputs). The
+  side and processing reset synchronizers now take one `clk_bus` register
+  each, and both marks are registered again on `clk_bus` inside the output
+  side, so on the routed design of 0122560 these four rows pass on all four
+  seeds (1.0 to 1.9 ns against 8.0; none matched, or 8.800 and 8.888 ns, on
+  811dacf). Other rows that fail are under known issues.
 - RGMII: the clock and reset plan gives a receive and a transmit budget with
   the PHY strapped for receive clock delay on and transmit delay off; the
   receive inputs pass a DELAYG (SCLK_CENTERED). The device figures in the
@@ -233,28 +233,33 @@ pass, fails the target.
 Missed targets and failing tests:
 
 - Full-device timing is not met, and the crossing-net check fails on the
-  routed design. The layout of the final RTL (commit 811dacf, `make full`
-  with the flow of 1d4c901: static placer for wire length, the six widest
-  resets on global buffers, the deskew on block RAM row 70, router1; record
-  `runs/2026-12-22-full-811dacf.md`) routed on seed 3 in 4,763 s: clk_proc
-  51.78 MHz against 80.16, clk_bus 60.86 against 125, sclk_l 92.17 and
-  sclk_r 62.49 against 120.24, rgmii_rxc 187.79 (met). Hold is met on every
-  clock and every crossing with a hold window (worst 0.363 ns), and the
-  bitstream packs. The crossing-net check passes 33 of its 41 rows and fails
-  six: the divider-phase reference of both sides (2.084 and 4.945 ns against
-  1.5, its registers placed apart), the clock loss and unconfirmed marks
-  into the output side (8.800 and 8.888 against 8.0), and the side and
-  processing reset synchronizers, whose OR of sources in a LUT leaves the
-  routed net without a clock, so the check matches no net to those rows
-  (read by hand, those nets take 8.310 to 11.149 ns against 8.0).
-  Seeds 1, 2 and 4 were still routing (41,595 to 73,662 arcs left after
-  about 7,300 to 8,000 s) when this landed, so `make full` itself had not finished and its checks were
-  run by hand on seed 3. Placement for wire length is what made the design
-  route at all (router2 still stops at about 22,600 overused wires), and it
-  costs timing; the size (21 % over the plan) and the spread of the
-  processing logic limit it, and timing closure has been missed by six
-  full-size runs with different fixes. The only other routed run of the
-  whole design is the study of b158de3 (`runs/2026-12-21-route-study-b158de3.md`).
+  routed design. The layout of commit 0122560 (`make -j4 full`, RTL of
+  8586007, which differs from the final RTL only in the crystal numbering
+  of review rows X4 and X5; record `runs/2026-12-22-full-0122560.md`)
+  routed on all four seeds in 9,432 to 10,776 s of router1: clk_proc 48.94
+  to 51.92 MHz against 80.16, clk_bus 58.09 to 71.07 against 125, sclk_l
+  89.88 to 98.53 and sclk_r 53.77 to 58.83 against 120.24. Hold is met
+  everywhere and the bitstream packs. The crossing-net check fails on every
+  seed on the crossing references (1.785 to 2.022 ns left, 2.851 to 5.073
+  ns right, against 1.5), the output hold registers (3.03 to 3.79 against
+  3.0), and the bridge half resets, whose synchronizers take an OR of two
+  resets in a LUT and so match no routed net; two seeds also miss the left
+  input hold (4.567, 4.455 against 4.0) and two the processing state into
+  the output side (8.635, 8.819 against 8.0). The SDF shows the
+  toggle-to-sample routing of the references at 0.4 to 0.84 ns; the rest
+  of the report's figure is the fabric routing of CLKOS2 to the toggle (up
+  to 3.8 ns on the right, where the placement step had moved the toggle
+  away from its PLL) and the clock-to-Q. That insertion is part of the
+  delay that decides the divider phase and exceeds the 1 ns the clock and
+  reset plan assumes, so the right side's phase decision is not safe on
+  these layouts. The placement step now keeps the toggle at its PLL
+  (commit e414d5c, not yet routed), and the check would have to read the
+  routed delay from the SDF and bound the insertion separately, which is
+  not built. The layout of the final RTL (370ad72, same flow as 0122560)
+  was still routing at landing, 22,686 to 51,346 arcs left after about
+  10,300 s. Placement for wire length is what makes the design route at
+  all, and it costs timing; timing closure has been missed by seven
+  full-size runs with different fixes.
 - Size. Synthesis of commit 370ad72 gives 62,137 LUT4 equivalents (74.3 %
   of the device; 63,723 in the hierarchical netlist), 48,148 flip-flops and
   108 block RAMs, against 51,000 LUT4 equivalents in the plan. By unit
