@@ -24,6 +24,14 @@ SOURCES += [
     "u_output_side.loss_held",
     "u_output_side.unconfirmed_held",
 ]
+# Crossings whose registers are many: each register of the first pattern,
+# when its data comes straight from a register of another clock, is moved
+# beside that register; for the second pattern the source register is moved
+# beside it. The input hold registers are captured into processing registers
+# that go to the link side, the output hold registers come to the output side,
+# and the processing state goes to the first registers of its synchronizers.
+PULL_TO_SOURCE = re.compile(r"^(u_handoff_[lr]\.capture_[ab]|u_output_side\.(pipe_sync|running_sync))_TRELLIS_FF_Q")
+PUSH_TO_SINK = re.compile(r"^u_output_side\.(high|low)_[ab]_TRELLIS_FF_Q")
 REACH = 20          # tiles searched around an anchor
 
 
@@ -297,3 +305,43 @@ for register in SOURCES:
     for cell in [source] + sinks:
         if cell is not nearest and span(anchor, (location(cell).x, location(cell).y)) > 1:
             move(cell, anchor)
+
+
+# MANY-REGISTER CROSSINGS
+def clock_name(cell):
+    port = ports(cell).get("CLK")
+    return None if port is None or port.net is None else port.net.name
+
+
+def data_source(cell):
+    # the register on another clock that drives the M input, if any
+    port = ports(cell).get("M")
+    if port is None or port.net is None or port.net.driver.cell is None:
+        return None
+    driver = port.net.driver.cell
+    if driver.type != "TRELLIS_FF" or clock_name(driver) is None or clock_name(driver) == clock_name(cell):
+        return None
+    return driver
+
+
+pulled, pushed, kept = 0, 0, 0
+for name in sorted(registers):
+    pull = PULL_TO_SOURCE.match(name)
+    push = PUSH_TO_SINK.match(name)
+    if not pull and not push:
+        continue
+    sink = registers[name]
+    source = data_source(sink)
+    if source is None:
+        continue
+    here, there = location(sink), location(source)
+    if span(here, (there.x, there.y)) <= 1:
+        kept += 1
+        continue
+    if pull:
+        move(sink, there)
+        pulled += 1
+    else:
+        move(source, here)
+        pushed += 1
+print(f"crossing_place: {pulled} registers moved toward their sources, {pushed} sources toward their registers, {kept} already beside them")

@@ -43,11 +43,20 @@ module reg_bridge #(
 
   // HALF RESETS
   // The domain half is reset by either reset, so both halves restart together.
+  // The bus reset, a register of clk_bus, crosses alone into a synchronizer of
+  // the domain clock, and only registers of the domain clock are joined.
+  logic rst_bus_half;               // bus reset on the domain clock
   logic rst_half;
 
-  reset_sync u_half_reset (
+  reset_sync u_bus_reset (
     .clk       (clk_domain),
-    .rst_async (rst_domain || rst_bus),
+    .rst_async (rst_bus),
+    .rst       (rst_bus_half)
+  );
+
+  reset_sync #(.STAGES(2)) u_half_reset (
+    .clk       (clk_domain),
+    .rst_async (rst_domain || rst_bus_half),
     .rst       (rst_half)
   );
 
