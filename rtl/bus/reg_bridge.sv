@@ -54,7 +54,7 @@ module reg_bridge #(
     .rst       (rst_bus_half)
   );
 
-  reset_sync #(.STAGES(2)) u_half_reset (
+  reset_sync u_half_reset (
     .clk       (clk_domain),
     .rst_async (rst_domain || rst_bus_half),
     .rst       (rst_half)
