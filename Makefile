@@ -162,7 +162,7 @@ full: pnr $(BUILD)/$(TOP).bit $(BUILD)/synth/stat_units.json
 	$(PYTHON) tools/check_crossings_complete.py flow/crossings.csv $(BUILD)/synth/$(TOP).json > $(BUILD)/synth/crossings.txt 2>&1 || status=1; \
 	tail -n 40 $(BUILD)/synth/crossings.txt; \
 	for run in $(SEED_DIRS); do \
-	  $(PYTHON) tools/check_crossing_nets.py flow/crossings.csv $$run/report.json > $$run/crossings.txt 2>&1; \
+	  $(PYTHON) tools/check_crossing_nets.py flow/crossings.csv $$run/report.json --sdf $$run/routed.sdf > $$run/crossings.txt 2>&1; \
 	  crossings=$$?; \
 	  $(PYTHON) tools/check_hold.py --crossings flow/crossings.csv $$run/routed.sdf > $$run/hold.txt 2>&1; \
 	  hold=$$?; \
@@ -190,7 +190,7 @@ $(RAISED)/routed.config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/inputs.sha $(RA
 
 pnr-raised: $(RAISED)/routed.config
 	@status=0; \
-	$(PYTHON) tools/check_crossing_nets.py flow/crossings.csv $(RAISED)/report.json > $(RAISED)/crossings.txt 2>&1 || status=1; \
+	$(PYTHON) tools/check_crossing_nets.py flow/crossings.csv $(RAISED)/report.json --sdf $(RAISED)/routed.sdf > $(RAISED)/crossings.txt 2>&1 || status=1; \
 	$(PYTHON) tools/check_hold.py --crossings flow/crossings.csv $(RAISED)/routed.sdf > $(RAISED)/hold.txt 2>&1 || status=1; \
 	$(PYTHON) tools/pnr_summary.py --lpf $(RAISED)/trigger.lpf $(RAISED) > $(RAISED)/summary.txt 2>&1 || status=1; \
 	cat $(RAISED)/crossings.txt $(RAISED)/hold.txt $(RAISED)/summary.txt; \

@@ -30,8 +30,11 @@ SOURCES += [
 # beside it. The input hold registers are captured into processing registers
 # that go to the link side, the output hold registers come to the output side,
 # and the processing state goes to the first registers of its synchronizers.
-PULL_TO_SOURCE = re.compile(r"^(u_handoff_[lr]\.capture_[ab]|u_output_side\.(pipe_sync|running_sync))_TRELLIS_FF_Q")
-PUSH_TO_SINK = re.compile(r"^u_output_side\.(high|low)_[ab]_TRELLIS_FF_Q")
+# A source whose LUT also feeds other cells cannot move, and its register is
+# moved to it instead. Registers within SPAN_LIMIT tiles stay.
+PULL_TO_SOURCE = re.compile(r"u_handoff_[lr]\.capture_[ab]_TRELLIS_FF|u_output_side\.(pipe_sync|running_sync)")
+PUSH_TO_SINK = re.compile(r"u_output_side\.(high|low)_[ab]_TRELLIS_FF")
+SPAN_LIMIT = 2
 REACH = 20          # tiles searched around an anchor
 
 
@@ -144,7 +147,7 @@ def move(cell, anchor):
     start = location(cell)
     if lut is False:
         print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, its LUT feeds other cells")
-        return
+        return False
     unit = (cell, lut)
     old = unit_bels(unit)
     # only places nearer to the anchor than the cell is now
@@ -154,10 +157,11 @@ def move(cell, anchor):
         if bind_unit(unit, tile):
             end = location(cell)
             print(f"crossing_place: {cell.name} from x {start.x} y {start.y} to x {end.x} y {end.y}")
-            return
+            return True
     if not bind_all(old):
         raise RuntimeError(f"crossing_place: {cell.name} lost its place")
     print(f"crossing_place: {cell.name} stays at x {start.x} y {start.y}, nothing free nearer")
+    return False
 
 
 def crossing_sinks(source):
@@ -326,8 +330,8 @@ def data_source(cell):
 
 pulled, pushed, kept = 0, 0, 0
 for name in sorted(registers):
-    pull = PULL_TO_SOURCE.match(name)
-    push = PUSH_TO_SINK.match(name)
+    pull = PULL_TO_SOURCE.search(name)
+    push = PUSH_TO_SINK.search(name)
     if not pull and not push:
         continue
     sink = registers[name]
@@ -335,13 +339,12 @@ for name in sorted(registers):
     if source is None:
         continue
     here, there = location(sink), location(source)
-    if span(here, (there.x, there.y)) <= 1:
+    if span(here, (there.x, there.y)) <= SPAN_LIMIT:
         kept += 1
         continue
-    if pull:
-        move(sink, there)
-        pulled += 1
-    else:
-        move(source, here)
+    if push and partner(source) is not False and move(source, here):
         pushed += 1
-print(f"crossing_place: {pulled} registers moved toward their sources, {pushed} sources toward their registers, {kept} already beside them")
+    elif move(sink, there):
+        pulled += 1
+print(f"crossing_place: {pulled} registers moved toward their sources, {pushed} sources toward their registers, "
+      f"{kept} within {SPAN_LIMIT} tiles already")

@@ -5,11 +5,20 @@ import csv
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_hold import Sdf, SdfError, split_pin  # noqa: E402
 
 LOGIC_CELL = re.compile(r"LUT4|CCU2C|DPR16X4|_COMB")
 RESET_PORT = re.compile(r"^(LSR|RST)")
 COLUMNS = ("name", "match", "from_clock", "to_clock", "budget_ns", "method")
-OPTIONAL_COLUMNS = ("hold_window_ns",)
+OPTIONAL_COLUMNS = ("hold_window_ns", "insertion_ns")
+# A row with insertion_ns is judged on the SDF: its budget bounds the routed
+# interconnect of the net alone, and insertion_ns bounds the routing of the
+# launching clock from its PLL output to the source register, because the
+# report's net delay counts both with the clock-to-output time.
+PLL_CELL = "EHXPLLL"
 
 # A row whose method starts with one of these names its kind. Reset rows may
 # be driven by an OR of reset registers, and a RAM row has no routed net.
@@ -47,6 +56,7 @@ def load_crossings(path):
                     "to": re.compile(row["to_clock"]),
                     "budget": None if kind == "ram" and not budget else float(budget),
                     "method": row["method"],
+                    "insertion": float(row["insertion_ns"]) if (row.get("insertion_ns") or "").strip() else None,
                     "arcs": [],
                 })
             except (re.error, ValueError, TypeError, AttributeError) as error:
@@ -80,11 +90,80 @@ def crossing_arcs(report):
             }
 
 
+def sdf_net_delay(sdf, arc):
+    # routed interconnect from the driver's output to the endpoint, in ns
+    sink = f"{arc['cell']}/{arc['port']}"
+    entry = sdf.driver.get(sink)
+    if entry is None:
+        raise SdfError(f"no INTERCONNECT into {sink}")
+    source, (_, high) = entry
+    if split_pin(source)[0] != arc["driver"]:
+        raise SdfError(f"{sink} is driven by {source} in the SDF, by {arc['driver']} in the report")
+    return high / 1000.0, source
+
+
+def sdf_clock_insertion(sdf, instance):
+    # interconnect and buffer delays from a PLL output to the clock pin of
+    # instance, in ns, with the PLL output pin
+    clock_pins = [pin for pin in sdf.driver if split_pin(pin)[0] == instance and split_pin(pin)[1] == "CLK"]
+    if len(clock_pins) != 1:
+        raise SdfError(f"{instance}: {len(clock_pins)} clock pins in the SDF")
+    total, cursor, seen = 0.0, clock_pins[0], set()
+    while True:
+        if cursor in seen or cursor not in sdf.driver:
+            raise SdfError(f"{instance}: clock traced to {cursor}, which is not a {PLL_CELL} output")
+        seen.add(cursor)
+        source, (_, high) = sdf.driver[cursor]
+        total += high
+        owner, port = split_pin(source)
+        if sdf.cell_type.get(owner) == PLL_CELL:
+            return total / 1000.0, source
+        inputs = [arc for arc in sdf.arcs.get(owner, ()) if arc[2] == port and arc[1] is None]
+        if len(inputs) != 1:
+            raise SdfError(f"{instance}: clock traced to {source}, which is not a {PLL_CELL} output")
+        total += inputs[0][3][1]
+        cursor = f"{owner}/{inputs[0][0]}"
+
+
+def judge_on_sdf(rows, sdf_path, errors):
+    # rows with insertion_ns take their net delays from the SDF
+    wanted = [row for row in rows if row["insertion"] is not None and row["arcs"]]
+    if not wanted:
+        return
+    if sdf_path is None:
+        for row in wanted:
+            errors.append(f"{row['name']}: the row bounds routed delay and clock insertion, which need --sdf")
+        return
+    try:
+        with open(sdf_path) as handle:
+            sdf = Sdf(handle.read())
+    except OSError as error:
+        sys.exit(f"{sdf_path}: {error.strerror}")
+    except SdfError as error:
+        sys.exit(f"{sdf_path}: {error}")
+    for row in wanted:
+        insertion = {}
+        for arc in row["arcs"]:
+            try:
+                arc["report_delay"] = arc["delay"]
+                arc["delay"], _ = sdf_net_delay(sdf, arc)
+                if arc["driver"] not in insertion:
+                    insertion[arc["driver"]] = sdf_clock_insertion(sdf, arc["driver"])
+            except SdfError as error:
+                errors.append(f"{row['name']}: {error}")
+        for driver, (delay, root) in sorted(insertion.items()):
+            print(f"{row['name']}: clock {root} to {driver}/CLK {delay:.3f} ns, budget {row['insertion']:.2f} ns")
+            if delay > row["insertion"]:
+                errors.append(f"{row['name']}: clock {root} to {driver}/CLK is {delay:.3f} ns, "
+                              f"budget {row['insertion']:.2f} ns")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("crossings")
     parser.add_argument("report")
     parser.add_argument("--list", action="store_true", help="print every crossing net")
+    parser.add_argument("--sdf", help="SDF of the same routed design, for rows with insertion_ns")
     args = parser.parse_args()
 
     rows = load_crossings(args.crossings)
@@ -116,6 +195,8 @@ def main():
             errors.append(f"crossing net {arc['net']} ({arc['from']} -> {arc['to']}) is driven by logic cell {arc['driver']}")
         if row is not None and row["kind"] == "ram":
             errors.append(f"{row['name']}: RAM row matches routed net {arc['net']}")
+
+    judge_on_sdf(rows, args.sdf, errors)
 
     print(f"{'crossing':28s} {'nets':>5s} {'worst ns':>9s} {'budget':>7s}  method")
     for row in rows:
