@@ -214,9 +214,14 @@ decision between the two phases still rests on ``D``: a start is taken as the
 target phase when its window centre lies within 2,079 ps of the reference
 centre. ``D`` must therefore lie within about 2 ns of the 1 ns we assume for
 it, and the window edges are reported so that the first board shows where it
-lies (status below). The routed delay of the toggle nets is held to 1.5 ns by
-the crossing-net check, and the clock insertion difference is not reported by
-nextpnr. The PHASESEL encoding, the step of 1/8 VCO period and the action on
+lies (status below). The crossing-net check reads the toggle nets from the
+SDF of the routed design: their routed delay is held to 1.5 ns, and the
+routing of CLKOS2 to the toggle register, which is fabric routing and part of
+``D``, to 1.0 ns. The insertion of the side clock through the edge clock and
+CLKDIVF is not reported by nextpnr, so the difference between the two is not
+checked. The placement step before routing (``flow/crossing_place.py``) keeps
+the toggle where the placer put it, next to its PLL, and brings its samples
+to it. The PHASESEL encoding, the step of 1/8 VCO period and the action on
 the falling edges of PHASESTEP and PHASELOADREG are those used by public ECP5
 designs of the sysCLOCK PLL/DLL Design and Usage Guide (dynamic phase
 adjustment). We could not consult the guide itself, so they must be checked
@@ -337,7 +342,8 @@ Crossing                         Spacing    Deducted                            
 ``crossing_toggle`` to the side  2,079 ps   routed delay and insertion difference cancelled by    2.0 ns
 clock, after centring            each side  the sweep, setup and hold 0.1 ns (assumed)            each side
 phase decision against ``D``     2,079 ps   ``D``: routed delay (at most 1.5 ns), clock to Q      unknown
-                                            0.3 ns (assumed), insertion difference (not
+                                            0.3 ns (assumed), insertion difference (CLKOS2
+                                            routing at most 1.0 ns, side clock not
                                             reported, assumed 1 ns either way)
 ``proc_toggle`` to ``clk_proc``  5,198 ps   routed delay at most 3 ns, clock to Q 0.3 ns,         1.9 ns
                                  before,    setup 0.1 ns, skew of the PLL_UL outputs              before,
@@ -566,11 +572,19 @@ read the list:
   a row and on one that passes logic after its source register. Clocks carry
   the names that nextpnr gives them, so the same rows serve both checks.
 - The crossing-net check of ``make full`` holds the routed delay of every
-  crossing net in the nextpnr report to the budget of its row.
+  crossing net in the nextpnr report to the budget of its row. The report's
+  figure counts from the launching clock at its source, so it includes the
+  clock-to-output time and any fabric routing of that clock. A row with a
+  value in the column ``insertion_ns`` (the two crossing references) is
+  judged on the SDF instead: the budget bounds the net's routed interconnect
+  alone, and ``insertion_ns`` bounds the routing from the PLL output to the
+  source register's clock pin.
 
 An OR of resets in front of a reset synchronizer is the one place where logic
 may follow the source register, because the OR can never assert a reset by
-itself. Rows whose method starts with "reset synchronizer" allow it, and only
+itself. The register bridges do not use it: the bus reset register feeds a
+reset synchronizer of the domain clock alone, and its output is joined with
+the domain reset in front of a second synchronizer of the same clock. Rows whose method starts with "reset synchronizer" allow it, and only
 on asynchronous reset inputs. The two RAM rows have no budget, because the
 word crosses inside the RAM and no routed net carries it. Their pointers are
 bounded instead.
