@@ -31,9 +31,7 @@ SOURCES += [
 # that go to the link side, the output hold registers come to the output side,
 # and the processing state goes to the first registers of its synchronizers.
 # A source whose LUT also feeds other cells cannot move, and its register is
-# moved to it instead; an output hold register with no free place nearer is
-# brought within one to three tiles of its source by emptying a tile there.
-# Registers within SPAN_LIMIT tiles stay.
+# moved to it instead. Registers within SPAN_LIMIT tiles stay.
 PULL_TO_SOURCE = re.compile(r"u_handoff_[lr]\.capture_[ab]_TRELLIS_FF|u_output_side\.(pipe_sync|running_sync)")
 PUSH_TO_SINK = re.compile(r"u_output_side\.(high|low)_[ab]_TRELLIS_FF")
 SPAN_LIMIT = 2
@@ -330,7 +328,7 @@ def data_source(cell):
     return driver
 
 
-pulled, pushed, kept, gathered = 0, 0, 0, 0
+pulled, pushed, kept = 0, 0, 0
 for name in sorted(registers):
     pull = PULL_TO_SOURCE.search(name)
     push = PUSH_TO_SINK.search(name)
@@ -348,10 +346,5 @@ for name in sorted(registers):
         pushed += 1
     elif move(sink, there):
         pulled += 1
-    elif push:
-        # an output hold register with no free place nearer its source:
-        # make room next to the source, as for the crossing references
-        gather([source, sink])
-        gathered += 1
 print(f"crossing_place: {pulled} registers moved toward their sources, {pushed} sources toward their registers, "
-      f"{gathered} output hold registers given room beside their sources, {kept} within {SPAN_LIMIT} tiles already")
+      f"{kept} within {SPAN_LIMIT} tiles already")
