@@ -36,8 +36,8 @@ synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
 folder, and every stage is keyed on the content of its inputs. On this
-machine `.ci/run` passed in 22 minutes (1,338 s) from a clean clone of
-commit fbb8c6e with an empty HOME, while eight place-and-route runs shared
+machine `.ci/run` passed in 12 minutes (718 s) from a clean clone of
+commit 60fe4ca with an empty HOME, while four place-and-route runs shared
 the machine.
 
 Outside CI:
@@ -62,8 +62,8 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-370ad72; later commits change only the testbench, scripts, documents and
-records.
+5d69e6c (the register bridges' half reset; 370ad72 before it); later
+commits change only the crossing check, documents and records.
 
 ### Met
 
@@ -123,7 +123,7 @@ records.
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
 - Short top-level run (`make sim-smoke` in CI, from the clean clone of
-  fbb8c6e, final RTL): 93 of 96 scenarios pass (a bad-input scenario
+  60fe4ca, final RTL): 93 of 96 scenarios pass (a bad-input scenario
   passes when it fails for its named reason), and the 3 that fail are
   listed in `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
@@ -133,14 +133,16 @@ records.
   Ethernet, readout records, and an access in the first bus cycle after
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
-- Smoke test on the synthesized netlist (`make sim-netlist`, final RTL,
-  record `runs/2026-12-22-netlist-smoke-370ad72.md`): all 40 events equal
+- Smoke test on the synthesized netlist (`make sim-netlist`, final RTL of
+  5d69e6c, 40 of 40 equal and the bad expectation failing as it must, run
+  on the Makefile's own netlist of that RTL; earlier record
+  `runs/2026-12-22-netlist-smoke-370ad72.md`): all 40 events equal
   to the model at the latency of the RTL run (11.326 crossings), and the
   bad expectation fails as it must. The fabric cells use the installed
   Yosys models, DP16KD and MULT18X18D the project's own. A few checks that
   read internal names are left out of the netlist run (testbench note).
-- Full run (`make sim-full` on the final RTL of 370ad72, record
-  `runs/2026-12-22-sim-full-370ad72.md`): every one of 20,000 events equal
+- Full run (`make sim-full` on the final RTL of 5d69e6c, record
+  `runs/2026-12-22-sim-full-5d69e6c.md`; the same figures on 370ad72): every one of 20,000 events equal
   to the model, latency 282,551.4 ps (11.326 crossings) on every event
   against the limit of 12, and 1,000 L1As with 1,000 readout records equal
   to their events. The same run then takes every other scenario (100 of 103
@@ -157,8 +159,9 @@ records.
 - LATENCY is taken into the release logic only while the processing domain
   is in reset, as the interface note says (`latency_running`, which lost all
   40 events when the deskew and framer read it in every cycle).
-- Four-state run (`make xcheck`, Icarus 13, on the final RTL of 370ad72,
-  record `runs/2026-12-22-xcheck-370ad72.md`): no unknown value on any
+- Four-state run (`make xcheck`, Icarus 13, on the final RTL of 5d69e6c,
+  record `runs/2026-12-22-sim-full-5d69e6c.md`; also on 370ad72,
+  `runs/2026-12-22-xcheck-370ad72.md`): no unknown value on any
   output in 205,847 samples from 0.2 us to 200 us after the board reset,
   every domain out of reset and every lane locked; a forced unknown is
   caught.
@@ -171,12 +174,16 @@ records.
   passes. Planted faults in both are caught.
 - Clock crossings: every crossing of the synthesized netlist has a row with
   its budget in `flow/crossings.csv` and starts on a register (`make
-  crossings` in CI on the final tree: 1,852 crossing register inputs). The
-  side and processing reset synchronizers now take one `clk_bus` register
-  each, and both marks are registered again on `clk_bus` inside the output
-  side, so on the routed design of 0122560 these four rows pass on all four
-  seeds (1.0 to 1.9 ns against 8.0; none matched, or 8.800 and 8.888 ns, on
-  811dacf). Other rows that fail are under known issues.
+  crossings` in CI on the final tree). The register bridges now take the bus
+  reset register into a synchronizer of their own and join it with the
+  domain reset on the domain clock. On the routed design of 5d69e6c (record
+  `runs/2026-12-22-full-5d69e6c.md`) the bridge half resets (1.8 to 3.2 ns
+  against 8.0), the side and processing resets, both marks, both input
+  holds (2.5 to 3.4 ns against 4.0) and the processing state into the
+  output side (1.8 to 2.4 ns against 8.0) pass on all four seeds. The
+  crossing references are judged on the SDF: the routed net alone against
+  1.5 ns, and the CLKOS2 routing to the toggle against 1.0 ns. Rows that
+  fail are under known issues.
 - RGMII: the clock and reset plan gives a receive and a transmit budget with
   the PHY strapped for receive clock delay on and transmit delay off; the
   receive inputs pass a DELAYG (SCLK_CENTERED). The device figures in the
@@ -233,35 +240,27 @@ pass, fails the target.
 Missed targets and failing tests:
 
 - Full-device timing is not met, and the crossing-net check fails on the
-  routed design. The layout of commit 0122560 (`make -j4 full`, RTL of
-  8586007, which differs from the final RTL only in the crystal numbering
-  of review rows X4 and X5; record `runs/2026-12-22-full-0122560.md`)
-  routed on all four seeds in 9,432 to 10,776 s of router1: clk_proc 48.94
-  to 51.92 MHz against 80.16, clk_bus 58.09 to 71.07 against 125, sclk_l
-  89.88 to 98.53 and sclk_r 53.77 to 58.83 against 120.24. Hold is met
-  everywhere and the bitstream packs. The crossing-net check fails on every
-  seed on the crossing references (1.785 to 2.022 ns left, 2.851 to 5.073
-  ns right, against 1.5), the output hold registers (3.03 to 3.79 against
-  3.0), and the bridge half resets, whose synchronizers take an OR of two
-  resets in a LUT and so match no routed net; two seeds also miss the left
-  input hold (4.567, 4.455 against 4.0) and two the processing state into
-  the output side (8.635, 8.819 against 8.0). The SDF shows the
-  toggle-to-sample routing of the references at 0.4 to 0.84 ns; the rest
-  of the report's figure is the fabric routing of CLKOS2 to the toggle (up
-  to 3.8 ns on the right, where the placement step had moved the toggle
-  away from its PLL) and the clock-to-Q. That insertion is part of the
-  delay that decides the divider phase and exceeds the 1 ns the clock and
-  reset plan assumes, so the right side's phase decision is not safe on
-  these layouts. The placement step now keeps the toggle at its PLL
-  (commit e414d5c, not yet routed), and the check would have to read the
-  routed delay from the SDF and bound the insertion separately, which is
-  not built. The layout of the final RTL (370ad72, same flow as 0122560)
-  was still routing at landing, 22,686 to 51,346 arcs left after about
-  10,300 s. Placement for wire length is what makes the design route at
-  all, and it costs timing; timing closure has been missed by seven
-  full-size runs with different fixes.
-- Size. Synthesis of commit 370ad72 gives 62,137 LUT4 equivalents (74.3 %
-  of the device; 63,723 in the hierarchical netlist), 48,148 flip-flops and
+  routed design. The layout of the final RTL (`make -j4 full` on 6398d67,
+  RTL of 5d69e6c; record `runs/2026-12-22-full-5d69e6c.md`) routed on all
+  four seeds in 4,244 to 5,892 s of router1: clk_proc 43.64 to 53.04 MHz
+  against 80.16, clk_bus 70.01 to 78.03 against 125, sclk_l 90.19 to
+  100.32 and sclk_r 53.75 to 57.81 against 120.24. Hold is met everywhere
+  and the bitstream packs. The crossing-net check fails on every seed: the
+  fabric routing of CLKOS2 to the crossing reference toggle is 1.026 to
+  1.214 ns against 1.0 on the right side of every seed and the left side
+  of seeds 2 and 3 (0.781 and 0.887 on the others), although the toggle
+  stays 4 to 8 tiles from its PLL; this routing is part of the delay `D`
+  that decides the divider phase. The output hold registers miss on seeds
+  2 to 4 (3.296, 3.581, 3.395 against 3.0; 2.989 on seed 1), because the
+  framer's hold registers share their LUT between the A and B words and the
+  output side registers found no free tile of their clock nearer; a
+  placement step that makes room for them (commit dd1871e) was not routed
+  and is reverted. Seed 2 also misses the right reference's routed net to
+  `sample_fall` (1.735 against 1.5). Placement for wire length is what makes
+  the design route at all, and it costs timing; timing closure has been
+  missed by eight full-size runs with different fixes.
+- Size. Synthesis of commit 5d69e6c gives 62,115 LUT4 equivalents (74.3 %
+  of the device; 63,723 in the hierarchical netlist), 48,157 flip-flops and
   108 block RAMs, against 51,000 LUT4 equivalents in the plan. By unit
   (hierarchical, LUT4 equivalents, plan in brackets): link receiver 10,966
   (9,600), spy and playback 6,002 (2,600), deskew 4,937 (3,500), cluster
