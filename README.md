@@ -260,7 +260,7 @@ Missed targets and failing tests:
   the design route at all, and it costs timing; timing closure has been
   missed by eight full-size runs with different fixes.
 - Size. Synthesis of commit 5d69e6c gives 62,115 LUT4 equivalents (74.3 %
-  of the device; 63,723 in the hierarchical netlist), 48,157 flip-flops and
+  of the device; 63,723 in the hierarchical netlist of 370ad72, whose unit figures follow), 48,157 flip-flops and
   108 block RAMs, against 51,000 LUT4 equivalents in the plan. By unit
   (hierarchical, LUT4 equivalents, plan in brackets): link receiver 10,966
   (9,600), spy and playback 6,002 (2,600), deskew 4,937 (3,500), cluster
