@@ -183,8 +183,11 @@ A lane moves through five states:
 - Eye scan. Points 4 taps apart are set relative to the tracked centre, which
   keeps moving with the drift estimate, first downwards and then upwards, one
   frame per point. A point counts when the tap has been still for 10 ticks (37
-  to 40 cycles) before the frame ends. A side ends at the first failing frame or
-  at the end of the tap range, and the centre moves to the middle of the run.
+  to 40 cycles) before the frame ends. A failing point is judged once more on
+  the next frame at the same tap, as a failing probe is retried, so a bit
+  error in one scan frame does not end the run. A side ends at the first point
+  that fails twice in a row or at the end of the tap range, and the centre
+  moves to the middle of the run.
 - Confirmation. Four frames must pass their CRC, the first of them after the
   tap has been still for 21 ticks, and the last three must carry crossing
   numbers that advance by 26 modulo 3564. A failure returns to search. The lane
@@ -305,18 +308,18 @@ Step                                                        Frames
 Two failing search taps (move, settle, 6 frames each)       16
 Third search tap (move, settle, candidate, 3 passes)        6
 Pre-track, 16 passing probes with their gap frames          32
-Eye scan, at most 31 points and the turn                    35
+Eye scan, at most 31 points, two retries and the turn       37
 Centring move, settle and four confirmation frames          8
-Total                                                       97
+Total                                                       99
 ==========================================================  ========
 
-That is 2,522 crossings or 63 us. A typical lane finds its frame at the first
-tap and scans a 50-tap eye in about 16 frames, 58 frames in all (38 us). After
+That is 2,574 crossings or 64 us. A typical lane finds its frame at the first
+tap and scans a 50-tap eye in about 18 frames, 60 frames in all (39 us). After
 a loss of lock the failing frames before it add 78 to 156 crossings. The
 controller serves all sixteen lanes in every frame, so a side relocks in the
 time of its slowest lane. After a PLL relock the tick is placed first (16
 cycles and 32 crossings per try, at most four tries, about 130 crossings), so
-all sixteen lanes are delivering again within 2,700 crossings (67 us) in
+all sixteen lanes are delivering again within 2,750 crossings (69 us) in
 normal mode.
 
 Under 100 ppm drift the pre-track runs longer (up to 127 frames) and a search

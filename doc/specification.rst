@@ -349,9 +349,28 @@ disagreement flags the event (flag bit 3). The label of the next frame is
 taken from the received crossing number when that frame's CRC passed, and from
 the label plus 26 otherwise.
 
+The events follow a schedule of labels 26 crossings apart. On the bunch clock
+the schedule starts from the header of a locked lane whose label places the
+lane's next frame inside the window. The ring 0 of that frame comes two
+crossings after the header, and with the header's crossing number ``H`` it
+must come 1 to 15 crossings before crossing ``H + 26 + LATENCY``. A header
+that misses this bound starts nothing, so a lane whose crossing numbers are
+off the BC0-numbered count cannot start the schedule and is missing in every
+event. The headers of that start must agree, and one of them must pass its
+CRC. In crystal mode the rules of the next section apply instead.
+
+A schedule running on the bunch clock that releases an event with no lane
+taken, while some lane had a frame outside the window since the event
+before, restarts deskew, sorter and output framer as a moving BC0 does. The
+next schedule starts from a lane inside the window. The events in flight are
+lost and their slots carry empty frames. While no lane is inside the window
+no schedule runs, and the output pairs carry empty frames.
+
 Every frame that misses the window counts once in WINDOW_ERRORS of its lane:
-a ring 0 with a known label that is not taken while a schedule runs, or a
-taken frame with a ring that came too late. The count saturates at 65,535
+a ring 0 with a known label that is not taken while a schedule runs, a frame
+whose ring 0 came while no schedule ran and whose header passed its CRC but
+missed the start bound on the bunch clock, or a taken frame with a ring that
+came too late. The count saturates at 65,535
 and keeps its value through a processing reset. The lane registers show it
 at most 0.6 us after the frame.
 
