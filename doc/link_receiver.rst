@@ -108,7 +108,7 @@ Shared controller
 A lane reports every frame it has checked, and the controller answers with the
 settings for the frame in progress. The controller visits the lanes in a fixed
 round of 16 cycles and serves a lane that has a waiting report. The per-lane
-state (125 bits: state, centre, drift rate and gain, search, scan and
+state (126 bits: state, centre, drift rate and gain, search, scan and
 pre-track counts, expected crossing number) sits in eight 16-bit block RAMs,
 addressed two slots ahead, and passes through a pipeline of nine cycles, so a
 lane is never in it twice. A cycle without a write-back writes entries 16 to
@@ -494,55 +494,60 @@ PDPW16KD (``sim/link/PDPW16KD.sv``), so that the wiring of the block RAM
 instance is simulated too. The results below are from the committed seeds and
 are the same in both runs.
 
-============  ==================================================  ====================
-Test          Checks                                              Result
-============  ==================================================  ====================
-offsets       lock at all 12 bit offsets, at a transition on      pass, lock in 1,510
-              tap 0, at the edges of the centre range, with       to 2,005 crossings,
-              zero towers; every word equal to the sent one;      latency 1.32 to
-              one hold write per crossing; latency; the early     4.12 cycles; early
-              bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
-              longer than every other ring 0 and within 2.5       others up to 3.622
-              unit intervals of the longest wait                  cycles
-noise         no lock on constant zeros or noise, status bit 5    pass
-relock        loss of lock on a cut line, relock, one loss        pass, relock after
-              counted                                             1,801 crossings
-relock_all    all 16 lines cut for 30 frames: every lane          pass, relock in
-              relocks, and no frame is flagged in the next        1,386 to 1,750
-              600 frames of a clean channel                       crossings
-biterror      one flipped bit flags one frame, keeps the lock,    pass
-              counts one CRC error, readout through
-              ``counter_sel``
-errors        one bit flipped in every third to eighteenth        pass
-              frame of a static lane for 600 frames: exactly
-              those frames flagged, no loss of lock
-drift         8 lanes at +100 ppm and 8 at -100 ppm from          pass, see below
-              acquisition on, then 10,500 crossings: no loss
-              of lock, every frame complete and in order,
-              every wrong frame flagged, a word wrap on every
-              lane
-reset         link reset in mid-traffic: hold registers           pass
-              cleared, tick and parity kept, no ALIGNWD,
-              counters kept, counter read right after the
-              reset, clear
-tick_a/b      both CLKDIVF start phases end on the same side      pass, write 24,248 ps
-              phase                                               after the marker
-tick_late     side clock 1.5 ns late: the other phase             pass
-tick_jitter   marker transition on the edge: three pulses,        pass
-              status bit 7 low
-tick_move     marker moved by one processing cycle after          pass
-              lock: tick follows without ALIGNWD, no loss of
-              lock, clean frames after
-gear_restart  ``gear_ready`` low in mid-traffic: tick cleared     pass
-              at once, set again, lanes relock
-early         twelve lanes on the twelve bit offsets and four     pass, bit 17 on every
-              more on offsets 6 to 9 at 0.8 unit interval: bit    ring 0 of lanes 8, 9,
-              17 on every ring 0 that waits 10 or 11 unit         13 and 14, on no
-              intervals for its hold write, counted from the      other word
-              shortest wait of the twelve, and on no other word
-bad_input     a tower changed together with its CRC must be       caught
-              reported by the word check
-============  ==================================================  ====================
+==============  ==================================================  ====================
+Test            Checks                                              Result
+==============  ==================================================  ====================
+offsets         lock at all 12 bit offsets, at a transition on      pass, lock in 1,536
+                tap 0, at the edges of the centre range, with       to 2,083 crossings,
+                zero towers; every word equal to the sent one;      latency 1.32 to
+                one hold write per crossing; latency; the early     4.12 cycles; early
+                bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
+                longer than every other ring 0 and within 2.5       others up to 3.622
+                unit intervals of the longest wait                  cycles
+noise           no lock on constant zeros or noise, status bit 5    pass
+relock          loss of lock on a cut line, relock, one loss        pass, relock after
+                counted                                             1,853 crossings
+relock_all      all 16 lines cut for 30 frames: every lane          pass, relock in
+                relocks, and no frame is flagged in the next        1,490 to 1,854
+                600 frames of a clean channel                       crossings
+biterror        one flipped bit flags one frame, keeps the lock,    pass
+                counts one CRC error, readout through
+                ``counter_sel``
+errors          one bit flipped in every third to eighteenth        pass
+                frame of a static lane for 600 frames: exactly
+                those frames flagged, no loss of lock
+drift           8 lanes at +100 ppm and 8 at -100 ppm from          pass, see below
+                acquisition on, then 10,500 crossings: no loss
+                of lock, every frame complete and in order,
+                every wrong frame flagged, a word wrap on every
+                lane
+reset           link reset in mid-traffic: hold registers           pass
+                cleared, tick and parity kept, no ALIGNWD,
+                counters kept, counter read right after the
+                reset, clear
+tick_a/b        both CLKDIVF start phases end on the same side      pass, write 24,248 ps
+                phase                                               after the marker
+tick_late       side clock 1.5 ns late: the other phase             pass
+tick_jitter     marker transition on the edge: three pulses,        pass
+                status bit 7 low
+tick_move       marker moved by one processing cycle after          pass
+                lock: tick follows without ALIGNWD, no loss of
+                lock, clean frames after
+gear_restart    ``gear_ready`` low in mid-traffic: tick cleared     pass
+                at once, set again, lanes relock
+early           twelve lanes on the twelve bit offsets and four     pass, bit 17 on every
+                more on offsets 6 to 9 at 0.8 unit interval: bit    ring 0 of lanes 8, 9,
+                17 on every ring 0 that waits 10 or 11 unit         13 and 14, on no
+                intervals for its hold write, counted from the      other word
+                shortest wait of the twelve, and on no other word
+scan_biterror   lane 6 relocks after a 30-frame cut, once clean     pass, lock at tap 15
+                and once with one CRC bit flipped in the frame of   both times, rate 0
+                the first scan point: the lock within 2 taps of
+                the clean one, drift rate 0, no move by a unit
+                interval, no other frame failing in 600 frames
+bad_input       a tower changed together with its CRC must be       caught
+                reported by the word check
+==============  ==================================================  ====================
 
 In the drift test the lanes locked after 2,056 to 5,125 crossings, and over
 the 10,500 crossings each lane wrapped its word boundary at least once. The

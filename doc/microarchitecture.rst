@@ -126,7 +126,8 @@ one register twice in a row. ``desync`` from ``deskew``
 does the same when the reference lane brings two ring 0s in a row with
 labels that are not the next of a crystal schedule, which happens when a
 lower lane locks and becomes the reference or the lane relocks on other
-labels.
+labels, and when a bunch-clock schedule releases an event with no lane
+present while a lane reports frames outside the window.
 
 Side to processing handoff
 --------------------------
@@ -193,12 +194,21 @@ Signal                Width  Meaning
 In the crossings of words 24 and 25 of an event, ``ring_valid`` is low and
 the towers are zero.
 
-The release follows an event schedule, not the lanes. The first label seen
-on any locked lane starts it, and from then on an event is released every 26
+The release follows an event schedule, not the lanes. On the bunch clock the
+first header of a locked lane whose label puts the lane's next frame inside
+the window starts it, and from then on an event is released every 26
 crossings at ``N + LATENCY`` with ``N`` advancing by 26 modulo 3564, whether or
-not any lane delivers it. A lane whose label disagrees with the schedule is
-missing for that event. A processing reset restarts the schedule from the
-next label. The per-event verdicts go to ``sorter`` on a separate
+not any lane delivers it. The window bounds for the headers of a crossing,
+``bx - LATENCY - 23`` to ``bx - LATENCY - 9``, are registered in the crossing
+before (``window_low``, ``window_high`` and ``window_split`` for a range
+across the orbit wrap), so each lane compares its header with two
+registers. A lane whose label disagrees with the schedule is missing for
+that event. A processing reset restarts the schedule from the next header
+inside the window. An event released with no lane present, while some lane
+reported a frame outside the window since the last one, raises ``desync``,
+which restarts the pipeline. While no schedule runs, a
+ring 0 that follows a passed header outside the window is reported as
+outside, at the ring 0 like the lanes' own reports. The per-event verdicts go to ``sorter`` on a separate
 bundle, valid for one cycle in phase 0 of crossing ``N + LATENCY + 26``:
 ``event_flags_valid``, ``event_flags_bx`` (12), ``event_crc_mask`` (32),
 ``event_mismatch_mask`` (32), ``event_missing_mask`` (32).
@@ -680,8 +690,8 @@ count before a move).
 ``ring_tower`` (32x12) and the event flag bundle ``event_flags_valid``,
 ``event_flags_bx``, ``event_crc_mask``, ``event_mismatch_mask``,
 ``event_missing_mask``, plus ``schedule_running``, ``frame_outside`` (32),
-``number``, ``number_bx`` (12), ``move_safe`` and ``desync`` (pulse, a
-crystal schedule lost its reference lane).
+``number``, ``number_bx`` (12), ``move_safe`` and ``desync`` (pulse, the
+schedule is on labels that no lane delivers).
 
 ``cluster_engine`` (``clk_proc``): inputs ``ring_strobe``, ``ring_valid``,
 ``ring_index``, ``ring_event``, ``ring_tower``, ``seed_threshold``,

@@ -125,6 +125,7 @@ module link_control #(
     logic signed [7:0] offset;
     logic signed [7:0] scan_low;
     logic signed [7:0] scan_high;
+    logic              scan_retry;        // the point failed once and is judged again
     logic [1:0]        good_frames;
     logic              target_bottom;     // flags of the values above, set at the write back
     logic              target_top;
@@ -286,7 +287,8 @@ module link_control #(
                             (confirming_read || rep_read.settled_search) &&
                             (!rep_read.pass || (confirming_read && !rep_read.crossing_ok)));
   assign scan_end_read   = st_read.state == SCAN_UP && st_read.pending == MOVE_NONE && !rep_read.exempt &&
-                           rep_read.settled_scan && (!rep_read.pass || st_read.target_top);
+                           rep_read.settled_scan &&
+                           (rep_read.pass ? st_read.target_top : st_read.scan_retry);
 
   lane_control_t st1;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -391,11 +393,12 @@ module link_control #(
             judged.pass_streak = rep1.pass && !rep1.exempt ? st1.pass_streak + 5'd1 : 5'd0;
           judged.frame_count = st1.frame_count + 7'd1;
           if (!rep1.lost && st1.pretrack_done) begin
-            judged.state     = SCAN_DOWN;
-            judged.offset    = -8'(SCAN_STEP);
-            judged.scan_low  = '0;
-            judged.scan_high = '0;
-            reposition1      = 1'b1;
+            judged.state      = SCAN_DOWN;
+            judged.offset     = -8'(SCAN_STEP);
+            judged.scan_low   = '0;
+            judged.scan_high  = '0;
+            judged.scan_retry = 1'b0;
+            reposition1       = 1'b1;
           end
         end
 
@@ -403,13 +406,19 @@ module link_control #(
         SCAN_DOWN, SCAN_UP:
           if (st1.pending != MOVE_NONE || rep1.exempt) begin
             // a move restarts the scan from the centre
-            judged.state     = SCAN_DOWN;
-            judged.offset    = -8'(SCAN_STEP);
-            judged.scan_low  = '0;
-            judged.scan_high = '0;
-            reposition1      = 1'b1;
+            judged.state      = SCAN_DOWN;
+            judged.offset     = -8'(SCAN_STEP);
+            judged.scan_low   = '0;
+            judged.scan_high  = '0;
+            judged.scan_retry = 1'b0;
+            reposition1       = 1'b1;
+          end else if (rep1.settled_scan && !rep1.pass && !st1.scan_retry) begin
+            // A failing point is judged again on the next frame at the same
+            // tap, so one bad frame from the sender does not end the run.
+            judged.scan_retry = 1'b1;
           end else if (rep1.settled_scan) begin
-            reposition1 = 1'b1;
+            reposition1       = 1'b1;
+            judged.scan_retry = 1'b0;
             if (st1.state == SCAN_DOWN) begin
               if (rep1.pass) judged.scan_low = st1.offset;
               if (rep1.pass && !st1.target_bottom) begin
@@ -689,11 +698,12 @@ module link_control #(
       end
 
       if (settled.pending != MOVE_NONE && (st4.state == SCAN_DOWN || st4.state == SCAN_UP)) begin
-        settled.state     = SCAN_DOWN;
-        settled.offset    = -8'(SCAN_STEP);
-        settled.scan_low  = '0;
-        settled.scan_high = '0;
-        reposition_more4  = 1'b1;
+        settled.state      = SCAN_DOWN;
+        settled.offset     = -8'(SCAN_STEP);
+        settled.scan_low   = '0;
+        settled.scan_high  = '0;
+        settled.scan_retry = 1'b0;
+        reposition_more4   = 1'b1;
       end
     end
   end

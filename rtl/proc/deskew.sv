@@ -28,7 +28,7 @@ module deskew (
   output logic              number,      // number_bx names this crossing
   output logic [11:0]       number_bx,
   output logic              move_safe,   // a move of the count by one crossing harms no event now
-  output logic              desync       // restart a crystal schedule that lost its reference lane
+  output logic              desync       // restart a schedule that takes labels no lane delivers
 );
 
   localparam int ORBIT       = 3564;
@@ -62,6 +62,12 @@ module deskew (
   logic [1:0]  armed_time;
   logic [11:0] latency_orbit;
   logic [11:0] latency_base;    // latency + 25, modulo the orbit
+  logic [11:0] latency_wrapped;
+  logic [11:0] latency_low;     // latency + 22, modulo the orbit
+  logic [11:0] latency_high;    // latency + 8, modulo the orbit
+  logic [11:0] latency_start;   // latency + 24, modulo the orbit
+  logic [12:0] start_raw;
+  logic [11:0] start_base;      // next crossing less latency + 25
   logic [11:0] release_bx;      // crossing before the release of the next event
   logic [11:0] distance;        // crossings from the next crossing to the next release
   logic        distance_zero;
@@ -86,7 +92,7 @@ module deskew (
   logic [31:0][3:0]  lane_buffer_slot;
   logic [31:0]       lane_tower_valid;
   logic [31:0]       lane_present, lane_crc_error, lane_mismatch, lane_rx_match;
-  logic [31:0]       lane_anchor, lane_stray;
+  logic [31:0]       lane_anchor, lane_stray, lane_outside;
 
   logic [11:0] compare_value;   // for the lanes: last event in phase 0, emitted event in phase 1
   logic        sched_active;
@@ -97,7 +103,7 @@ module deskew (
   logic [11:0] distance_next;
   logic        release_now, skip_now, start_now, abort_now, confirm_now;
 
-  logic [31:0] header_now, header_pass;
+  logic [31:0] header_now, header_pass, failed_now, header_inside, header_start;
   logic [31:0][11:0] header_value;
   logic [11:0]       header_any;
 
@@ -128,8 +134,20 @@ module deskew (
     end
   end
 
+  // The start window has no reset, so that it is ready for a header in the
+  // first crossing after a restart.
+  always_ff @(posedge clk) begin
+    latency_wrapped <= latency + ((latency >= 12'(ORBIT)) ? 12'(4096 - ORBIT) : 12'd0);
+    latency_low     <= orbit_step(latency_wrapped, 22);
+    latency_high    <= orbit_step(latency_wrapped, 8);
+    latency_start   <= orbit_step(latency_wrapped, 24);
+  end
+
   // DISTANCE TO THE NEXT RELEASE
-  assign distance_raw   = {1'b0, release_bx} - {1'b0, bx};
+  // In the crossing after a start, made in phase 1, release_bx is not formed
+  // yet, and the distance is taken from the start label instead.
+  assign distance_raw   = fresh ? {1'b0, last_event} - {1'b0, start_base}
+                                : {1'b0, release_bx} - {1'b0, bx};
   assign distance_next  = distance_raw[11:0] + (distance_raw[12] ? 12'(ORBIT) : 12'd0);
 
   // The release of the next crossing is settled here, in phase 0, because
@@ -155,16 +173,63 @@ module deskew (
     end
   end
 
+  // START WINDOW
+  // A header with crossing number H starts a bunch-clock schedule only when
+  // the lane's next ring 0, two crossings later, lands 1 to 15 crossings
+  // before the release of H + 26, that is H within window_low to
+  // window_high of this crossing, bx - LATENCY - 23 to bx - LATENCY - 9.
+  // The bounds are formed in the crossing before, from bx - 1.
+  logic [12:0] low_raw, high_raw;
+  logic [11:0] low_next, high_next;
+  logic [11:0] window_low, window_high;
+  logic        window_split;      // the bounds straddle the orbit wrap
+
+  assign low_next  = low_raw[11:0] + (low_raw[12] ? 12'(ORBIT) : 12'd0);
+  assign high_next = high_raw[11:0] + (high_raw[12] ? 12'(ORBIT) : 12'd0);
+
+  always_ff @(posedge clk) begin
+    if (phase0) begin
+      low_raw   <= {1'b0, bx} - {1'b0, latency_low};
+      high_raw  <= {1'b0, bx} - {1'b0, latency_high};
+      start_raw <= {1'b0, bx} - {1'b0, latency_start};
+    end else begin
+      window_low   <= low_next;
+      window_high  <= high_next;
+      window_split <= high_next < low_next;
+      start_base   <= start_raw[11:0] + (start_raw[12] ? 12'(ORBIT) : 12'd0);
+    end
+  end
+
+  // The lane words hold through both phases of a crossing, so the window is
+  // judged in phase 0 and the start is made in phase 1.
+  logic [31:0] inside_held;
+  logic        word_held;       // the crossing brought lane words
+
+  always_ff @(posedge clk)
+    if (phase0) inside_held <= header_inside;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)         word_held <= 1'b0;
+    else if (phase0) word_held <= lane_strobe;
+
   // START
-  // The schedule is taken from the first crossing that carries any header,
-  // in phase 0 of that crossing, so that release_bx is ready when those
-  // lanes' next ring 0 arrives two crossings later. The lanes check in phase 1
-  // that all these headers agree, which takes effect a crossing later, and one
-  // of them must pass its CRC within three crossings.
+  // The schedule is taken from the first crossing that carries a header
+  // inside the window, in phase 1 of that crossing. The lanes check in the
+  // next phase 0 that all these headers agree, and one of them must pass
+  // its CRC within three crossings. In crystal mode the lanes number the
+  // count, so no window applies and only the reference lane starts the
+  // schedule, the reference as it stood in phase 0.
   for (genvar p = 0; p < 32; p++) begin : g_header
-    assign header_now[p]   = lane_word[p][16] && lane_word[p][13:12] == 2'd3;
-    assign header_pass[p]  = lane_word[p][16] && lane_word[p][14] && !lane_word[p][15];
-    assign header_value[p] = header_now[p] ? lane_word[p][11:0] : 12'd0;
+    logic above_low, below_high;
+
+    assign above_low        = lane_word[p][11:0] >= window_low;
+    assign below_high       = lane_word[p][11:0] <= window_high;
+    assign header_inside[p] = window_split ? above_low || below_high : above_low && below_high;
+    assign header_now[p]    = lane_word[p][16] && lane_word[p][13:12] == 2'd3;
+    assign header_pass[p]   = lane_word[p][16] && lane_word[p][14] && !lane_word[p][15];
+    assign failed_now[p]   = lane_word[p][15];
+    assign header_start[p]  = header_now[p] && (crystal || inside_held[p]);
+    assign header_value[p]  = header_start[p] ? lane_word[p][11:0] : 12'd0;
   end
 
   always_comb begin
@@ -173,10 +238,8 @@ module deskew (
       header_any = header_any | header_value[p];
   end
 
-  // In crystal mode only the reference lane starts the schedule, so that its
-  // ring 0 always carries a scheduled label.
-  assign start_header = crystal ? |(header_now & reference) : |header_now;
-  assign start_now    = phase0 && lane_strobe && state == IDLE && start_header;
+  assign start_header = crystal ? |(header_now & reference_last) : |header_start;
+  assign start_now    = !phase0 && word_held && state == IDLE && start_header;
 
   always_comb begin
     abort_now   = 1'b0;
@@ -215,26 +278,26 @@ module deskew (
       window_open       <= 1'b0;
       crystal_schedule  <= 1'b0;
     end else if (phase0) begin
+      fresh <= 1'b0;
+      if (fresh)
+        start_agree <= &(lane_rx_match | ~start_lanes);
+      if (state == ARMED && lane_strobe)
+        start_passed <= start_passed || |(start_lanes & header_pass);
+    end else begin
+      slot      <= slot + 4'd1;
+      slot_next <= slot + 4'd2;
+
       // loaded in every idle crossing, but used only after a start
       if (state == IDLE) begin
-        last_event   <= header_any;
-        start_lanes  <= header_now;
-        start_passed <= |(header_now & header_pass);
-        armed_time   <= 2'd0;
-      end else if (state == ARMED && lane_strobe) begin
-        start_passed <= start_passed || |(start_lanes & header_pass);
+        start_lanes  <= header_start;
+        start_passed <= |(header_start & header_pass);
+        armed_time   <= 2'd1;
       end
       if (start_now) begin
         state            <= ARMED;
         fresh            <= 1'b1;
         crystal_schedule <= crystal;
       end
-    end else begin
-      slot      <= slot + 4'd1;
-      slot_next <= slot + 4'd2;
-      fresh     <= 1'b0;
-      if (fresh)
-        start_agree <= &(lane_rx_match | ~start_lanes);
 
       if (state == ARMED) begin
         armed_time <= armed_time + 2'd1;
@@ -250,7 +313,9 @@ module deskew (
         release_bx  <= orbit_step(release_bx, TMUX_PERIOD);
         next_parity <= ~next_parity;
       end else begin
-        release_bx  <= orbit_add(last_event, latency_base);
+        if (state == IDLE)
+          last_event <= header_any;
+        release_bx <= orbit_add(last_event, latency_base);
       end
 
       // A start, release or skip moves the next release, so the window
@@ -264,12 +329,14 @@ module deskew (
 
   // COMPARE VALUE
   // A register rather than a multiplexer keeps the phase 1 value off the
-  // phase 0 acceptance paths. After a start, phase 1 checks the start headers.
+  // phase 0 acceptance paths. After a start, phase 0 checks the start headers.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       compare_value <= 12'd0;
     else if (phase0)
-      compare_value <= state == IDLE ? header_any : release_event;
+      compare_value <= release_event;
+    else if (state == IDLE)
+      compare_value <= header_any;
     else
       compare_value <= (release_now || skip_now) ? next_event : last_event;
   end
@@ -459,7 +526,7 @@ module deskew (
       .crc_error      (lane_crc_error[p]),
       .mismatch       (lane_mismatch[p]),
       .rx_match       (lane_rx_match[p]),
-      .outside        (frame_outside[p]),
+      .outside        (lane_outside[p]),
       .anchor         (lane_anchor[p]),
       .stray          (lane_stray[p])
     );
@@ -649,6 +716,39 @@ module deskew (
     end
   end
 
+  // FRAMES OUTSIDE WITHOUT A SCHEDULE
+  // While no bunch-clock schedule runs, a ring 0 that follows a passed header
+  // outside the start window is outside. It is counted at the ring 0, as
+  // the lanes count theirs, so a lane reports at most one frame in 26
+  // crossings. The verdict comes with the header or with a later word.
+  logic [31:0] start_outside, idle_pass, checked_now, passed_now, pass_known, idle_outside;
+
+  for (genvar p = 0; p < 32; p++) begin : g_checked
+    assign checked_now[p] = lane_word[p][16] && lane_word[p][14];
+  end
+
+  assign passed_now = checked_now & ~failed_now;
+  assign pass_known = passed_now | (~checked_now & idle_pass);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_outside <= '0;
+      idle_pass     <= '0;
+      idle_outside  <= '0;
+    end else begin
+      idle_outside <= '0;
+      if (phase0 && lane_strobe) begin
+        start_outside <= (start_outside & ~header_now) | (header_now & ~header_inside);
+        idle_pass     <= (header_now & header_pass)
+                         | (~header_now & ~ring0_now & lane_locked & pass_known);
+        idle_outside  <= ring0_now & start_outside & pass_known
+                         & {32{!sched_active && !crystal}};
+      end
+    end
+  end
+
+  assign frame_outside = lane_outside | idle_outside;
+
   // LOST REFERENCE
   // A crystal schedule is started by one reference lane, but the reference
   // moves to a lower lane when that one locks, or the lane relocks on other
@@ -657,14 +757,27 @@ module deskew (
   // schedule starts from the new reference lane. The count is cleared in the
   // crossing that changes the reference, so a ring 0 of the new reference
   // in that crossing never pairs with one of the old.
+  //
+  // A bunch-clock schedule that releases an event with no lane taken while
+  // some lane had a frame outside the window since the event before is on
+  // labels that no lane delivers, so it restarts in the same way.
   logic stray_seen;
+  logic outside_seen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stray_seen <= 1'b0;
-      desync     <= 1'b0;
+      stray_seen   <= 1'b0;
+      outside_seen <= 1'b0;
+      desync       <= 1'b0;
     end else begin
       desync <= 1'b0;
+      if (emit)
+        outside_seen <= 1'b0;
+      else if (|frame_outside)
+        outside_seen <= 1'b1;
+      if (emit && state == RUNNING && !crystal && !crystal_schedule && !(|lane_present)
+          && (outside_seen || |frame_outside))
+        desync <= 1'b1;
       if (reference != reference_last) begin
         stray_seen <= 1'b0;
       end else if (!phase0 && crystal_schedule && state == RUNNING) begin

@@ -26,6 +26,7 @@ module tb_deskew;
   int bc0_crossing, bc0_bx_setting, bc0_shift_at, bc0_stop_at;
   int first_event_crossing;
   int wrong_bx_lane, wrong_bx_frame;
+  int wrong_bx_offset;
   int lost_header_lane, lost_header_frame;
   int crc_lane, crc_frame, crc_wrong_lane, crc_wrong_frame;
   int unlock_lane, unlock_first, unlock_position, unlock_last;
@@ -211,7 +212,7 @@ module tb_deskew;
       word[13:12] = 2'd3;
       if ((lane == wrong_bx_lane && frame == wrong_bx_frame)
           || (lane == crc_wrong_lane && frame == crc_wrong_frame))
-        word[11:0] = 12'(orbit(number + 5));
+        word[11:0] = 12'(orbit(number + wrong_bx_offset));
       else
         word[11:0] = 12'(number);
     end else if (!verdict_late[lane]) begin
@@ -417,6 +418,9 @@ module tb_deskew;
   bit   exp_active;
   int   exp_ring, exp_event;
   int   outside_frames [LANES];
+  bit   idle_before;                    // no schedule in this crossing before its start
+  bit   start_outside [LANES];          // the lane's last header missed the start window
+  bit   idle_pass [LANES];              // and its CRC passed
 
   // results kept for the scenario checks
   int   emitted_bx [$];
@@ -436,6 +440,8 @@ module tb_deskew;
       header_wait[p]  = 1'b0;
       label[p]        = -1;
       pass_pending[p] = 1'b0;
+      start_outside[p] = 1'b0;
+      idle_pass[p]     = 1'b0;
     end
     ref_running    = 1'b0;
     ref_armed      = 1'b0;
@@ -492,7 +498,17 @@ module tb_deskew;
       header_wait[p]  = 1'b0;
       label[p]        = -1;
       pass_pending[p] = 1'b0;
+      idle_pass[p]    = 1'b0;
       return;
+    end
+
+    // without a schedule, a ring 0 after a passed header outside the start window
+    if (kind != 3 && word[14])
+      idle_pass[p] = !word[15];
+    if (kind == 2) begin
+      if (idle_before && !crystal_mode && start_outside[p] && idle_pass[p])
+        outside_frames[p]++;
+      idle_pass[p] = 1'b0;
     end
 
     verdict_here = word[14] && kind != 3 && header_wait[p];
@@ -582,6 +598,8 @@ module tb_deskew;
         end
         last_rx[p] = data;
         current[p] = null;
+        start_outside[p] = !start_inside(data);
+        idle_pass[p]     = word[14] && !word[15];
         if (word[14]) begin
           if (f != null) begin
             f.verdict_in   = 1'b1;
@@ -600,19 +618,30 @@ module tb_deskew;
     endcase
   endtask
 
+  // On the bunch clock a header starts the schedule only when the lane's next
+  // ring 0, two crossings later, would be 1 to 15 crossings ahead of its release.
+  function automatic bit start_inside(input int header);
+    int lead;
+    lead = lead_of(orbit(header + PERIOD), 0, int'(bx) + 2);
+    return lead >= 1 && lead <= 15;
+  endfunction
+
   // The schedule starts from the headers of the first crossing that has
-  // any, when they agree and one of them passes its CRC within three crossings.
+  // any inside the window, when they agree and one of them passes its CRC
+  // within three crossings.
   task automatic reference_start(input logic [31:0][17:0] words);
     bit found, agree, passed;
     if (ref_armed && (crossing > armed_crossing + 3 || crossing == disagree_until + 1))
       ref_armed = 1'b0;
+    idle_before = !ref_running && !ref_armed;
     if (ref_running || ref_armed)
       return;
     found  = 1'b0;
     agree  = 1'b1;
     passed = 1'b0;
     for (int p = 0; p < LANES; p++) begin
-      armed_lanes[p] = words[p][16] && words[p][13:12] == 2'd3;
+      armed_lanes[p] = words[p][16] && words[p][13:12] == 2'd3
+                       && (crystal_mode || start_inside(int'(words[p][11:0])));
       if (armed_lanes[p]) begin
         if (found && int'(words[p][11:0]) != armed_rx)
           agree = 1'b0;
@@ -872,6 +901,7 @@ module tb_deskew;
     first_event_crossing = 40;
     wrong_bx_lane        = -1;
     wrong_bx_frame       = -1;
+    wrong_bx_offset      = 5;
     lost_header_lane     = -1;
     lost_header_frame    = -1;
     crc_lane             = -1;
@@ -946,11 +976,13 @@ module tb_deskew;
       "startlate": begin
         for (int p = 0; p < 32; p++) lane_delay[p] = p == 1 ? 4 : 5;
       end
-      // lanes 0 and 1 give the first headers, and they disagree
+      // lanes 0 and 1 give the first headers, and they disagree with both
+      // inside the start window
       "disagree": begin
         for (int p = 2; p < 32; p++) lane_delay[p] = 5;
-        wrong_bx_lane  = 1;
-        wrong_bx_frame = 0;
+        wrong_bx_lane   = 1;
+        wrong_bx_frame  = 0;
+        wrong_bx_offset = -5;
       end
       // lane 0 gives the first header alone
       "startfail": begin
@@ -994,7 +1026,7 @@ module tb_deskew;
         if (scenario == "slip")
           slip_at = 400;
       end
-      "latency": latency_error = 1;
+      "latency": latency_error = -1;
       // On the crystal the labels have nothing to do with the count, which
       // runs from the reset, and a disagreeing BC0 arrives in mid-run.
       "crystal", "crystal_switch", "crystal_slip", "crystal_early", "crystal_early_mixed": begin
@@ -1101,10 +1133,18 @@ module tb_deskew;
           fail("event 1 released after a start on disagreeing headers");
         expect_clean_events(2, frames_total - 2, 0);
       end
+      // no lane is inside the window, so no schedule starts, and every
+      // frame after the first header counts outside
       "toolate": begin
-        if (emission_of(1) >= 0)
-          fail("event 1 released after its release crossing had passed");
-        expect_clean_events(2, frames_total - 2, -1);
+        for (int frame = 0; frame < frames_total; frame++)
+          if (emission_of(frame) >= 0)
+            fail($sformatf("verdicts emitted for frame %0d with every lane outside the window", frame));
+        for (int p = 0; p < LANES; p++) begin
+          read_window_count(p, value);
+          if (value != outside_frames[p] || value < frames_total - 2)
+            fail($sformatf("window count of lane %0d is %0d, expected %0d of %0d frames",
+                           p, value, outside_frames[p], frames_total));
+        end
       end
       "startfail", "startlost": begin
         if (emission_of(1) >= 0)
@@ -1266,7 +1306,7 @@ module tb_deskew;
       end
       if (released_towers < 1000 && scenario != "toolate")
         fail($sformatf("only %0d towers released", released_towers));
-      if (wrapped_events < 1 || wrapped_releases < 1)
+      if ((wrapped_events < 1 || wrapped_releases < 1) && scenario != "toolate")
         fail("no event crossed the orbit wrap");
     end
   endtask

@@ -18,6 +18,9 @@ class lane_model;
   int          flip_frame, flip_word, flip_bit;
   int          flip_every;            // flip a bit in every such frame from flip_frame on
   int          fake_frame;            // a tower changed with a matching CRC
+  bit          crc_flip_armed;        // flip the next CRC bit crc_flip_bit sampled
+  int          crc_flip_bit;
+  bit          outside_eye[int];      // frames with a sample taken outside the eye
 
   // DELAYF
   int          tap;
@@ -42,6 +45,8 @@ class lane_model;
     flip_frame     = -1;
     flip_every     = 0;
     fake_frame     = -1;
+    crc_flip_armed = 0;
+    crc_flip_bit   = 0;
     tap            = 0;
     dir_latched    = 0;
     move_prev      = 0;
@@ -111,10 +116,23 @@ class lane_model;
     if (position < 0.0) return noise_bit;
     index    = longint'($floor(position));
     fraction = position - real'(index);
-    if (fraction < 0.5 - eye / ui / 2.0 || fraction > 0.5 + eye / ui / 2.0) return noise_bit;
+    if (fraction < 0.5 - eye / ui / 2.0 || fraction > 0.5 + eye / ui / 2.0) begin
+      outside_eye[int'(index / 312)] = 1;
+      return noise_bit;
+    end
     word_index = int'(index / 12);
     bit_index  = 11 - int'(index % 12);
     while (word_index >= words.size()) add_frame();
+    // The frame is already built, so its CRC word is changed in place.
+    if (crc_flip_armed && word_index % 26 == 25 && bit_index == crc_flip_bit) begin
+      crc_flip_armed = 0;
+      flip_frame = word_index / 26;
+      flip_word  = 25;
+      flip_bit   = bit_index;
+      word = words[word_index];
+      word[bit_index] = !word[bit_index];
+      words[word_index] = word;
+    end
     if (bit_index == 0 && !last_bit_time.exists(word_index))
       last_bit_time[word_index] = t0 + real'(index) * ui + tap * 25.0;
     word = words[word_index];
@@ -425,6 +443,7 @@ module link_side_tb;
 
   `include "link_tests.svh"
   `include "early_tests.svh"
+  `include "scan_tests.svh"
 
   initial begin
     for (int l = 0; l < 16; l++) lane[l] = new(l);

@@ -336,6 +336,9 @@ task automatic run_test(string name);
     // the early bit of ring 0 at every bit offset
     "early": early_test();
 
+    // a bit error in the frame of the first eye-scan point after a relock
+    "scan_biterror": scan_biterror_test();
+
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -1,0 +1,220 @@
+// BIT ERROR DURING THE EYE SCAN
+
+localparam int SCAN_LANE = 6;
+
+// encoding of the controller's lane_state_t and move_t
+localparam int STATE_SCAN_DOWN = 2;
+localparam int STATE_SCAN_UP   = 3;
+localparam int STATE_CONFIRM   = 4;
+localparam int MOVE_NONE       = 0;
+
+// The modelled jitter (40 ps peak) blurs an eye edge over 3.2 taps, less
+// than the scan step of 4 taps, so at most one point per edge can go either
+// way, and that moves the middle of the run by half a step.
+localparam int SCAN_TOLERANCE = 2;
+
+bit  scan_watch = 1'b0;                 // from the second relock to the end of the window
+bit  scan_first_point = 1'b0;           // controller state of the lane: first point of the scan
+int  scan_first_frame, scan_first_centre;
+int  scan_lock_centre;
+int  scan_unexpected, scan_moves, scan_rate_reports;
+int  scan_rate_min, scan_rate_max;
+
+function automatic void scan_clear();
+  scan_first_frame  = -1;
+  scan_first_centre = -1;
+  scan_lock_centre  = -1;
+endfunction
+
+// distance of a tap from the nearer edge of the modelled eye, ps, positive inside
+function automatic real eye_margin(int l, int tap);
+  real position, fraction, offset;
+  position = (previous_edge - tap * 25.0 - lane[l].t0) / lane[l].ui;
+  fraction = position - $floor(position);
+  offset   = fraction > 0.5 ? fraction - 0.5 : 0.5 - fraction;
+  return lane[l].eye / 2.0 - offset * lane[l].ui;
+endfunction
+
+function automatic string open_taps(int l);
+  string text = "";
+  for (int tap = 0; tap < 128; tap++)
+    if (eye_margin(l, tap) > lane[l].jitter && (tap == 0 || eye_margin(l, tap - 1) <= lane[l].jitter))
+      text = {text, text == "" ? "" : ", ", $sformatf("%0d", tap)};
+    else if (eye_margin(l, tap) > lane[l].jitter && (tap == 127 || eye_margin(l, tap + 1) <= lane[l].jitter))
+      text = {text, $sformatf(" to %0d", tap)};
+  return text;
+endfunction
+
+// A report is served within 26 cycles of its frame end, and a failing frame
+// can carry a wrong crossing number, so the frame is taken from the time.
+function automatic int frame_of_report(int l);
+  return int'($floor(($realtime - lane[l].tap * 25.0 - lane[l].t0) / lane[l].ui / 312.0)) - 1;
+endfunction
+
+// CONTROLLER STATE OF THE LANE
+always @(posedge clk)
+  if (dut.u_control.write7 && dut.u_control.lane7 == SCAN_LANE)
+    scan_first_point <= dut.u_control.written.state == STATE_SCAN_DOWN &&
+                        $signed(dut.u_control.written.offset) == -dut.u_control.SCAN_STEP &&
+                        dut.u_control.written.pending == MOVE_NONE;
+
+// The last bit of a frame is sampled at the next rising edge, and its report
+// takes the scan flag of the lane two cycles after that, so one more settle
+// tick can still set it. Flag and tick are read here, half a cycle ahead, and
+// the flip is armed only for a frame that will be reported as a scan point.
+function automatic bit scan_point_counts();
+  if (dut.g_lane[SCAN_LANE].u_receiver.scan_settled) return 1'b1;
+  return !dut.g_lane[SCAN_LANE].u_receiver.settling &&
+         dut.g_lane[SCAN_LANE].u_receiver.settle == dut.g_lane[SCAN_LANE].u_receiver.SCAN_COUNT &&
+         dut.settle_count != 2'd0;
+endfunction
+
+always @(negedge clk)
+  if (lane[SCAN_LANE] != null)
+    lane[SCAN_LANE].crc_flip_armed = scan_watch && lane[SCAN_LANE].flip_frame < 0 &&
+                                     scan_first_point && scan_point_counts();
+
+// REPORTS OF THE LANE
+always @(posedge clk)
+  if (dut.u_control.serve1 && dut.u_control.lane1 == SCAN_LANE) begin
+    int  state, frame, tap, rate;
+    bit  scanning;
+    state    = int'(dut.u_control.st1.state);
+    frame    = frame_of_report(SCAN_LANE);
+    tap      = int'(dut.u_control.st1.centre) + int'($signed(dut.u_control.st1.offset));
+    rate     = int'($signed(dut.u_control.st1.rate));
+    scanning = (state == STATE_SCAN_DOWN || state == STATE_SCAN_UP) &&
+               dut.u_control.st1.pending == MOVE_NONE && !dut.u_control.rep1.exempt;
+
+    if (scanning && state == STATE_SCAN_DOWN && scan_first_frame < 0 && dut.u_control.rep1.settled_scan &&
+        $signed(dut.u_control.st1.offset) == -dut.u_control.SCAN_STEP) begin
+      scan_first_frame  = frame;
+      scan_first_centre = int'(dut.u_control.st1.centre);
+      $display("%t lane %0d first scan point at tap %0d served by frame %0d, CRC %s", $time, SCAN_LANE,
+               tap, frame, dut.u_control.rep1.pass ? "passed" : "failed");
+    end
+
+    if (state == STATE_CONFIRM && dut.u_control.rep1.locked) begin
+      scan_lock_centre = int'(dut.u_control.st1.centre);
+      $display("%t lane %0d locked at tap %0d", $time, SCAN_LANE, scan_lock_centre);
+    end
+
+    if (dut.u_control.rep1.pass && lane[SCAN_LANE].frame_of_crossing.exists(int'(dut.u_control.rep1.crossing)) &&
+        lane[SCAN_LANE].frame_of_crossing[int'(dut.u_control.rep1.crossing)] != frame)
+      fail($sformatf("lane %0d report of frame %0d taken for frame %0d", SCAN_LANE,
+                     lane[SCAN_LANE].frame_of_crossing[int'(dut.u_control.rep1.crossing)], frame));
+
+    if (scan_watch && lane[SCAN_LANE].flip_frame >= 0) begin
+      scan_rate_reports++;
+      if (rate < scan_rate_min) scan_rate_min = rate;
+      if (rate > scan_rate_max) scan_rate_max = rate;
+
+      // Before the lock a frame may fail where the tap left the eye (the
+      // edge points of the scan and the move back from them). From the lock
+      // on no frame may fail.
+      if (!dut.u_control.rep1.pass && frame != lane[SCAN_LANE].flip_frame &&
+          (dut.u_control.rep1.locked || !lane[SCAN_LANE].outside_eye.exists(frame))) begin
+        scan_unexpected++;
+        if (scan_unexpected <= 5)
+          $display("%t lane %0d frame %0d failed its CRC in state %0d, centre %0d", $time, SCAN_LANE,
+                   frame, state, int'(dut.u_control.st1.centre));
+      end
+    end
+  end
+
+// MOVES BY ONE UNIT INTERVAL
+always @(posedge clk)
+  if (scan_watch && lane[SCAN_LANE].flip_frame >= 0 && dut.command_write[SCAN_LANE] &&
+      dut.command_action >= 2'd2) begin
+    scan_moves++;
+    if (scan_moves <= 5)
+      $display("%t lane %0d %s commanded, centre %0d", $time, SCAN_LANE,
+               dut.command_action == 2'd2 ? "LOADN move" : "sweep", int'(dut.u_control.st7.centre));
+  end
+
+task automatic scan_relock(int l);
+  lane[l].cut_start = $realtime;
+  lane[l].cut_end   = $realtime + 30.0 * 26.0 * CROSSING;
+  wait_crossings(30 * 26);
+  if (locked(l)) fail($sformatf("lane %0d kept its lock through a cut line", l));
+  scan_clear();
+endtask
+
+// A bit error in the CRC word of the frame that serves the first point of the
+// scan after a relock must not shift the lock, bend the rate or start a move.
+task automatic scan_biterror_test();
+  int t, reference_centre, reference_scan, crc_count, loss_count;
+
+  for (int l = 0; l < 16; l++) place(l, l % 12, 0.15 * (l % 5));
+  // eye from below tap 0 up to tap 31, between the scan points 29 and 33
+  place(SCAN_LANE, 6, 0.278);
+  scan_clear();
+  start_gearing();
+  require_all_locked(4000);
+  wait_crossings(26);
+  $display("lane %0d first lock at tap %0d, eye open at taps %0s", SCAN_LANE, scan_lock_centre,
+           open_taps(SCAN_LANE));
+  wait_crossings(200);
+
+  // RELOCK WITHOUT ERROR
+  scan_relock(SCAN_LANE);
+  wait_locked(SCAN_LANE, 4000, t);
+  if (!locked(SCAN_LANE)) begin
+    fail($sformatf("lane %0d did not relock", SCAN_LANE));
+    return;
+  end
+  wait_crossings(26);
+  reference_centre = scan_lock_centre;
+  reference_scan   = scan_first_centre;
+  $display("lane %0d relocked without error at tap %0d, scan from tap %0d", SCAN_LANE, reference_centre,
+           reference_scan);
+  wait_crossings(200);
+
+  // RELOCK WITH A BIT ERROR AT THE FIRST SCAN POINT
+  scan_relock(SCAN_LANE);
+  clear_rx();
+  scan_unexpected   = 0;
+  scan_moves        = 0;
+  scan_rate_reports = 0;
+  scan_rate_min     = 0;
+  scan_rate_max     = 0;
+  lane[SCAN_LANE].crc_flip_bit = 0;     // the last bit of the frame
+  scan_watch = 1'b1;
+  wait_locked(SCAN_LANE, 4000, t);
+  if (lane[SCAN_LANE].flip_frame < 0) begin
+    fail($sformatf("lane %0d never reached the first scan point", SCAN_LANE));
+    return;
+  end
+  crc_count  = counter(SCAN_LANE, 0);
+  loss_count = counter(SCAN_LANE, 2);
+  while (lane[SCAN_LANE].frames <= lane[SCAN_LANE].flip_frame + 601) wait_crossings(26);
+  scan_watch = 1'b0;
+
+  report_lanes();
+  $display("lane %0d relocked with the error at tap %0d, scan from tap %0d, rate %0d to %0d in %0d reports",
+           SCAN_LANE, scan_lock_centre, scan_first_centre, scan_rate_min, scan_rate_max, scan_rate_reports);
+  if (scan_first_frame != lane[SCAN_LANE].flip_frame)
+    fail($sformatf("the flipped frame %0d did not serve the first scan point (frame %0d did)",
+                   lane[SCAN_LANE].flip_frame, scan_first_frame));
+  if (scan_first_centre != reference_scan)
+    fail($sformatf("the scan started from tap %0d, not from tap %0d as without the error",
+                   scan_first_centre, reference_scan));
+  if (scan_lock_centre < 0 || scan_lock_centre - reference_centre > SCAN_TOLERANCE ||
+      reference_centre - scan_lock_centre > SCAN_TOLERANCE)
+    fail($sformatf("lane %0d locked at tap %0d after the bit error, against tap %0d without it (within %0d)",
+                   SCAN_LANE, scan_lock_centre, reference_centre, SCAN_TOLERANCE));
+  if (scan_rate_min != 0 || scan_rate_max != 0)
+    fail($sformatf("lane %0d learned a drift rate of %0d to %0d on a static channel", SCAN_LANE,
+                   scan_rate_min, scan_rate_max));
+  if (scan_moves != 0)
+    fail($sformatf("lane %0d: %0d commands to move by one unit interval", SCAN_LANE, scan_moves));
+  if (scan_unexpected != 0)
+    fail($sformatf("lane %0d: %0d frames other than the flipped one failed their CRC", SCAN_LANE,
+                   scan_unexpected));
+  if (!locked(SCAN_LANE) || counter(SCAN_LANE, 2) != loss_count)
+    fail($sformatf("lane %0d lost its lock after the relock", SCAN_LANE));
+  if (counter(SCAN_LANE, 0) != crc_count)
+    fail($sformatf("lane %0d counted %0d CRC errors after the relock", SCAN_LANE,
+                   counter(SCAN_LANE, 0) - crc_count));
+  for (int l = 0; l < 16; l++) require_clean(l);
+endtask
