@@ -336,6 +336,49 @@ earlier when negative, and has no other effect. ``untimed_lanes MASK`` leaves
 the lanes of the mask out of every event's first and last bit, as the late
 lane is, for lanes that the deskew window must drop.
 
+``label_offset L:crossings`` adds that many crossings, modulo the orbit, to
+the crossing number of every frame of lane ``L`` and takes the CRC-12 over
+the new word, keeping any CRC error of the set. The lane keeps its timing, so
+its labels place its frames outside the deskew window. It is handled as the
+late lane: its bits time no event, and the window count check above runs for
+it.
+
+``first_lane L:frames`` lets lane ``L`` send alone while the other lines are
+idle. Once BC0 has numbered the counter, the host polls ``LANE_STATUS`` of
+lane ``L`` every microsecond until bits 0 and 7 are set, and reads
+``PROC_STATUS`` in the same request. Its bit 0 must be clear when ``L`` is the
+late lane and set otherwise. The other lanes start ``frames`` frames after the
+frame in progress, each with a fresh channel. Two frames after the last lane
+has locked, the host reads ``LANE_STATUS`` of every lane and ``PROC_STATUS``,
+and all must show lock and a running schedule. The window counters are
+cleared only after this read, so a late lane that sent first must count
+every frame from the clear to the tail.
+
+``grid_shift E:crossings`` puts that many idle words (zeros) on every lane
+before the frame of event ``E``. From there on the senders' train is that
+many crossings later and carries the crossing numbers of its new place, so
+each frame arrives where its label puts it, inside the window. The testbench
+moves the crossing numbers of those events in the case set, together with
+word 8 and the CRC of their expected output frames. A receiver finds its
+frame boundary from the CRC alone and the format has no idle word, so every
+lane fails its frames at the old position, loses lock after three to six of
+them and locks again on the moved train. No lane can stay locked across such
+a move, and the scenario tests the restart rule from the first lane that is
+locked on the moved train.
+
+With ``k`` the last frame before that lane's lock, frame ``k + 1`` is outside
+the window of the old schedule, and the release after it has no lane taken
+and restarts deskew, sorter and output framer. The header of frame ``k + 1``
+starts the new schedule, or the header of frame ``k + 2`` when the restart
+ends after the first one. Events of the moved train up to frame ``k + 2`` may
+therefore be absent, and every later one must come out, flagged while other
+lanes are still relocking. The first event frame found in its slot, moved by
+the given crossings, moves the output grid. Until then output frames may
+leave the old grid, where they must carry flag bits 0 and 4, and slots may
+stay empty. The run fails when no event comes out on the moved grid, and
+``shift_exact N`` (1 unless given) events after the move must equal the
+model. The latency must stay that of the first event.
+
 After the configuration the testbench reports every change of the deskew's
 reference lane (``REFERENCE``), every bunch-clock measurement stored with its
 lane (``MEASURED``, with the stored lead) and every restart of the pipeline for a lost
@@ -581,6 +624,21 @@ crystal_stray_restart   showers_pileup, 260 events            as crystal_lost_in
 window_errors           showers_pileup, 40 events, lane 20    lane 20 late by 9.6 crossings: missing in
                         missing                               every event, WINDOW_ERRORS counts each of
                                                               its frames and no other lane's
+misnumbered_first_lane  showers_pileup, 40 events, lane 20    lane 20 numbered 20 crossings ahead and
+                        missing                               sending alone, CLOCK_CONTROL 0: no schedule
+                                                              until the others start 5 frames after its
+                                                              lock, then lane 20 missing in every event,
+                                                              WINDOW_ERRORS counts each of its frames and
+                                                              no other lane's
+misnumbered_lane_reset  showers_pileup, 80 events, lane 20    lane 20 numbered 20 crossings ahead and a
+                        missing                               crossing before the others, lane 0 sending
+                                                              alone first, processing reset of 0.5 us at
+                                                              event 30: lane 20 missing before and after
+train_phase_jump        showers_pileup, 180 events            every sender's train 13 crossings later
+                                                              from event 20 with its own crossing
+                                                              numbers, lanes relock: at most two events
+                                                              lost after the first relock, the grid
+                                                              moves, 30 events equal to the model
 manual_clock_stop_N     showers_pileup, 80 events             automatic switch-over off, bunch clock
                                                               frozen 3, 9, 15 or 21 ns into its period
                                                               (N = 1 to 4): no assertion, events out

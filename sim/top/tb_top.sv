@@ -321,6 +321,23 @@ module tb_top;
   int    require_moves;                  // moves of one crossing the events must meet
   bit    bad_move_drop;
   bit    bad_crystal_band;
+  int    label_lane;                     // +label_offset=L:crossings, one lane's crossing numbers moved
+  int    label_offset;
+  int    window_lane;                    // the late or relabelled lane, whose frames all miss the window
+  int    first_lane;                     // +first_lane=L:frames, one lane sends alone at first
+  int    first_lane_frames;
+  int    grid_shift_event;               // +grid_shift=E:crossings, the senders' train moves at event E
+  int    grid_shift_crossings;
+  int    shift_exact;                    // events after the move that must equal the model
+
+  // Splits a setting of the form first:second
+  function automatic void split_setting(input string text, output int first, output real second);
+    int colon;
+    colon = 0;
+    while (colon < text.len() && text[colon] != ":") colon++;
+    first = text.substr(0, colon - 1).atoi();
+    second = colon < text.len() ? text.substr(colon + 1, text.len() - 1).atoreal() : 0.0;
+  endfunction
 
   initial begin
     max_messages = 30;
@@ -379,28 +396,35 @@ module tb_top;
     bad_crystal_band = $test$plusargs("bad_crystal_band");
     late_lane = -1;
     late_crossings = 0.0;
-    begin
-      string text;
-      int    colon;
-      if ($value$plusargs("late_lane=%s", text)) begin
-        colon = 0;
-        while (colon < text.len() && text[colon] != ":") colon++;
-        late_lane = text.substr(0, colon - 1).atoi();
-        if (colon < text.len()) late_crossings = text.substr(colon + 1, text.len() - 1).atoreal();
-      end
-    end
     skewed_lane = -1;
     skewed_crossings = 0.0;
+    label_lane = -1;
+    label_offset = 0;
+    first_lane = -1;
+    first_lane_frames = 0;
+    grid_shift_event = -1;
+    grid_shift_crossings = 0;
     begin
       string text;
-      int    colon;
-      if ($value$plusargs("lane_skew=%s", text)) begin
-        colon = 0;
-        while (colon < text.len() && text[colon] != ":") colon++;
-        skewed_lane = text.substr(0, colon - 1).atoi();
-        if (colon < text.len()) skewed_crossings = text.substr(colon + 1, text.len() - 1).atoreal();
+      real   value;
+      if ($value$plusargs("late_lane=%s", text)) split_setting(text, late_lane, late_crossings);
+      if ($value$plusargs("lane_skew=%s", text)) split_setting(text, skewed_lane, skewed_crossings);
+      if ($value$plusargs("label_offset=%s", text)) begin
+        split_setting(text, label_lane, value);
+        label_offset = int'(value);
+      end
+      if ($value$plusargs("first_lane=%s", text)) begin
+        split_setting(text, first_lane, value);
+        first_lane_frames = int'(value);
+      end
+      if ($value$plusargs("grid_shift=%s", text)) begin
+        split_setting(text, grid_shift_event, value);
+        grid_shift_crossings = int'(value);
       end
     end
+    window_lane = late_lane >= 0 ? late_lane : label_lane;
+    first_lane_done = first_lane < 0;
+    if (!$value$plusargs("shift_exact=%d", shift_exact)) shift_exact = 1;
     if (!$value$plusargs("untimed_lanes=%h", untimed_lanes)) untimed_lanes = '0;
     if (!$value$plusargs("require_reference_changes=%d", require_reference_changes)) require_reference_changes = 0;
     if (!$value$plusargs("max_restarts=%d", max_restarts)) max_restarts = -1;
@@ -502,6 +526,45 @@ module tb_top;
     ok = 1'b1;
   endtask
 
+  // MOVED TRAIN
+  // With +grid_shift=E:C every sender puts C idle words (zeros) before the
+  // frame of event E, so from there on its frames come C crossings later and
+  // carry the crossing numbers of their new place. The set is written for
+  // one train, so the crossing numbers of those events, word 8 of their
+  // output frames and the frames' CRCs are moved here.
+  function automatic int moved_by(longint frame);
+    if (grid_shift_event < 0 || frame < longint'(warmup_frames + grid_shift_event)) return 0;
+    return grid_shift_crossings;
+  endfunction
+
+  function automatic int orbit_sum(int crossing, int added);
+    int value;
+    value = (crossing + added) % ORBIT;
+    return value < 0 ? value + ORBIT : value;
+  endfunction
+
+  real grid_shift_time = -1.0;           // first idle word at the pins
+  bit  grid_moved = 1'b0;                // the output grid has followed the move
+  int  moved_first_event = -1;           // first event found on the moved grid
+  int  moved_exact = 0;                  // events after the move equal to the model
+
+  function automatic void move_set_labels();
+    for (int event_index = grid_shift_event; event_index < events; event_index++) begin
+      int          base;
+      logic [11:0] crc;
+      base = event_index * EXPECT_RECORD;
+      event_crossing[event_index] = orbit_sum(event_crossing[event_index], grid_shift_crossings);
+      expect_value[base] = event_crossing[event_index];
+      for (int pair = 0; pair < pair_total; pair++) begin
+        expect_value[base + 17 + 26 * pair + 8] = event_crossing[event_index];
+        crc = 12'hFFF;
+        for (int word = 0; word < word_count - 1; word++)
+          crc = crc_table[crc ^ 12'(expect_value[base + 17 + 26 * pair + word])];
+        expect_value[base + 17 + 26 * pair + 25] = {20'd0, crc};
+      end
+    end
+  endfunction
+
   // LANE TIMING
   // Lane p sends the frame of crossing N from local crossing N + D_p. The
   // whole crossings of D_p come from the side skew, the rest from the spread
@@ -551,7 +614,8 @@ module tb_top;
   endfunction
 
   function automatic real nominal_bit_time(int lane, longint global_bit);
-    return crossing_time(FIRST_FRAME_CROSSING) + lane_offset[lane] + real'(global_bit) * UI;
+    return crossing_time(FIRST_FRAME_CROSSING) + lane_offset[lane] + real'(global_bit) * UI +
+           real'(moved_by(global_bit / FRAME_BITS)) * CROSSING;
   endfunction
 
   // EVENT TIMING
@@ -2504,12 +2568,92 @@ module tb_top;
                dut.u_proc_core.u_deskew.pair_lead);
 `endif
 
+  // FIRST LANE
+  // With +first_lane=L:frames only lane L sends at first and the other lines
+  // are idle. Once BC0 has numbered the counter the host waits for lane L to
+  // report lock (bits 0 and 7 of LANE_STATUS) and reads PROC_STATUS in the
+  // same request. A schedule may run then only when lane L is not the late
+  // or relabelled lane. The other lanes start that many frames after the
+  // frame in progress, and once all lanes are locked each LANE_STATUS must
+  // show lock and PROC_STATUS a running schedule.
+  int  others_start = -1;                // frame with which the other lanes start
+  bit  others_started = 1'b0;
+  real others_locked = -1.0;
+  bit  first_lane_done;
+
+  initial begin : first_lane_start
+    bit          done;
+    bit          locked;
+    bit          running;
+    logic [31:0] status;
+    logic [31:0] proc_status;
+    logic [31:0] lane_base;
+    int          unlocked;
+    wait (bc0_planned);
+    if (first_lane >= 0) begin
+      wait (counter_offset >= 0.0);
+      lane_base = (first_lane < 16 ? 32'h0002_0000 : 32'h0003_0000) + 32'(16 * (first_lane % 16));
+      locked = 1'b0;
+      for (int attempt = 0; attempt < 200 && !locked; attempt++) begin
+        if (attempt > 0) #1000000;
+        host_claim();
+        host.clear_operations(0);
+        host.add_read(0, lane_base);
+        host.add_read(0, PROC_BASE + 5);
+        host_execute_until_done("LANE_STATUS of the first lane", 3, done);
+        status = host.result_data[0][0];
+        proc_status = host.result_data[0][1];
+        host_release();
+        locked = done && status[0] && status[7];
+      end
+      if (!locked) begin
+        fail($sformatf("lane %0d does not report lock 200 us after the first BC0, LANE_STATUS %02h", first_lane,
+                       status[7:0]));
+      end else begin
+        others_start = int'($floor(($realtime - crossing_time(FIRST_FRAME_CROSSING)) / (26.0 * CROSSING))) + 1 +
+                       first_lane_frames;
+        $display("FIRST %0.3f us: lane %0d reports LANE_STATUS %02h, PROC_STATUS %08h, the other lanes start with frame %0d",
+                 $realtime / 1.0e6, first_lane, status[7:0], proc_status, others_start);
+        running = first_lane != window_lane;
+        if (proc_status[0] != running)
+          fail($sformatf("PROC_STATUS %08h while only lane %0d sends, %s", proc_status, first_lane,
+                         running ? "the schedule must run" : "which lies outside the deskew window, so no schedule may run"));
+        if (others_start + 100 > warmup_frames)
+          fail($sformatf("the other lanes start with frame %0d, less than 100 frames before the first event", others_start));
+
+        wait (others_started && all_locked);
+        others_locked = $realtime;
+        #(2.0 * 26.0 * CROSSING);
+        host_claim();
+        unlocked = 0;
+        for (int side = 0; side < 2; side++) begin
+          host.clear_operations(0);
+          for (int lane = 0; lane < 16; lane++)
+            host.add_read(0, (side == 0 ? 32'h0002_0000 : 32'h0003_0000) + 32'(16 * lane));
+          host.add_read(0, PROC_BASE + 5);
+          host_execute_until_done("LANE_STATUS", 3, done);
+          for (int lane = 0; lane < 16; lane++)
+            if (!host.result_data[0][lane][0]) unlocked++;
+          proc_status = host.result_data[0][16];
+        end
+        host_release();
+        $display("FIRST %0.3f us: every lane locked since %0.3f us, %0d report no lock, PROC_STATUS %08h",
+                 $realtime / 1.0e6, others_locked / 1.0e6, unlocked, proc_status);
+        if (unlocked != 0) fail($sformatf("%0d lanes do not report lock in LANE_STATUS", unlocked));
+        if (!proc_status[0])
+          fail($sformatf("no schedule runs with every lane locked, PROC_STATUS %08h", proc_status));
+      end
+      first_lane_done = 1'b1;
+    end
+  end
+
   // WINDOW COUNTER
-  // With +late_lane the late lane's frames all miss the deskew window. A
-  // counter clear takes effect over a scan of 64 side cycles, and a count
-  // may wait as long for its entry, so the host clears the counters of both
-  // sides while the late lane is shown as missing for five frames at the
-  // deskew input, as present_missing does for one. From the first tail frame
+  // With +late_lane or +label_offset every frame of one lane misses the
+  // deskew window, and that lane is called the late lane here. A counter
+  // clear takes effect over a scan of 64 side cycles, and a count may wait
+  // as long for its entry, so the host clears the counters of both sides
+  // while the late lane is shown as missing for five frames at the deskew
+  // input, as present_missing does for one. From the first tail frame
   // on the lane is shown unlocked for good, so that the count stands still,
   // and every lane's WINDOW_ERRORS is then read. The late lane must have
   // counted every frame between the two, the other lanes none. A frame is
@@ -2525,7 +2669,7 @@ module tb_top;
   endfunction
 
   function automatic real verdict_end(int frame);
-    return bit_time(late_lane, longint'(frame) * FRAME_BITS + 12) + (T_IN + 1.0) * CROSSING;
+    return bit_time(window_lane, longint'(frame) * FRAME_BITS + 12) + (T_IN + 1.0) * CROSSING;
   endfunction
 
   // A relock interrupts the count. A frame of the late lane counts for
@@ -2549,6 +2693,13 @@ module tb_top;
       bit  locked;
       first = verdict_start(frame);
       last = bit_time(lane, longint'(frame) * FRAME_BITS + 12) + (T_IN + 1.0) * CROSSING;
+      // a relabelled lane is judged when its ring 0 comes, before the deadline
+      if (last < first) begin
+        real earlier;
+        earlier = last;
+        last = first;
+        first = earlier;
+      end
       clear = fault_time < 0.0 || window_clear_of(fault_time, fault_time + 26.0 * CROSSING, first, last);
       for (int index = 0; index < proc_reset_start.size(); index++)
         if (!window_clear_of(proc_reset_start[index], proc_reset_end[index], first, last)) clear = 1'b0;
@@ -2558,7 +2709,7 @@ module tb_top;
       locked = 1'b1;
       for (int index = 0; index < unlocked_start[lane].size(); index++)
         if (unlocked_start[lane][index] <= first && unlocked_end[lane][index] >= last) locked = 1'b0;
-      if (lane == late_lane) begin
+      if (lane == window_lane) begin
         if (clear) low++;
         if (locked) high++;
       end else if (!clear && locked) begin
@@ -2585,12 +2736,16 @@ module tb_top;
     logic [31:0] side_base;
     logic [31:0] other_base;
     wait (bc0_planned);
-    if (late_lane >= 0) begin
+    if (window_lane >= 0) begin
       // Until the first BC0 no frame can lie in the window, so every lane
-      // counts, and the counters are cleared once it has come.
+      // counts, and the counters are cleared once it has come. Behind a
+      // first lane they are cleared once every lane is locked and the host
+      // has read their status.
       wait (counter_offset >= 0.0);
-      side_base = late_lane < 16 ? 32'h0002_0000 : 32'h0003_0000;
-      other_base = late_lane < 16 ? 32'h0003_0000 : 32'h0002_0000;
+      if (first_lane >= 0)
+        while (!first_lane_done && $realtime < crossing_time(first_event_crossing)) #(26.0 * CROSSING);
+      side_base = window_lane < 16 ? 32'h0002_0000 : 32'h0003_0000;
+      other_base = window_lane < 16 ? 32'h0003_0000 : 32'h0002_0000;
       lead = 1.2e6;
       counted_from = -1;
       for (int attempt = 0; attempt < 4 && counted_from < 0; attempt++) begin
@@ -2598,14 +2753,14 @@ module tb_top;
         if (frame + WINDOW_HOLD >= warmup_frames) break;
         fork
           automatic int held = frame;
-          hold_missing(late_lane, held, WINDOW_HOLD);
+          hold_missing(window_lane, held, WINDOW_HOLD);
         join_none
         wait_until(crossing_time(FIRST_FRAME_CROSSING + 26 * frame) + real'(13 * WINDOW_HOLD) * CROSSING - lead);
         started = $realtime;
         landed = -1.0;
         fork
           begin
-            if (late_lane < 16) @(posedge dut.counter_clear_l);
+            if (window_lane < 16) @(posedge dut.counter_clear_l);
             else @(posedge dut.counter_clear_r);
             landed = $realtime;
           end
@@ -2622,7 +2777,7 @@ module tb_top;
           counted_from = frame + WINDOW_HOLD;
         $display("WINDOW %0.3f us: counters cleared %0.3f us after the request, %0.1f crossings into frame %0d, %s",
                  $realtime / 1.0e6, lead / 1.0e6, (landed - crossing_time(FIRST_FRAME_CROSSING + 26 * frame)) / CROSSING,
-                 frame, counted_from >= 0 ? $sformatf("lane %0d shown missing in frames %0d to %0d", late_lane, frame,
+                 frame, counted_from >= 0 ? $sformatf("lane %0d shown missing in frames %0d to %0d", window_lane, frame,
                                                       frame + WINDOW_HOLD - 1) : "outside the frames shown missing");
         wait_until(crossing_time(FIRST_FRAME_CROSSING + 26 * (frame + WINDOW_HOLD + 1)));
       end
@@ -2631,10 +2786,10 @@ module tb_top;
         window_read_done = 1'b1;
       end else begin
         tail_frame = warmup_frames + events;
-        wait_until(bit_time(late_lane, longint'(tail_frame) * FRAME_BITS + 12));
-        freeze_lane(late_lane);
+        wait_until(bit_time(window_lane, longint'(tail_frame) * FRAME_BITS + 12));
+        freeze_lane(window_lane);
         #(3.0 * 26.0 * CROSSING + CLEAR_SPAN);
-        window_bounds(late_lane, counted_from, tail_frame, expected_count, possible_count);
+        window_bounds(window_lane, counted_from, tail_frame, expected_count, possible_count);
         // bad input for the window counter check: one frame more expected than can have counted
         if (bad_window_count) begin
           expected_count = possible_count + 1;
@@ -2649,7 +2804,7 @@ module tb_top;
           for (int lane = 0; lane < 16; lane++) begin
             int low;
             int high;
-            if (16 * side + lane == late_lane) begin
+            if (16 * side + lane == window_lane) begin
               low = expected_count;
               high = possible_count;
             end else begin
@@ -2661,9 +2816,9 @@ module tb_top;
             else if (done && (host.result_data[0][lane] < 32'(low) || host.result_data[0][lane] > 32'(high)))
               fail($sformatf("lane %0d counted %0d frames outside the deskew window, %0d to %0d were",
                              16 * side + lane, host.result_data[0][lane], low, high));
-            if (16 * side + lane == late_lane)
+            if (16 * side + lane == window_lane)
               $display("WINDOW lane %0d counted %0d frames outside the deskew window, %0d to %0d of the frames from %0d to %0d were",
-                       late_lane, host.result_data[0][lane], expected_count, possible_count, counted_from,
+                       window_lane, host.result_data[0][lane], expected_count, possible_count, counted_from,
                        tail_frame - 1);
           end
         end
@@ -3219,11 +3374,27 @@ module tb_top;
     end
   endfunction
 
+  // Adds to the crossing number in word 24 of a lane's frame and keeps the
+  // CRC, or the CRC error that the set gave the frame.
+  function automatic void relabel(int lane, int added);
+    logic [11:0] crc_old;
+    logic [11:0] crc_new;
+    crc_old = 12'hFFF;
+    for (int word = 0; word < word_count - 1; word++) crc_old = crc_table[crc_old ^ 12'(lane_word[lane][word])];
+    if (lane_word[lane][24] < ORBIT) lane_word[lane][24] = orbit_sum(int'(lane_word[lane][24]), added);
+    else lane_word[lane][24] = 32'(12'(int'(lane_word[lane][24]) + added));
+    crc_new = 12'hFFF;
+    for (int word = 0; word < word_count - 1; word++) crc_new = crc_table[crc_new ^ 12'(lane_word[lane][word])];
+    lane_word[lane][25] ^= 32'(crc_old ^ crc_new);
+  endfunction
+
   task automatic read_event_frames(input int event_index, output bit ok);
     int unsigned value;
+    int          moved;
     ok = 1'b0;
+    moved = moved_by(longint'(warmup_frames + event_index));
     if (!read_hex(lanes_fd, "lanes.hex", value)) return;
-    if (int'(value) != event_crossing[event_index]) begin
+    if (orbit_sum(int'(value), moved) != event_crossing[event_index]) begin
       fail($sformatf("lanes.hex event %0d has crossing %0d, expect file %0d", event_index, value,
                      event_crossing[event_index]));
       return;
@@ -3240,6 +3411,8 @@ module tb_top;
         if (bad_tower && event_index == 0 && lane == 5 && word == 3)
           event_tower[32 * 3 + 5] ^= 12'h001;
       end
+    if (moved != 0)
+      for (int lane = 0; lane < lane_count; lane++) relabel(lane, moved);
     // In a playback run the lanes carry the event's crossing number with
     // zero towers, and the playback buffers bring the towers.
     if (playback) build_empty_frames(event_crossing[event_index]);
@@ -3247,9 +3420,7 @@ module tb_top;
   endtask
 
   function automatic int frame_crossing(int frame);
-    int value;
-    value = (event_crossing[0] + 26 * (frame - warmup_frames)) % ORBIT;
-    return value < 0 ? value + ORBIT : value;
+    return orbit_sum(event_crossing[0], 26 * (frame - warmup_frames) + moved_by(longint'(frame)));
   endfunction
 
   function automatic void setup_lane(int lane, int frame, real ui_ps, real step);
@@ -3274,6 +3445,23 @@ module tb_top;
       event_index = frame - warmup_frames;
       wait_until(crossing_time(FIRST_FRAME_CROSSING + 26 * (frame - AHEAD)) + 3119.0);
 
+      // The other lanes start behind a first lane with a fresh channel. Their
+      // start may lie a few frames behind the one appended now, so those
+      // warm-up frames are appended first.
+      if (first_lane >= 0 && !others_started && others_start >= 0 && frame >= others_start) begin
+        for (int lane = 0; lane < lane_count; lane++)
+          if (lane != first_lane)
+            setup_lane(lane, others_start, segment_ui[lane][segment_ui[lane].size() - 1], 0.0);
+        for (int early = others_start; early < frame; early++) begin
+          build_empty_frames(frame_crossing(early));
+          if (label_lane >= 0) relabel(label_lane, label_offset);
+          for (int lane = 0; lane < lane_count; lane++)
+            if (lane != first_lane)
+              for (int word = 0; word < word_count; word++) lane_append(lane, 12'(lane_word[lane][word]));
+        end
+        others_started = 1'b1;
+      end
+
       // frame content
       if (event_index >= 0 && event_index < events) begin
         read_event_frames(event_index, ok);
@@ -3284,6 +3472,7 @@ module tb_top;
       end else begin
         build_empty_frames(frame_crossing(frame));
       end
+      if (label_lane >= 0) relabel(label_lane, label_offset);
 
       // unplugged lanes send nothing, and come back with a fresh channel
       silent = unplug_first >= 0 && frame >= unplug_first && frame < unplug_first + unplug_frames;
@@ -3307,6 +3496,31 @@ module tb_top;
             setup_lane(lane, frame, segment_ui[lane][segment_ui[lane].size() - 1], step_ps[index]);
       end
 
+      // lanes behind a first lane are idle until they start
+      if (first_lane >= 0 && !others_started)
+        for (int lane = 0; lane < lane_count; lane++)
+          if (lane != first_lane) lanes_idle[lane] = 1'b1;
+
+      // moved train: idle words, and the frames from here on that much later
+      if (grid_shift_event >= 0 && frame == warmup_frames + grid_shift_event) begin
+        grid_shift_time = OPEN;
+        for (int lane = 0; lane < lane_count; lane++) begin
+          real    start_ps;
+          longint first_bit;
+          first_bit = longint'(frame) * FRAME_BITS;
+          start_ps = bit_time(lane, first_bit);
+          if (start_ps < grid_shift_time) grid_shift_time = start_ps;
+          segment_start_ps[lane].push_back(start_ps + real'(grid_shift_crossings) * CROSSING);
+          segment_start_bit[lane].push_back(first_bit);
+          segment_ui[lane].push_back(segment_ui[lane][segment_ui[lane].size() - 1]);
+          if (!lanes_idle[lane])
+            for (int word = 0; word < grid_shift_crossings; word++) lane_append(lane, 12'd0);
+        end
+        $display("SHIFT %0.3f us: every sender idle for %0d crossings from %0.3f us, event %0d on moves to crossing %0d",
+                 $realtime / 1.0e6, grid_shift_crossings, grid_shift_time / 1.0e6, event_index,
+                 event_crossing[event_index]);
+      end
+
       // timing of every lane's frame
       if (event_index >= 0 && event_index < events) begin
         real first;
@@ -3323,7 +3537,7 @@ module tb_top;
           lane_first[event_index * LANES + lane] = lane_start;
           lane_last[event_index * LANES + lane] = lane_end;
           // the late lane misses the window by design and times no event
-          if (lane == late_lane || untimed_lanes[lane]) continue;
+          if (lane == window_lane || untimed_lanes[lane]) continue;
           if (lane_start < first) first = lane_start;
           if (lane_end > last) begin
             last = lane_end;
@@ -3452,6 +3666,32 @@ module tb_top;
     end
   endfunction
 
+  // EVENTS OF THE MOVED TRAIN
+  // The first lane to lock on the moved train delivers its next frame with a
+  // label that the old schedule does not take. The release after that frame
+  // has no lane taken and restarts deskew, sorter and output framer, and the
+  // next header inside the window starts the new schedule. With k the last
+  // frame before that lane's lock, frame k + 1 is the one outside the window,
+  // and its header starts the schedule, or the header of frame k + 2 when the
+  // restart ends after it. Every event from frame k + 3 on must come out.
+  localparam int MOVE_LOSS = 2;          // frames after the lock that may be lost
+
+  function automatic int moved_lock_frame(output int lane_found, output real locked_at);
+    int frame;
+    lane_found = -1;
+    locked_at = OPEN;
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int index = 0; index < unlocked_start[lane].size(); index++)
+        if (unlocked_start[lane][index] > grid_shift_time && unlocked_end[lane][index] < locked_at) begin
+          lane_found = lane;
+          locked_at = unlocked_end[lane][index];
+        end
+    if (lane_found < 0) return -1;
+    frame = warmup_frames + grid_shift_event;
+    while (bit_time(lane_found, longint'(frame + 2) * FRAME_BITS) <= locked_at) frame++;
+    return frame;
+  endfunction
+
   // EVENT CLASSES
   real latency_first;                     // ps, of the first event seen
   bit  latency_known;
@@ -3573,6 +3813,7 @@ module tb_top;
   function automatic bit silence_allowed(real slot_start);
     real slot_end;
     slot_end = slot_start + 26.0 * CROSSING;
+    if (moving_grid(slot_start)) return 1'b1;
     if (crystal_move_loss)
       for (int index = 0; index < move_time.size(); index++)
         if (move_by_one(index) && near_move(index, slot_start - (OUTPUT_DELAY + T_OUT) * CROSSING)) return 1'b1;
@@ -3590,6 +3831,12 @@ module tb_top;
       if (overlaps(proc_reset_start[index] - CROSSING, settle_end(index), slot_start, slot_end))
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // From the move of the train until an event comes out on the moved grid
+  // the output frames may leave the old grid, as after a restart.
+  function automatic bit moving_grid(real start);
+    return grid_shift_event >= 0 && grid_shift_time > 0.0 && start > grid_shift_time && !grid_moved;
   endfunction
 
   // The pairs may go without any valid frame for longer than two frame
@@ -3628,6 +3875,7 @@ module tb_top;
   // Frames off the event grid are allowed while a processing reset settles,
   // as long as the word timing holds.
   function automatic bit off_grid_allowed(real start);
+    if (moving_grid(start)) return 1'b1;
     for (int index = 0; index < proc_reset_start.size(); index++)
       if (proc_reset_start[index] > event_first[0] &&
           overlaps(proc_reset_start[index] - CROSSING, settle_end(index), start, start))
@@ -3824,6 +4072,20 @@ module tb_top;
       return;
     end
 
+    // An event of the moved train may be lost until the new schedule starts.
+    if (!present && grid_shift_event >= 0 && event_index >= grid_shift_event) begin
+      int  lane;
+      int  lock_frame;
+      real locked_at;
+      lock_frame = moved_lock_frame(lane, locked_at);
+      if (lock_frame >= 0 && warmup_frames + event_index > lock_frame + MOVE_LOSS)
+        fail($sformatf("%s is missing from the output, %0d frames after lane %0d locked on the moved train at %0.3f us",
+                       where, warmup_frames + event_index - lock_frame, lane, locked_at / 1.0e6));
+      else
+        absent_count++;
+      return;
+    end
+
     // No frame can leave while the processing domain is in reset or its
     // schedule restarts, so a dark event there may be absent like any other.
     // After a halt with the automatic switch-over off the outputs stop for
@@ -3949,6 +4211,7 @@ module tb_top;
 
     if (exact) exact_count++;
     else affected_count++;
+    if (exact && grid_shift_event >= 0 && event_index >= grid_shift_event) moved_exact++;
     event_exact[event_index] = exact && class_now != HIT;
     for (int candidate = 0; candidate < candidate_count; candidate++)
       event_output[event_index * 13 + candidate] = candidate_of(frames, candidate);
@@ -4078,6 +4341,21 @@ module tb_top;
             fail($sformatf("the pairs sent no valid frame from %0.1f ps to %0.1f ps", last_group, start));
         end
         last_group = start;
+
+        // The first event of the moved train in its place on the moved grid
+        // takes the grid with it.
+        if (grid_shift_event >= 0 && !grid_moved)
+          for (int candidate = next_event; candidate < events && !grid_moved; candidate++)
+            if (candidate >= grid_shift_event && event_crossing[candidate] == crossing &&
+                magnitude(start - grid_start - real'(candidate - grid_event) * 26.0 * CROSSING -
+                          real'(grid_shift_crossings) * CROSSING) <= TOLERANCE) begin
+              grid_moved = 1'b1;
+              moved_first_event = candidate;
+              grid_start += real'(grid_shift_crossings) * CROSSING;
+              last_slot = candidate - grid_event - 1;
+              $display("GRID %0.3f us: event %0d is the first on the grid moved by %0d crossings", $realtime / 1.0e6,
+                       candidate, grid_shift_crossings);
+            end
 
         // On the crystal the release follows the reference lane, and it
         // moves while the lanes lock one by one after a relock, so an event
@@ -4262,6 +4540,7 @@ module tb_top;
     if (block_gear_retry) return "+block_gear_retry";
     if (trace_resets) return "+trace_resets";
     if (late_lane >= 0) return "+late_lane";
+    if (label_lane >= 0) return "+label_offset";
     return "";
   endfunction
 `endif
@@ -4290,6 +4569,14 @@ module tb_top;
       set_ok = 1'b0;
     end
     if (set_ok) set_ok = parse_actions();
+    if (set_ok && grid_shift_event >= 0) begin
+      if (grid_shift_event < 1 || grid_shift_event >= events || grid_shift_crossings < 1) begin
+        fail($sformatf("+grid_shift needs an event from 1 to %0d and at least one crossing", events - 1));
+        set_ok = 1'b0;
+      end else begin
+        move_set_labels();
+      end
+    end
 `ifdef NETLIST
     if (set_ok && netlist_refusal() != "") begin
       fail($sformatf("%s needs internal nets that the netlist does not keep", netlist_refusal()));
@@ -4368,7 +4655,7 @@ module tb_top;
     while (!finishing) begin
       #(CROSSING);
       finishing = $realtime >= end_time && feeder_done && (!lane_counters || lane_counters_read) &&
-                  (late_lane < 0 || window_read_done) && checks_done;
+                  (window_lane < 0 || window_read_done) && checks_done;
       drain_pairs();
       group_frames(finishing);
     end
@@ -4386,6 +4673,21 @@ module tb_top;
     if (max_restarts >= 0 && reference_restarts > max_restarts)
       fail($sformatf("the deskew restarted the pipeline %0d times for a lost reference lane during the events, the scenario allows %0d",
                      reference_restarts, max_restarts));
+    if (first_lane >= 0 && !first_lane_done)
+      fail($sformatf("the lanes behind lane %0d were not all locked and read before the end of the run", first_lane));
+    if (grid_shift_event >= 0) begin
+      int  lane;
+      real locked_at;
+      int  lock_frame;
+      lock_frame = moved_lock_frame(lane, locked_at);
+      if (!grid_moved)
+        fail($sformatf("no event came out on the grid moved by %0d crossings", grid_shift_crossings));
+      else if (moved_exact < shift_exact)
+        fail($sformatf("%0d events after the move equal the model, the scenario needs %0d", moved_exact, shift_exact));
+      $display("SUMMARY %s: train moved by %0d crossings at event %0d, lane %0d locked first on it at %0.3f us after the frame of event %0d, first event on the moved grid %0d, %0d events after the move equal to the model",
+               scenario, grid_shift_crossings, grid_shift_event, lane, locked_at / 1.0e6,
+               lock_frame - warmup_frames, moved_first_event, moved_exact);
+    end
     if (require_moves > 0 && moves_in_events() < require_moves)
       fail($sformatf("the count moved by one crossing %0d times during the events, the scenario needs %0d",
                      moves_in_events(), require_moves));
