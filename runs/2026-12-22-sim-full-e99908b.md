@@ -42,3 +42,13 @@ shifts where the drifting senders stand when the events start.
 The CI script `.ci/run` passed from a clean clone of a7f6168 with an empty
 HOME in 738 s: 95 of 99 short scenarios, the four listed misses failing as
 listed, 9 of 9 planted bugs caught (the deskew rows follow the moved lines).
+
+## Four-state run
+
+`make xcheck` (Icarus 13) on the same tree passed in 226 s:
+
+```
+CHECKED cand_out oddr_data rgmii_txc rgmii_txd rgmii_tx_ctl phy_mdc phy_mdio phy_reset_n i2c_scl i2c_sda flash_cs_n flash_mosi busy reboot_n led, 205842 samples from 0.201 us to 200.200 us
+RESULT PASS xcheck
+PASS xcheck_bad_input (failed as it must)
+```
