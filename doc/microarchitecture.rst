@@ -202,7 +202,9 @@ not any lane delivers it. The window bounds for the headers of a crossing,
 ``bx - LATENCY - 23`` to ``bx - LATENCY - 9``, are registered in the crossing
 before (``window_low``, ``window_high`` and ``window_split`` for a range
 across the orbit wrap), so each lane compares its header with two
-registers. A lane whose label disagrees with the schedule is missing for
+registers. The lanes judge their headers in phase 0 and the start is made
+in phase 1 of the same crossing, while the lane words hold, and the distance
+of the next crossing is then taken from the start label. A lane whose label disagrees with the schedule is missing for
 that event. A processing reset restarts the schedule from the next header
 inside the window. An event released with no lane present, while some lane
 reported a frame outside the window since the last one, raises ``desync``,
