@@ -36,8 +36,8 @@ synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
 folder, and every stage is keyed on the content of its inputs. On this
-machine `.ci/run` passed in 12 minutes (718 s) from a clean clone of
-commit 60fe4ca with an empty HOME, while four place-and-route runs shared
+machine `.ci/run` passed in 12 minutes (738 s) from a clean clone of
+commit a7f6168 with an empty HOME, while four place-and-route runs shared
 the machine.
 
 Outside CI:
@@ -62,8 +62,8 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-5d69e6c (the register bridges' half reset; 370ad72 before it); later
-commits change only the crossing check, documents and records.
+e99908b (the deskew schedule start and the eye-scan retry; 5d69e6c before
+it); later commits change only tests, documents and records.
 
 ### Met
 
@@ -110,12 +110,30 @@ commits change only the crossing check, documents and records.
   lane with one of the new (`crystal_reference_move`, row X5), and a slip
   of the senders against the crystal moves the count by one crossing
   without a restart: no event lost with senders 100 ppm slow, one with
-  senders 100 ppm fast, latency 10.876 to 11.837 and 10.908 to 11.895
-  crossings (`crystal_slip_slow`, `crystal_slip_fast`). Records
+  senders 100 ppm fast, latency 10.873 to 11.826 and 10.906 to 11.895
+  crossings (`crystal_slip_slow`, `crystal_slip_fast`, run of e99908b). Records
   `runs/2026-12-21-crystal-811dacf.md` and
   `runs/2026-12-22-crystal-early.md`.
 - WINDOW_ERRORS counts every frame outside the deskew window
-  (`window_errors`, 88 of 88 on the late lane, 0 elsewhere).
+  (`window_errors`, 88 of 88 on the late lane, 0 elsewhere), also while no
+  schedule runs.
+- On the bunch clock the event schedule starts only from a header whose
+  label puts the lane's next frame inside the deskew window, and a running
+  schedule that takes no lane while a lane has frames outside the window
+  restarts the pipeline. A lane numbered 20 crossings off the count that
+  locks first no longer takes the schedule: it is missing in every event
+  and the other 31 lanes are used (`misnumbered_first_lane`, 40 of 40
+  equal, 98 of 98 of its frames counted outside), also across a processing
+  reset (`misnumbered_lane_reset`), and a sender train that moves by 13
+  crossings is followed (`train_phase_jump`, 79 events after the move
+  equal). The three fail on the RTL of 5d69e6c (record
+  `runs/2026-12-22-schedule-start-e99908b.md`).
+- A failing eye-scan point is judged once more on the next frame, so one bad
+  frame at the first scan point no longer ends the passing run. The link
+  unit test `scan_biterror` locks at tap 15 with and without that frame and
+  learns no drift in 600 frames; on the earlier controller it locked at tap
+  25, learned a rate of -4 and swept a unit interval with a corrupted frame.
+  Lock times grow by two frames (link receiver note).
 - A lost bunch clock with the automatic switch-over off no longer makes the
   input handoff read a stopped side (`manual_clock_stop_1` to `_4`).
 - The MAC drops frames under 64 bytes (DROP_UNKNOWN) and counts a frame cut
@@ -123,8 +141,8 @@ commits change only the crossing check, documents and records.
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
 - Short top-level run (`make sim-smoke` in CI, from the clean clone of
-  60fe4ca, final RTL): 93 of 96 scenarios pass (a bad-input scenario
-  passes when it fails for its named reason), and the 3 that fail are
+  a7f6168, final RTL): 95 of 99 scenarios pass (a bad-input scenario
+  passes when it fails for its named reason), and the 4 that fail are
   listed in `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
@@ -134,20 +152,19 @@ commits change only the crossing check, documents and records.
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
 - Smoke test on the synthesized netlist (`make sim-netlist`, final RTL of
-  5d69e6c, 40 of 40 equal and the bad expectation failing as it must, run
-  on the Makefile's own netlist of that RTL; earlier record
-  `runs/2026-12-22-netlist-smoke-370ad72.md`): all 40 events equal
-  to the model at the latency of the RTL run (11.326 crossings), and the
-  bad expectation fails as it must. The fabric cells use the installed
-  Yosys models, DP16KD and MULT18X18D the project's own. A few checks that
-  read internal names are left out of the netlist run (testbench note).
-- Full run (`make sim-full` on the final RTL of 5d69e6c, record
-  `runs/2026-12-22-sim-full-5d69e6c.md`; the same figures on 370ad72): every one of 20,000 events equal
+  e99908b, record `runs/2026-12-22-netlist-smoke-e99908b.md`): all 40
+  events equal to the model at the latency of the RTL run (11.326
+  crossings), and the bad expectation fails as it must. The fabric cells
+  use the installed Yosys models, DP16KD and MULT18X18D the project's own.
+  A few checks that read internal names are left out of the netlist run
+  (testbench note).
+- Full run (`make sim-full` on the final RTL of e99908b, record
+  `runs/2026-12-22-sim-full-e99908b.md`): every one of 20,000 events equal
   to the model, latency 282,551.4 ps (11.326 crossings) on every event
   against the limit of 12, and 1,000 L1As with 1,000 readout records equal
-  to their events. The same run then takes every other scenario (100 of 103
-  pass, the three listed misses fail with their listed failures), and the
-  line coverage of the whole testbench is 96.5 % (5,311 of 5,503 RTL lines)
+  to their events. The same run then takes every other scenario (102 of 106
+  pass, the four listed misses fail with their listed failures), and the
+  line coverage of the whole testbench is 96.5 % (5,363 of 5,555 RTL lines)
   against 90 %.
 - The flash update region (identification, page read, erase and program of
   the user slot, refusals outside it, the refused bit, reboot key), the
@@ -159,10 +176,9 @@ commits change only the crossing check, documents and records.
 - LATENCY is taken into the release logic only while the processing domain
   is in reset, as the interface note says (`latency_running`, which lost all
   40 events when the deskew and framer read it in every cycle).
-- Four-state run (`make xcheck`, Icarus 13, on the final RTL of 5d69e6c,
-  record `runs/2026-12-22-sim-full-5d69e6c.md`; also on 370ad72,
-  `runs/2026-12-22-xcheck-370ad72.md`): no unknown value on any
-  output in 205,847 samples from 0.2 us to 200 us after the board reset,
+- Four-state run (`make xcheck`, Icarus 13, on the final RTL of e99908b,
+  226 s, record `runs/2026-12-22-sim-full-e99908b.md`): no unknown value on
+  any output in 205,842 samples from 0.2 us to 200 us after the board reset,
   every domain out of reset and every lane locked; a forced unknown is
   caught.
 - Readout rate (`make rate`, commit 811dacf, whose MAC, readout and rate
@@ -176,7 +192,8 @@ commits change only the crossing check, documents and records.
   its budget in `flow/crossings.csv` and starts on a register (`make
   crossings` in CI on the final tree). The register bridges now take the bus
   reset register into a synchronizer of their own and join it with the
-  domain reset on the domain clock. On the routed design of 5d69e6c (record
+  domain reset on the domain clock. On the routed design of 5d69e6c, the
+  last that routed (record
   `runs/2026-12-22-full-5d69e6c.md`) the bridge half resets (1.8 to 3.2 ns
   against 8.0), the side and processing resets, both marks, both input
   holds (2.5 to 3.4 ns against 4.0) and the processing state into the
@@ -208,12 +225,12 @@ commits change only the crossing check, documents and records.
   | readout, clk_bus | 181.49, 214.00, 206.44, 212.81 | d5851d1 |
   | link side (160) | 175.56, 174.25, 166.20, 171.03 | b158de3 |
   | output side (160) | 165.62, 175.59, 168.78, 171.59 | b4f4729 |
-  | deskew | 109.49, 106.64, 107.23, 108.01 | 370ad72 |
+  | deskew | 108.90, 103.50, 102.73, 103.51 | e99908b |
 
   The figures before the size reduction and the equivalence runs of each
   change are in `runs/2026-12-21-area-b158de3.md`.
 
-- Memories: 108 of 208 block RAMs (plan 112, synthesis of 370ad72). The
+- Memories: 108 of 208 block RAMs (plan 112, synthesis of e99908b). The
   readout uses 27 DP16KD, within the budget of review fault R9 (28), the
   deskew buffers 16, the link receivers 30 and the spy buffers 32.
 
@@ -234,14 +251,31 @@ pass, fails the target.
   after a clock loss, and the deskew restarts it once: the schedule that
   lane 3 started is never numbered, so lane 0, which becomes the reference
   as it locks, gives two stray ring 0s in a row (known issues).
+- `clock_stop_event` finds two output slots without a frame (356.668 to
+  358.614 us) in the relock on the crystal after the clock stop. With the
+  eye-scan retry every lane locks two frames later, the reference moves
+  through lanes 26, 5, 3 and 0 (26, 5 and 0 before), lane 0's ring 0s carry
+  other labels and two in a row restart the pipeline as specified, and the
+  testbench allows a gap only around an output or PLL reset. Why the slot
+  before the restart carries no frame is not yet known. It passes with the
+  deskew change alone and fails with the controller change alone.
 
 ## Known issues
 
 Missed targets and failing tests:
 
+- The final RTL of e99908b has no routed layout. `make -j4 full` on
+  a7f6168 placed all four seeds, but after about 14,400 s of router1 they
+  still had 35,805, 73,031, 95,779 and 73,664 of 289,012 arcs left when the
+  run was stopped (record `runs/2026-12-22-full-e99908b.md`), so its
+  crossing-net and hold checks, timing and bitstream were not run. The
+  design grew by 1,700 LUT4 equivalents (76.3 % of the device), nearly all
+  in the deskew's start window compares beside the congested block RAM
+  row; a cheaper window check is needed before the next layout. The
+  figures below are those of the last routed layout.
 - Full-device timing is not met, and the crossing-net check fails on the
-  routed design. The layout of the final RTL (`make -j4 full` on 6398d67,
-  RTL of 5d69e6c; record `runs/2026-12-22-full-5d69e6c.md`) routed on all
+  routed design. The layout of the RTL of 5d69e6c (`make -j4 full` on
+  6398d67; record `runs/2026-12-22-full-5d69e6c.md`) routed on all
   four seeds in 4,244 to 5,892 s of router1: clk_proc 43.64 to 53.04 MHz
   against 80.16, clk_bus 70.01 to 78.03 against 125, sclk_l 90.19 to
   100.32 and sclk_r 53.75 to 57.81 against 120.24. Hold is met everywhere
@@ -259,25 +293,38 @@ Missed targets and failing tests:
   `sample_fall` (1.735 against 1.5). Placement for wire length is what makes
   the design route at all, and it costs timing; timing closure has been
   missed by eight full-size runs with different fixes.
-- Size. Synthesis of commit 5d69e6c gives 62,115 LUT4 equivalents (74.3 %
-  of the device; 63,723 in the hierarchical netlist of 370ad72, whose unit figures follow), 48,157 flip-flops and
-  108 block RAMs, against 51,000 LUT4 equivalents in the plan. By unit
-  (hierarchical, LUT4 equivalents, plan in brackets): link receiver 10,966
-  (9,600), spy and playback 6,002 (2,600), deskew 4,937 (3,500), cluster
-  engine 17,414 (21,000), sorter and output 11,206 (6,000), readout 4,309
-  (2,500), Ethernet and register bus 6,494 (4,000), monitoring 1,695
-  (1,800). The sorter's stages each run once per ring in back-to-back
-  cycles, so its multiplexers cannot be shared without a further processing
-  cycle, which would add a crossing to the latency
-  (`runs/2026-12-21-area-b158de3.md`).
+- Size. Synthesis of commit e99908b gives 63,819 LUT4 equivalents (76.3 %
+  of the device; 65,380 in the hierarchical netlist, whose unit figures
+  follow), 48,424 flip-flops and 108 block RAMs, against 51,000 LUT4
+  equivalents in the plan. By unit (hierarchical, LUT4 equivalents, plan in
+  brackets): link receiver 10,942 (9,600), spy and playback 6,002 (2,600),
+  deskew 6,635 (3,500; 4,937 before the schedule start window, whose two
+  12-bit compares per lane take most of the growth), cluster engine 17,383
+  (21,000), sorter and output 11,220 (6,000), readout 4,309 (2,500),
+  Ethernet and register bus 6,494 (4,000), monitoring 1,695 (1,800). The
+  sorter's stages each run once per ring in back-to-back cycles, so its
+  multiplexers cannot be shared without a further processing cycle, which
+  would add a crossing to the latency (`runs/2026-12-21-area-b158de3.md`).
 - Out of context: the MAC reaches 165.18, 164.80, 159.54 and 170.39 MHz
   on seeds 1 to 4 against 167 (commit e714698), so seed 1 misses; the
   register bus 151.13 and 154.25 MHz on two seeds and the monitor 157.46
   and 166.78 MHz (commit b158de3) against 167. The spy misses 107 MHz on seed 3 (103.70)
   and the readout on seed 2 (106.83); each passes its script on seed 1 and
   another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
-  size reduction and still meets 160 MHz on all four. The deskew misses 107
-  MHz on seed 2 (106.64, commit 370ad72) and meets it on the other three.
+  size reduction and still meets 160 MHz on all four. The deskew meets 107
+  MHz only on seed 1 (108.90) and reaches 102.73 to 103.51 on seeds 2 to 4
+  (commit e99908b; 3 of 4 seeds met it on 370ad72). Its critical path is
+  the lanes' acceptance path, from the header register to the block RAM
+  enable in seven LUT levels; the schedule start, judged in phase 0 and
+  made in phase 1, is off it. A start on the window compare in one cycle
+  reached only 76 to 86 MHz.
+- The phase tracker of a locked lane changes its drift rate on every
+  counted probe failure, and nothing takes the rate back while the probes
+  on the other side pass. The eye-scan retry keeps one bad frame from
+  locking a lane off centre, but a lane locked off centre for another
+  reason (two bad frames at one scan point in a row, among them) still
+  learns a false drift on a static link and walks to a move by one unit
+  interval, which corrupts one frame. Read from the RTL, not simulated.
 - The host model's own testbench takes over 20 minutes to build, because
   Verilator copies the host's large tasks into every caller. It runs
   outside CI (`make host-model`) and was not run on the final host model,
