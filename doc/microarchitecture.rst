@@ -198,19 +198,22 @@ The release follows an event schedule, not the lanes. On the bunch clock the
 first header of a locked lane whose label puts the lane's next frame inside
 the window starts it, and from then on an event is released every 26
 crossings at ``N + LATENCY`` with ``N`` advancing by 26 modulo 3564, whether or
-not any lane delivers it. The window bounds for the headers of a crossing,
-``bx - LATENCY - 23`` to ``bx - LATENCY - 9``, are registered in the crossing
-before (``window_low``, ``window_high`` and ``window_split`` for a range
-across the orbit wrap), so each lane compares its header with two
-registers. The lanes judge their headers in phase 0 and the start is made
+not any lane delivers it. The labels that start a schedule in a crossing run
+from ``bx - LATENCY - 23`` to ``bx - LATENCY - 9``. The negated lower bound
+modulo 4096 (``window_negated``) and ``window_split``, set while the window
+straddles the orbit wrap, are registered in the crossing before. Each lane
+adds its header to ``window_negated`` on one carry chain and tests the sum
+in plain logic: 0 to 14 is inside, and so is 532 to 546 while the window is
+split, which is where the labels from 0 land then and no valid label outside
+the window does. The lanes judge their headers in phase 0 and the start is made
 in phase 1 of the same crossing, while the lane words hold, and the distance
 of the next crossing is then taken from the start label. A lane whose label disagrees with the schedule is missing for
 that event. A processing reset restarts the schedule from the next header
 inside the window. An event released with no lane present, while some lane
 reported a frame outside the window since the last one, raises ``desync``,
-which restarts the pipeline. While no schedule runs, a
-ring 0 that follows a passed header outside the window is reported as
-outside, at the ring 0 like the lanes' own reports. The per-event verdicts go to ``sorter`` on a separate
+which restarts the pipeline. While no schedule runs, each lane reports a
+ring 0 that follows a passed header outside the window as outside, at the
+ring 0 like its reports against a running schedule. The per-event verdicts go to ``sorter`` on a separate
 bundle, valid for one cycle in phase 0 of crossing ``N + LATENCY + 26``:
 ``event_flags_valid``, ``event_flags_bx`` (12), ``event_crc_mask`` (32),
 ``event_mismatch_mask`` (32), ``event_missing_mask`` (32).

@@ -64,7 +64,6 @@ module deskew (
   logic [11:0] latency_base;    // latency + 25, modulo the orbit
   logic [11:0] latency_wrapped;
   logic [11:0] latency_low;     // latency + 22, modulo the orbit
-  logic [11:0] latency_high;    // latency + 8, modulo the orbit
   logic [11:0] latency_start;   // latency + 24, modulo the orbit
   logic [12:0] start_raw;
   logic [11:0] start_base;      // next crossing less latency + 25
@@ -92,10 +91,11 @@ module deskew (
   logic [31:0][3:0]  lane_buffer_slot;
   logic [31:0]       lane_tower_valid;
   logic [31:0]       lane_present, lane_crc_error, lane_mismatch, lane_rx_match;
-  logic [31:0]       lane_anchor, lane_stray, lane_outside;
+  logic [31:0]       lane_anchor, lane_stray;
 
   logic [11:0] compare_value;   // for the lanes: last event in phase 0, emitted event in phase 1
   logic        sched_active;
+  logic        count_idle;
   logic        flush, emit;
 
   logic [11:0] next_event;
@@ -103,7 +103,7 @@ module deskew (
   logic [11:0] distance_next;
   logic        release_now, skip_now, start_now, abort_now, confirm_now;
 
-  logic [31:0] header_now, header_pass, failed_now, header_inside, header_start;
+  logic [31:0] header_now, header_pass, header_inside, header_start;
   logic [31:0][11:0] header_value;
   logic [11:0]       header_any;
 
@@ -121,6 +121,7 @@ module deskew (
   logic        start_header;
 
   assign sched_active  = state != IDLE;
+  assign count_idle    = !sched_active && !crystal;
   assign next_event    = orbit_step(last_event, TMUX_PERIOD);
 
   // LATENCY
@@ -139,7 +140,6 @@ module deskew (
   always_ff @(posedge clk) begin
     latency_wrapped <= latency + ((latency >= 12'(ORBIT)) ? 12'(4096 - ORBIT) : 12'd0);
     latency_low     <= orbit_step(latency_wrapped, 22);
-    latency_high    <= orbit_step(latency_wrapped, 8);
     latency_start   <= orbit_step(latency_wrapped, 24);
   end
 
@@ -177,26 +177,28 @@ module deskew (
   // A header with crossing number H starts a bunch-clock schedule only when
   // the lane's next ring 0, two crossings later, lands 1 to 15 crossings
   // before the release of H + 26, that is H within window_low to
-  // window_high of this crossing, bx - LATENCY - 23 to bx - LATENCY - 9.
-  // The bounds are formed in the crossing before, from bx - 1.
-  logic [12:0] low_raw, high_raw;
-  logic [11:0] low_next, high_next;
-  logic [11:0] window_low, window_high;
-  logic        window_split;      // the bounds straddle the orbit wrap
+  // window_low + 14 of this crossing, window_low being bx - LATENCY - 23.
+  // The lanes add window_negated, which is -window_low modulo 4096, so
+  // that their carry chains need no carry in. Both are formed in the
+  // crossing before, from bx - 1.
+  logic [12:0] negated_raw;
+  logic [11:0] negated_next;
+  logic [11:0] window_negated;
+  logic        window_split;      // the window straddles the orbit wrap
 
-  assign low_next  = low_raw[11:0] + (low_raw[12] ? 12'(ORBIT) : 12'd0);
-  assign high_next = high_raw[11:0] + (high_raw[12] ? 12'(ORBIT) : 12'd0);
+  // window_low is bx - latency_low, plus the orbit when that is negative,
+  // so its negation gains 4096 - ORBIT when latency_low is above bx
+  assign negated_next = negated_raw[11:0]
+                        + ((!negated_raw[12] && negated_raw != 13'd0) ? 12'(4096 - ORBIT) : 12'd0);
 
   always_ff @(posedge clk) begin
     if (phase0) begin
-      low_raw   <= {1'b0, bx} - {1'b0, latency_low};
-      high_raw  <= {1'b0, bx} - {1'b0, latency_high};
-      start_raw <= {1'b0, bx} - {1'b0, latency_start};
+      negated_raw <= {1'b0, latency_low} - {1'b0, bx};
+      start_raw   <= {1'b0, bx} - {1'b0, latency_start};
     end else begin
-      window_low   <= low_next;
-      window_high  <= high_next;
-      window_split <= high_next < low_next;
-      start_base   <= start_raw[11:0] + (start_raw[12] ? 12'(ORBIT) : 12'd0);
+      window_negated <= negated_next;
+      window_split   <= negated_next > 12'(4096 - ORBIT) && negated_next <= 12'(4096 - ORBIT + 14);
+      start_base     <= start_raw[11:0] + (start_raw[12] ? 12'(ORBIT) : 12'd0);
     end
   end
 
@@ -219,15 +221,22 @@ module deskew (
   // its CRC within three crossings. In crystal mode the lanes number the
   // count, so no window applies and only the reference lane starts the
   // schedule, the reference as it stood in phase 0.
+  // Each lane takes one subtraction modulo 4096, and the range test is
+  // plain logic on its bits. H is inside when H - window_low is 0 to 14.
+  // Across the orbit wrap the labels from 0 give 532 to 546 instead, a
+  // range that no valid label reaches while the window straddles the wrap.
   for (genvar p = 0; p < 32; p++) begin : g_header
-    logic above_low, below_high;
+    logic [11:0] offset;
+    logic        offset_near, offset_wrapped;
 
-    assign above_low        = lane_word[p][11:0] >= window_low;
-    assign below_high       = lane_word[p][11:0] <= window_high;
-    assign header_inside[p] = window_split ? above_low || below_high : above_low && below_high;
+    assign offset           = lane_word[p][11:0] + window_negated;
+    assign offset_near      = offset[11:4] == 8'h00 && offset[3:0] != 4'hF;
+    assign offset_wrapped   = offset[11:6] == 6'b001000
+                              && ((offset[5:4] == 2'b01 && offset[3:2] != 2'b00)
+                                  || (offset[5:2] == 4'b1000 && offset[1:0] != 2'b11));
+    assign header_inside[p] = offset_near || (window_split && offset_wrapped);
     assign header_now[p]    = lane_word[p][16] && lane_word[p][13:12] == 2'd3;
     assign header_pass[p]   = lane_word[p][16] && lane_word[p][14] && !lane_word[p][15];
-    assign failed_now[p]   = lane_word[p][15];
     assign header_start[p]  = header_now[p] && (crystal || inside_held[p]);
     assign header_value[p]  = header_start[p] ? lane_word[p][11:0] : 12'd0;
   end
@@ -509,6 +518,8 @@ module deskew (
       .word           (lane_word[p]),
       .word_valid     (lane_strobe && phase0),
       .sched_active   (sched_active),
+      .count_idle     (count_idle),
+      .header_inside  (header_inside[p]),
       .window_open    (window_open),
       .release_slot_next (release_slot_next),
       .slot_next      (slot_next),
@@ -526,7 +537,7 @@ module deskew (
       .crc_error      (lane_crc_error[p]),
       .mismatch       (lane_mismatch[p]),
       .rx_match       (lane_rx_match[p]),
-      .outside        (lane_outside[p]),
+      .outside        (frame_outside[p]),
       .anchor         (lane_anchor[p]),
       .stray          (lane_stray[p])
     );
@@ -715,39 +726,6 @@ module deskew (
       pair_lead <= lead_after - number_gap[3:0];
     end
   end
-
-  // FRAMES OUTSIDE WITHOUT A SCHEDULE
-  // While no bunch-clock schedule runs, a ring 0 that follows a passed header
-  // outside the start window is outside. It is counted at the ring 0, as
-  // the lanes count theirs, so a lane reports at most one frame in 26
-  // crossings. The verdict comes with the header or with a later word.
-  logic [31:0] start_outside, idle_pass, checked_now, passed_now, pass_known, idle_outside;
-
-  for (genvar p = 0; p < 32; p++) begin : g_checked
-    assign checked_now[p] = lane_word[p][16] && lane_word[p][14];
-  end
-
-  assign passed_now = checked_now & ~failed_now;
-  assign pass_known = passed_now | (~checked_now & idle_pass);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      start_outside <= '0;
-      idle_pass     <= '0;
-      idle_outside  <= '0;
-    end else begin
-      idle_outside <= '0;
-      if (phase0 && lane_strobe) begin
-        start_outside <= (start_outside & ~header_now) | (header_now & ~header_inside);
-        idle_pass     <= (header_now & header_pass)
-                         | (~header_now & ~ring0_now & lane_locked & pass_known);
-        idle_outside  <= ring0_now & start_outside & pass_known
-                         & {32{!sched_active && !crystal}};
-      end
-    end
-  end
-
-  assign frame_outside = lane_outside | idle_outside;
 
   // LOST REFERENCE
   // A crystal schedule is started by one reference lane, but the reference

@@ -9,6 +9,8 @@ module deskew_lane (
   input  logic        word_valid,      // phase 0
 
   input  logic        sched_active,
+  input  logic        count_idle,      // no bunch-clock schedule runs
+  input  logic        header_inside,   // a header now is inside the start window
   input  logic        window_open,     // next event released 1 to 15 crossings ahead
   input  logic [3:0]  release_slot_next, // slot after that release
   input  logic [3:0]  slot_next,
@@ -202,15 +204,23 @@ module deskew_lane (
   end
 
   // FRAMES OUTSIDE THE WINDOW AND CRYSTAL ANCHOR
+  // Without a schedule, a ring 0 after a passed header outside the start
+  // window is outside.
+  logic start_outside;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      outside <= 1'b0;
-      anchor  <= 1'b0;
-      stray   <= 1'b0;
+      start_outside <= 1'b0;
+      outside       <= 1'b0;
+      anchor        <= 1'b0;
+      stray         <= 1'b0;
     end else begin
-      outside <= (ring0 && sched_active && (label_valid || pass_now) && !accept) || overdue;
-      anchor  <= ring0 && matched;
-      stray   <= ring0 && sched_active && !matched;
+      if (header)
+        start_outside <= !header_inside;
+      outside <= (ring0 && sched_active && (label_valid || pass_now) && !accept) || overdue
+                 || (ring0 && count_idle && start_outside && pass_now);
+      anchor <= ring0 && matched;
+      stray  <= ring0 && sched_active && !matched;
     end
   end
 
