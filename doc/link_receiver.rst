@@ -108,8 +108,8 @@ Shared controller
 A lane reports every frame it has checked, and the controller answers with the
 settings for the frame in progress. The controller visits the lanes in a fixed
 round of 16 cycles and serves a lane that has a waiting report. The per-lane
-state (126 bits: state, centre, drift rate and gain, search, scan and
-pre-track counts, expected crossing number) sits in eight 16-bit block RAMs,
+state (128 bits: state, centre, drift rate and gain, search, scan and
+pre-track counts, expected crossing number) fills eight 16-bit block RAMs,
 addressed two slots ahead, and passes through a pipeline of nine cycles, so a
 lane is never in it twice. A cycle without a write-back writes entries 16 to
 31, which are never read. The report waits at
@@ -187,7 +187,10 @@ A lane moves through five states:
   the next frame at the same tap, as a failing probe is retried, so a bit
   error in one scan frame does not end the run. A side ends at the first point
   that fails twice in a row or at the end of the tap range, and the centre
-  moves to the middle of the run.
+  moves to the middle of the run. The first point of a side, 4 taps from a
+  centre that the pre-track has just probed 8 taps out, ends it only when the
+  next point fails as well, so two bad frames there leave a gap in the run
+  instead of cutting it.
 - Confirmation. Four frames must pass their CRC, the first of them after the
   tap has been still for 21 ticks, and the last three must carry crossing
   numbers that advance by 26 modulo 3564. A failure returns to search. The lane
@@ -227,10 +230,21 @@ bit error in one frame therefore moves nothing, because the retry passes.
 
 Drift is followed by a rate, in units of 1/64 tap per frame, that moves the
 centre by its integer part every frame and keeps the fraction. Once locked,
-every counted failure changes the rate by the gain of 4 (1/16 tap per frame).
+every counted failure changes the rate by the gain of 4 (1/16 tap per frame),
+except the first three after a scan that found a narrow eye (status bit 6).
 In pre-track the gain starts at 64 and a second counted failure on the same
 side within 255 frames is needed, so that a start near the eye edge does not
 bend the rate.
+
+The exception keeps a static lane from learning a drift. A run that is not
+narrow leaves both probes at least 4 taps inside points that passed the
+scan, so on a static link only a lock from a narrow scan can fail a probe.
+Such a lock can sit off centre, for example when bad frames at a scan point
+beyond the first end a side of the run early, and its failures come from one side until
+the centre has moved away from that edge. Three corrections of 4 taps bring
+that probe 4 taps inside the centre at lock, which lies within the run. A
+drift keeps failing after them and is learned from the fourth failure on, so
+a narrow lock under drift pays three corrections once.
 
 The rate survives a loss of lock, so a relock under the same drift starts with
 the gain at 16. A loss of lock from the locked state returns the rate to its
@@ -494,67 +508,74 @@ PDPW16KD (``sim/link/PDPW16KD.sv``), so that the wiring of the block RAM
 instance is simulated too. The results below are from the committed seeds and
 are the same in both runs.
 
-==============  ==================================================  ====================
-Test            Checks                                              Result
-==============  ==================================================  ====================
-offsets         lock at all 12 bit offsets, at a transition on      pass, lock in 1,536
-                tap 0, at the edges of the centre range, with       to 2,083 crossings,
-                zero towers; every word equal to the sent one;      latency 1.32 to
-                one hold write per crossing; latency; the early     4.12 cycles; early
-                bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
-                longer than every other ring 0 and within 2.5       others up to 3.622
-                unit intervals of the longest wait                  cycles
-noise           no lock on constant zeros or noise, status bit 5    pass
-relock          loss of lock on a cut line, relock, one loss        pass, relock after
-                counted                                             1,853 crossings
-relock_all      all 16 lines cut for 30 frames: every lane          pass, relock in
-                relocks, and no frame is flagged in the next        1,490 to 1,854
-                600 frames of a clean channel                       crossings
-biterror        one flipped bit flags one frame, keeps the lock,    pass
-                counts one CRC error, readout through
-                ``counter_sel``
-errors          one bit flipped in every third to eighteenth        pass
-                frame of a static lane for 600 frames: exactly
-                those frames flagged, no loss of lock
-drift           8 lanes at +100 ppm and 8 at -100 ppm from          pass, see below
-                acquisition on, then 10,500 crossings: no loss
-                of lock, every frame complete and in order,
-                every wrong frame flagged, a word wrap on every
-                lane
-reset           link reset in mid-traffic: hold registers           pass
-                cleared, tick and parity kept, no ALIGNWD,
-                counters kept, counter read right after the
-                reset, clear
-tick_a/b        both CLKDIVF start phases end on the same side      pass, write 24,248 ps
-                phase                                               after the marker
-tick_late       side clock 1.5 ns late: the other phase             pass
-tick_jitter     marker transition on the edge: three pulses,        pass
-                status bit 7 low
-tick_move       marker moved by one processing cycle after          pass
-                lock: tick follows without ALIGNWD, no loss of
-                lock, clean frames after
-gear_restart    ``gear_ready`` low in mid-traffic: tick cleared     pass
-                at once, set again, lanes relock
-early           twelve lanes on the twelve bit offsets and four     pass, bit 17 on every
-                more on offsets 6 to 9 at 0.8 unit interval: bit    ring 0 of lanes 8, 9,
-                17 on every ring 0 that waits 10 or 11 unit         13 and 14, on no
-                intervals for its hold write, counted from the      other word
-                shortest wait of the twelve, and on no other word
-scan_biterror   lane 6 relocks after a 30-frame cut, once clean     pass, lock at tap 15
-                and once with one CRC bit flipped in the frame of   both times, rate 0
-                the first scan point: the lock within 2 taps of
-                the clean one, drift rate 0, no move by a unit
-                interval, no other frame failing in 600 frames
-bad_input       a tower changed together with its CRC must be       caught
-                reported by the word check
-==============  ==================================================  ====================
+==================  ==================================================  ====================
+Test                Checks                                              Result
+==================  ==================================================  ====================
+offsets             lock at all 12 bit offsets, at a transition on      pass, lock in 1,536
+                    tap 0, at the edges of the centre range, with       to 2,083 crossings,
+                    zero towers; every word equal to the sent one;      latency 1.32 to
+                    one hold write per crossing; latency; the early     4.12 cycles; early
+                    bit only on ring 0, every early ring 0 waiting      ring 0 from 3.824,
+                    longer than every other ring 0 and within 2.5       others up to 3.622
+                    unit intervals of the longest wait                  cycles
+noise               no lock on constant zeros or noise, status bit 5    pass
+relock              loss of lock on a cut line, relock, one loss        pass, relock after
+                    counted                                             1,853 crossings
+relock_all          all 16 lines cut for 30 frames: every lane          pass, relock in
+                    relocks, and no frame is flagged in the next        1,490 to 1,854
+                    600 frames of a clean channel                       crossings
+biterror            one flipped bit flags one frame, keeps the lock,    pass
+                    counts one CRC error, readout through
+                    ``counter_sel``
+errors              one bit flipped in every third to eighteenth        pass
+                    frame of a static lane for 600 frames: exactly
+                    those frames flagged, no loss of lock
+drift               8 lanes at +100 ppm and 8 at -100 ppm from          pass, see below
+                    acquisition on, then 10,500 crossings: no loss
+                    of lock, every frame complete and in order,
+                    every wrong frame flagged, a word wrap on every
+                    lane
+reset               link reset in mid-traffic: hold registers           pass
+                    cleared, tick and parity kept, no ALIGNWD,
+                    counters kept, counter read right after the
+                    reset, clear
+tick_a/b            both CLKDIVF start phases end on the same side      pass, write 24,248 ps
+                    phase                                               after the marker
+tick_late           side clock 1.5 ns late: the other phase             pass
+tick_jitter         marker transition on the edge: three pulses,        pass
+                    status bit 7 low
+tick_move           marker moved by one processing cycle after          pass
+                    lock: tick follows without ALIGNWD, no loss of
+                    lock, clean frames after
+gear_restart        ``gear_ready`` low in mid-traffic: tick cleared     pass
+                    at once, set again, lanes relock
+early               twelve lanes on the twelve bit offsets and four     pass, bit 17 on every
+                    more on offsets 6 to 9 at 0.8 unit interval: bit    ring 0 of lanes 8, 9,
+                    17 on every ring 0 that waits 10 or 11 unit         13 and 14, on no
+                    intervals for its hold write, counted from the      other word
+                    shortest wait of the twelve, and on no other word
+scan_biterror       lane 6 relocks after a 30-frame cut, once clean     pass, lock at tap 15
+                    and once with one CRC bit flipped in the frame of   both times, rate 0
+                    the first scan point: the lock within 2 taps of
+                    the clean one, drift rate 0, no move by a unit
+                    interval, no other frame failing in 600 frames
+tracker_off_centre  after a link reset, one CRC bit flipped in the      pass, lock at taps
+                    frame of the first scan point and in its retry on   15, 15 and 13, as
+                    lanes 6, 8 and 11 (eyes open from tap 0 to 29, 32   at the first lock,
+                    and 25): every lane locks, and in the 640 frames    rate 0
+                    (415 us) after its lock the rate stays 0, no move
+                    by a unit interval, no frame flagged, damaged or
+                    skipped, no CRC error counted
+bad_input           a tower changed together with its CRC must be       caught
+                    reported by the word check
+==================  ==================================================  ====================
 
-In the drift test the lanes locked after 2,056 to 5,125 crossings, and over
+In the drift test the lanes locked after 2,134 to 5,255 crossings, and over
 the 10,500 crossings each lane wrapped its word boundary at least once. The
-fast lanes flagged 15 to 24 of 403 frames, of which 1 to 10 had wrong towers.
-The slow lanes flagged 22 to 32 frames, 19 to 32 of them with wrong towers,
+fast lanes flagged 14 to 24 of 403 frames, of which 2 to 8 had wrong towers.
+The slow lanes flagged 24 to 34 frames, 21 to 30 of them with wrong towers,
 mostly at the sweeps. A damaged frame passes a CRC-12 with a probability of
 1/4096, so the test accepts one such escape plus one per 1,024 damaged frames.
-One of the 256 damaged frames passed its CRC. The CRC-12 of the specification
+None of the 246 damaged frames passed its CRC. The CRC-12 of the specification
 has short codewords of weight four (errors at bits 0, 2, 9 and 13 of a frame
 give a zero remainder), so a burst in the first words after a probe can pass.

@@ -75,6 +75,7 @@ module link_control #(
   localparam int QUIET_PROBES   = 16;                      // passing probes that end it early
   localparam int PRE_STEP       = 8;
   localparam int LOCK_STEP      = 4;
+  localparam int RECENTRE_STEPS = 3;                       // corrections that leave the rate after a narrow scan
   // Rate units are 1/64 tap per frame. The gain is 64 >> gain_shift.
   localparam int FIRST_SHIFT    = 0;
   localparam int RELOCK_SHIFT   = 2;
@@ -111,6 +112,7 @@ module link_control #(
     logic              probe_failed;
     logic signed [9:0] rate_at_lock;      // restored when a locked lane loses lock
     logic              last_fail_late;
+    logic [1:0]        recentre_left;     // locked corrections that leave the rate
     logic              last_update_late;
     logic              silent;
     logic              eye_narrow;
@@ -226,7 +228,7 @@ module link_control #(
   lane_report_t                report_selected;
   logic [11:0]                 crossing_selected;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [16*STATE_PARTS-1:0]   state_stored;        // the last block is not full
+  logic [16*STATE_PARTS-1:0]   state_stored;        // the last block can be part full
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
@@ -288,7 +290,8 @@ module link_control #(
                             (!rep_read.pass || (confirming_read && !rep_read.crossing_ok)));
   assign scan_end_read   = st_read.state == SCAN_UP && st_read.pending == MOVE_NONE && !rep_read.exempt &&
                            rep_read.settled_scan &&
-                           (rep_read.pass ? st_read.target_top : st_read.scan_retry);
+                           (rep_read.pass ? st_read.target_top :
+                                            st_read.scan_retry && (st_read.offset != 8'(SCAN_STEP) || st_read.target_top));
 
   lane_control_t st1;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -417,11 +420,13 @@ module link_control #(
             // tap, so one bad frame from the sender does not end the run.
             judged.scan_retry = 1'b1;
           end else if (rep1.settled_scan) begin
+            // The first point of a side ends it only when the next one fails
+            // too, so two bad frames next to the centre do not cut the run.
             reposition1       = 1'b1;
             judged.scan_retry = 1'b0;
             if (st1.state == SCAN_DOWN) begin
               if (rep1.pass) judged.scan_low = st1.offset;
-              if (rep1.pass && !st1.target_bottom) begin
+              if ((rep1.pass || st1.offset == -8'(SCAN_STEP)) && !st1.target_bottom) begin
                 judged.offset = st1.offset - 8'(SCAN_STEP);
               end else begin
                 judged.state  = SCAN_UP;
@@ -433,8 +438,8 @@ module link_control #(
               judged.state       = CONFIRM;
               judged.good_frames = '0;
             end else begin
-              judged.scan_high = st1.offset;
-              judged.offset    = st1.offset + 8'(SCAN_STEP);
+              if (rep1.pass) judged.scan_high = st1.offset;
+              judged.offset = st1.offset + 8'(SCAN_STEP);
             end
           end
 
@@ -443,12 +448,13 @@ module link_control #(
         // fourth, which is armed below.
         CONFIRM:
           if (rep1.locked) begin
-            judged.state        = LOCKED;
-            judged.rate_at_lock = st1.rate;
-            judged.gain_shift   = 3'(LAST_SHIFT);
-            judged.since_fail   = 8'hff;
-            judged.since_full   = 1'b1;
-            judged.kind         = NEUTRAL;
+            judged.state            = LOCKED;
+            judged.rate_at_lock     = st1.rate;
+            judged.recentre_left    = st1.eye_narrow ? 2'(RECENTRE_STEPS) : 2'd0;
+            judged.gain_shift       = 3'(LAST_SHIFT);
+            judged.since_fail       = 8'hff;
+            judged.since_full       = 1'b1;
+            judged.kind             = NEUTRAL;
           end else if (!rep1.exempt && (st1.good_frames != 2'd0 || rep1.settled_search)) begin
             if (!restart1 && st1.good_frames != 2'd3)
               judged.good_frames = st1.good_frames + 2'd1;
@@ -529,11 +535,15 @@ module link_control #(
   assign tracking2    = st2.state == PRETRACK || st2.state == LOCKED;
   assign probe_fail2  = update2 && tracking2 && retry_failed2;
 
-  // A confirmed failure moves the rate once locked. Before that it takes a
-  // second one on the same side, so that a start near the eye edge does
-  // not bend the rate.
+  // In pre-track a counted failure moves the rate only when the last one,
+  // within 255 frames, was on the same side, so that a start near the eye
+  // edge does not bend the rate. A locked lane moves it on every counted
+  // failure except the first RECENTRE_STEPS after a narrow scan. Only a
+  // narrow scan leaves a static lane with a failing probe, and those
+  // corrections re-centre the lock rather than follow a drift.
   assign repeat_fail2 = probe_fail2 &&
-                        (st2.state == LOCKED || (st2.last_fail_late == st2.probe_late && !st2.since_full));
+                        (st2.state == LOCKED ? st2.recentre_left == 2'd0 :
+                                               st2.last_fail_late == st2.probe_late && !st2.since_full);
 
   // The sweep starts so that it leaves the eye at the next frame start:
   // half an eye at two cycles per tap.
@@ -574,6 +584,8 @@ module link_control #(
         if (probe_fail2) begin
           updated.last_fail_late = st2.probe_late;
           updated.since_fail     = '0;
+          if (st2.state == LOCKED && st2.recentre_left != 2'd0)
+            updated.recentre_left = st2.recentre_left - 2'd1;
         end
         // the rate gain halves whenever the correction changes sign
         if (repeat_fail2) begin

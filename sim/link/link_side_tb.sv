@@ -19,7 +19,9 @@ class lane_model;
   int          flip_every;            // flip a bit in every such frame from flip_frame on
   int          fake_frame;            // a tower changed with a matching CRC
   bit          crc_flip_armed;        // flip the next CRC bit crc_flip_bit sampled
+  bit          crc_flip_next;         // flip the same bit in the frame after it too
   int          crc_flip_bit;
+  int          second_flip_frame;
   bit          outside_eye[int];      // frames with a sample taken outside the eye
 
   // DELAYF
@@ -46,7 +48,9 @@ class lane_model;
     flip_every     = 0;
     fake_frame     = -1;
     crc_flip_armed = 0;
+    crc_flip_next  = 0;
     crc_flip_bit   = 0;
+    second_flip_frame = -1;
     tap            = 0;
     dir_latched    = 0;
     move_prev      = 0;
@@ -129,6 +133,12 @@ class lane_model;
       flip_frame = word_index / 26;
       flip_word  = 25;
       flip_bit   = bit_index;
+      word = words[word_index];
+      word[bit_index] = !word[bit_index];
+      words[word_index] = word;
+    end else if (crc_flip_next && flip_frame >= 0 && second_flip_frame < 0 &&
+                 word_index == (flip_frame + 1) * 26 + 25 && bit_index == crc_flip_bit) begin
+      second_flip_frame = flip_frame + 1;
       word = words[word_index];
       word[bit_index] = !word[bit_index];
       words[word_index] = word;

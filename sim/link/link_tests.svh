@@ -339,6 +339,9 @@ task automatic run_test(string name);
     // a bit error in the frame of the first eye-scan point after a relock
     "scan_biterror": scan_biterror_test();
 
+    // two bad frames at the first eye-scan point after a link reset
+    "tracker_off_centre": tracker_off_centre_test();
+
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -14,7 +14,8 @@ localparam int MOVE_NONE       = 0;
 localparam int SCAN_TOLERANCE = 2;
 
 bit  scan_watch = 1'b0;                 // from the second relock to the end of the window
-bit  scan_first_point = 1'b0;           // controller state of the lane: first point of the scan
+bit  scan_first_point [16];             // controller state of each lane: first point of the scan
+bit  flip_watch [16];                   // lanes whose first scan point gets a CRC error
 int  scan_first_frame, scan_first_centre;
 int  scan_lock_centre;
 int  scan_unexpected, scan_moves, scan_rate_reports;
@@ -51,28 +52,26 @@ function automatic int frame_of_report(int l);
   return int'($floor(($realtime - lane[l].tap * 25.0 - lane[l].t0) / lane[l].ui / 312.0)) - 1;
 endfunction
 
-// CONTROLLER STATE OF THE LANE
+// CONTROLLER STATE OF THE LANES
 always @(posedge clk)
-  if (dut.u_control.write7 && dut.u_control.lane7 == SCAN_LANE)
-    scan_first_point <= dut.u_control.written.state == STATE_SCAN_DOWN &&
-                        $signed(dut.u_control.written.offset) == -dut.u_control.SCAN_STEP &&
-                        dut.u_control.written.pending == MOVE_NONE;
+  if (dut.u_control.write7)
+    scan_first_point[dut.u_control.lane7] <= dut.u_control.written.state == STATE_SCAN_DOWN &&
+                                             $signed(dut.u_control.written.offset) == -dut.u_control.SCAN_STEP &&
+                                             dut.u_control.written.pending == MOVE_NONE;
 
 // The last bit of a frame is sampled at the next rising edge, and its report
 // takes the scan flag of the lane two cycles after that, so one more settle
 // tick can still set it. Flag and tick are read here, half a cycle ahead, and
 // the flip is armed only for a frame that will be reported as a scan point.
-function automatic bit scan_point_counts();
-  if (dut.g_lane[SCAN_LANE].u_receiver.scan_settled) return 1'b1;
-  return !dut.g_lane[SCAN_LANE].u_receiver.settling &&
-         dut.g_lane[SCAN_LANE].u_receiver.settle == dut.g_lane[SCAN_LANE].u_receiver.SCAN_COUNT &&
-         dut.settle_count != 2'd0;
-endfunction
-
-always @(negedge clk)
-  if (lane[SCAN_LANE] != null)
-    lane[SCAN_LANE].crc_flip_armed = scan_watch && lane[SCAN_LANE].flip_frame < 0 &&
-                                     scan_first_point && scan_point_counts();
+for (genvar l = 0; l < 16; l++) begin : g_scan_flip
+  always @(negedge clk)
+    if (lane[l] != null)
+      lane[l].crc_flip_armed = flip_watch[l] && lane[l].flip_frame < 0 && scan_first_point[l] &&
+                               (dut.g_lane[l].u_receiver.scan_settled ||
+                                (!dut.g_lane[l].u_receiver.settling &&
+                                 dut.g_lane[l].u_receiver.settle == dut.g_lane[l].u_receiver.SCAN_COUNT &&
+                                 dut.settle_count != 2'd0));
+end
 
 // REPORTS OF THE LANE
 always @(posedge clk)
@@ -180,6 +179,7 @@ task automatic scan_biterror_test();
   scan_rate_max     = 0;
   lane[SCAN_LANE].crc_flip_bit = 0;     // the last bit of the frame
   scan_watch = 1'b1;
+  flip_watch[SCAN_LANE] = 1'b1;
   wait_locked(SCAN_LANE, 4000, t);
   if (lane[SCAN_LANE].flip_frame < 0) begin
     fail($sformatf("lane %0d never reached the first scan point", SCAN_LANE));
@@ -189,6 +189,7 @@ task automatic scan_biterror_test();
   loss_count = counter(SCAN_LANE, 2);
   while (lane[SCAN_LANE].frames <= lane[SCAN_LANE].flip_frame + 601) wait_crossings(26);
   scan_watch = 1'b0;
+  flip_watch[SCAN_LANE] = 1'b0;
 
   report_lanes();
   $display("lane %0d relocked with the error at tap %0d, scan from tap %0d, rate %0d to %0d in %0d reports",
@@ -217,4 +218,199 @@ task automatic scan_biterror_test();
     fail($sformatf("lane %0d counted %0d CRC errors after the relock", SCAN_LANE,
                    counter(SCAN_LANE, 0) - crc_count));
   for (int l = 0; l < 16; l++) require_clean(l);
+endtask
+
+
+// TWO BAD FRAMES AT ONE SCAN POINT
+
+// Lanes whose eye is cut by tap 0, each at another sender phase.
+localparam int PAIR_LANES = 3;
+localparam int PAIR_LANE [PAIR_LANES] = '{6, 8, 11};
+localparam int PAIR_FRAMES = 640;       // judged after the lock, 415 us
+
+bit  pair_watch [16];
+int  pair_first_frame [16], pair_first_tap [16], pair_first_centre [16];
+int  pair_retry_frame [16], pair_retry_tap [16];
+bit  pair_retry_failed [16];
+int  pair_lock_frame [16], pair_lock_centre [16];
+real pair_lock_time [16];
+int  pair_rate_min [16], pair_rate_max [16], pair_centre_min [16], pair_centre_max [16];
+real pair_rate_time [16], pair_move_time [16];
+int  pair_moves [16];
+int  pair_failed [16][$];               // frames after the lock that failed their CRC
+
+function automatic void pair_clear(int l);
+  pair_first_frame[l]  = -1;
+  pair_first_tap[l]    = -1;
+  pair_first_centre[l] = -1;
+  pair_retry_frame[l]  = -1;
+  pair_retry_tap[l]    = -1;
+  pair_retry_failed[l] = 1'b0;
+  pair_lock_frame[l]   = -1;
+  pair_lock_centre[l]  = -1;
+  pair_lock_time[l]    = -1.0;
+  pair_rate_min[l]     = 0;
+  pair_rate_max[l]     = 0;
+  pair_centre_min[l]   = 127;
+  pair_centre_max[l]   = 0;
+  pair_rate_time[l]    = -1.0;
+  pair_move_time[l]    = -1.0;
+  pair_moves[l]        = 0;
+  pair_failed[l].delete();
+endfunction
+
+// REPORTS OF THE WATCHED LANES
+always @(posedge clk)
+  if (dut.u_control.serve1 && pair_watch[dut.u_control.lane1]) begin
+    int l, state, frame, tap, rate, centre;
+    l      = int'(dut.u_control.lane1);
+    state  = int'(dut.u_control.st1.state);
+    frame  = frame_of_report(l);
+    centre = int'(dut.u_control.st1.centre);
+    tap    = centre + int'($signed(dut.u_control.st1.offset));
+    rate   = int'($signed(dut.u_control.st1.rate));
+
+    if (state == STATE_SCAN_DOWN && pair_first_frame[l] < 0 && dut.u_control.rep1.settled_scan &&
+        dut.u_control.st1.pending == MOVE_NONE && !dut.u_control.rep1.exempt &&
+        $signed(dut.u_control.st1.offset) == -dut.u_control.SCAN_STEP) begin
+      pair_first_frame[l]  = frame;
+      pair_first_tap[l]    = tap;
+      pair_first_centre[l] = centre;
+    end
+
+    if (frame == lane[l].second_flip_frame && pair_retry_frame[l] < 0) begin
+      pair_retry_frame[l]  = frame;
+      pair_retry_tap[l]    = state == STATE_SCAN_DOWN && dut.u_control.rep1.settled_scan ? tap : -1;
+      pair_retry_failed[l] = !dut.u_control.rep1.pass;
+    end
+
+    if (state == STATE_CONFIRM && dut.u_control.rep1.locked && pair_lock_frame[l] < 0) begin
+      pair_lock_frame[l]  = frame;
+      pair_lock_centre[l] = centre;
+      pair_lock_time[l]   = $realtime;
+    end
+
+    // Rate and centre from the lock on. The centre may still be corrected,
+    // but a rate on a static channel walks it out of the eye.
+    if (pair_lock_frame[l] >= 0) begin
+      if (rate < pair_rate_min[l]) pair_rate_min[l] = rate;
+      if (rate > pair_rate_max[l]) pair_rate_max[l] = rate;
+      if (rate != 0 && pair_rate_time[l] < 0.0) pair_rate_time[l] = $realtime;
+      if (centre < pair_centre_min[l]) pair_centre_min[l] = centre;
+      if (centre > pair_centre_max[l]) pair_centre_max[l] = centre;
+      if (!dut.u_control.rep1.pass && frame > pair_lock_frame[l])
+        pair_failed[l].push_back(frame - pair_lock_frame[l]);
+    end
+  end
+
+// MOVES OF THE WATCHED LANES
+always @(posedge clk)
+  for (int l = 0; l < 16; l++)
+    if (pair_watch[l] && lane[l].flip_frame >= 0 && dut.command_write[l] && dut.command_action >= 2'd2) begin
+      pair_moves[l]++;
+      if (pair_move_time[l] < 0.0) pair_move_time[l] = $realtime;
+      $display("%t lane %0d %s commanded, centre %0d", $time, l,
+               dut.command_action == 2'd2 ? "LOADN move" : "sweep", int'(dut.u_control.st7.centre));
+    end
+
+// After a link reset the CRC word of the frame that serves the first point of
+// the scan fails, and so does that of the retry on the next frame. The lane
+// must still lock, and on a static channel its tracker must then learn no
+// drift, move by no unit interval and damage no frame.
+task automatic tracker_off_centre_test();
+  int  l, first_lock [16], crc_count [16], loss_count [16];
+  bit  waiting;
+
+  for (int i = 0; i < 16; i++) place(i, i % 12, 0.15 * (i % 5));
+  place(6, 6, 0.278);                   // eye open at taps 0 to 29
+  place(8, 9, 0.240);                   // 0 to 32
+  place(11, 3, 0.320);                  // 0 to 25
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    pair_clear(PAIR_LANE[i]);
+    pair_watch[PAIR_LANE[i]] = 1'b1;
+  end
+  start_gearing();
+  require_all_locked(4000);
+  wait_crossings(200);
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    first_lock[l] = pair_lock_centre[l];
+    $display("lane %0d first lock at tap %0d, eye open at taps %0s", l, first_lock[l], open_taps(l));
+  end
+
+  // LINK RESET WITH TWO BAD FRAMES PER WATCHED LANE
+  @(posedge clk);
+  #100 rst = 1'b1;
+  repeat (10) @(posedge clk);
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    pair_clear(l);
+    crc_count[l]  = counter(l, 0);
+    loss_count[l] = counter(l, 2);
+    lane[l].crc_flip_bit  = 0;
+    lane[l].crc_flip_next = 1'b1;
+    flip_watch[l] = 1'b1;
+  end
+  #100 rst = 1'b0;
+  clear_rx();
+  require_all_locked(4000);
+
+  do begin
+    wait_crossings(26);
+    waiting = 1'b0;
+    for (int i = 0; i < PAIR_LANES; i++) begin
+      l = PAIR_LANE[i];
+      if (pair_lock_frame[l] >= 0 && lane[l].frames <= pair_lock_frame[l] + PAIR_FRAMES) waiting = 1'b1;
+    end
+  end while (waiting);
+  for (int i = 0; i < PAIR_LANES; i++) flip_watch[PAIR_LANE[i]] = 1'b0;
+
+  report_lanes();
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    $display("lane %0d CRC bit flipped in frames %0d and %0d, first scan point at tap %0d (centre %0d)",
+             l, lane[l].flip_frame, lane[l].second_flip_frame, pair_first_tap[l], pair_first_centre[l]);
+    $display("  in frame %0d, retry at tap %0d in frame %0d (CRC %s), lock at tap %0d (first lock %0d),",
+             pair_first_frame[l], pair_retry_tap[l], pair_retry_frame[l],
+             pair_retry_failed[l] ? "failed" : "passed", pair_lock_centre[l], first_lock[l]);
+    $display("  then rate %0d to %0d, centre %0d to %0d, %0d moves by one unit interval", pair_rate_min[l],
+             pair_rate_max[l], pair_centre_min[l], pair_centre_max[l], pair_moves[l]);
+
+    // the scenario itself
+    if (lane[l].flip_frame < 0 || lane[l].second_flip_frame < 0) begin
+      fail($sformatf("lane %0d never reached the first scan point with both flips", l));
+      continue;
+    end
+    if (pair_first_frame[l] != lane[l].flip_frame)
+      fail($sformatf("lane %0d: the flipped frame %0d did not serve the first scan point (frame %0d did)", l,
+                     lane[l].flip_frame, pair_first_frame[l]));
+    if (pair_retry_tap[l] != pair_first_tap[l] || !pair_retry_failed[l])
+      fail($sformatf("lane %0d: the second flipped frame %0d was not the failing retry at tap %0d", l,
+                     lane[l].second_flip_frame, pair_first_tap[l]));
+
+    // the lock and the tracker after it
+    if (pair_lock_frame[l] < 0) begin
+      fail($sformatf("lane %0d did not lock after the two bad frames", l));
+      continue;
+    end
+    if (pair_rate_min[l] != 0 || pair_rate_max[l] != 0)
+      fail($sformatf("lane %0d learned a drift rate of %0d to %0d, first %.1f us after its lock at tap %0d",
+                     l, pair_rate_min[l], pair_rate_max[l], (pair_rate_time[l] - pair_lock_time[l]) / 1.0e6,
+                     pair_lock_centre[l]));
+    if (pair_moves[l] != 0)
+      fail($sformatf("lane %0d made %0d moves by one unit interval, the first %.1f us after its lock", l,
+                     pair_moves[l], (pair_move_time[l] - pair_lock_time[l]) / 1.0e6));
+    if (!locked(l) || counter(l, 2) != loss_count[l])
+      fail($sformatf("lane %0d lost its lock after the relock", l));
+    if (counter(l, 0) != crc_count[l])
+      fail($sformatf("lane %0d counted %0d CRC errors after its lock", l, counter(l, 0) - crc_count[l]));
+    if (pair_failed[l].size() != 0 || frames_flagged[l] != 0 || frames_corrupt[l] != 0 ||
+        frames_skipped[l] != 0) begin
+      string list = "";
+      foreach (pair_failed[l][k]) list = {list, $sformatf(" %0d", pair_failed[l][k])};
+      fail($sformatf("lane %0d: %0d frames flagged, %0d damaged, %0d skipped, CRC failing at frames%0s after the lock",
+                     l, frames_flagged[l], frames_corrupt[l], frames_skipped[l], list));
+    end
+  end
+  for (int i = 0; i < 16; i++) if (!pair_watch[i]) require_clean(i);
 endtask

@@ -318,13 +318,13 @@ Missed targets and failing tests:
   enable in seven LUT levels; the schedule start, judged in phase 0 and
   made in phase 1, is off it. A start on the window compare in one cycle
   reached only 76 to 86 MHz.
-- The phase tracker of a locked lane changes its drift rate on every
-  counted probe failure, and nothing takes the rate back while the probes
-  on the other side pass. The eye-scan retry keeps one bad frame from
-  locking a lane off centre, but a lane locked off centre for another
-  reason (two bad frames at one scan point in a row, among them) still
-  learns a false drift on a static link and walks to a move by one unit
-  interval, which corrupts one frame. Read from the RTL, not simulated.
+- A locked lane can still learn a false drift rate on a static link when
+  sender bit errors hit a probe frame and its retry on the same side: the
+  counted failure changes the rate by the gain of 4, and nothing takes it
+  back while the other side's probes pass (a correct drift rate passes on
+  both sides too). The exception for the first three corrections after a
+  narrow scan does not cover a lock from a wide scan. Found by reasoning
+  and a probe testbench, not by a committed test.
 - The host model's own testbench takes over 20 minutes to build, because
   Verilator copies the host's large tasks into every caller. It runs
   outside CI (`make host-model`) and was not run on the final host model,
