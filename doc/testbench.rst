@@ -311,6 +311,26 @@ and reported, and a second one at the same move fails the run.
 least ``N`` times during the events, so that a slip scenario cannot pass
 without a slip.
 
+``bc0_offsets`` lists the arrival of successive BC0s in picoseconds from the
+bunch clock edge of their crossing, and its last value repeats. A BC0 that
+comes a whole crossing later than the one before numbers the next crossing,
+so the count moves back by one crossing and deskew, sorter and output framer
+restart. With ``follow_bc0`` the testbench follows the count on the bunch
+clock as it does on the held crystal, the output grid moves with every move
+of one crossing, and ``require_moves`` counts these moves. The latency is
+then judged less the moves, against the first event and against the limit.
+An event is in flight at a move when its frame had not started on the pins
+and its header reached the deskew no later than about three crossings after
+the move. Such an event may be absent, equal to the model or the empty frame
+(every candidate 0x8000_0000, flags 0x011, missing mask 0xFF), and any other
+frame in its slot must be that empty frame. Every other slot must carry a
+whole frame as usual, so a frame that the restart cuts fails as an empty
+slot. The move must meet the frame leaving the pins between its words 2 and
+22, because a move at a frame boundary cuts nothing. With ``bc0_phase P``
+the first BC0 comes on the first crossing after the usual margin that lies
+``P`` crossings, modulo 26, after the crossing of the first event, so the
+moves keep their place in the frames however long the configuration takes.
+
 A sender off the local clock loses or corrupts a frame at some of its
 receiver's moves by one unit interval, and the receiver flags it as a CRC
 error (link receiver note, section Moves by one unit interval). With
@@ -529,6 +549,12 @@ relock                  showers_pileup, 400 events            bunch clock stop, 
 relock_bc0              showers_pileup, 720 events            two relocks with CLKDIVF phases 1 and 0,     R1, R2
                                                               BC0 right after the reset
 bc0_late                smoke                                 first BC0 300 crossings after the reset
+restart_mid_frame       showers_pileup, 240 events            BC0 a crossing late at the second and third
+                                                              BC0, so the count moves back twice and the
+                                                              pipeline restarts while words 6 and 8 of an
+                                                              event frame leave: every slot with a whole
+                                                              frame, the events in flight absent or
+                                                              empty, every other event equal to the model
 clock_stop              showers_pileup, 400 events            bunch clock stopped for good: switch within
                                                               80 ns, mark at the output side within
                                                               110 ns, lanes relock on the crystal, events
@@ -700,6 +726,8 @@ bad_warmup             40 warm-up frames                                        
                                                                                  event
 bad_unflagged          lane 0 recorded as unlocked during event 6                the event not flagged
 bad_gap                three output frames thrown away                           the pairs sent no valid frame
+bad_restart_empty      restart_mid_frame over 120 events with the empty frame    a frame in flight at a move of
+                       expected with flags 0x015                                 the count
 bad_word_timing        output frames from event 6 on moved by one bit            the word timing
 bad_dark_frame         the frame with every lane missing expected with flags     the frame of an event with every
                        0x015                                                     lane unlocked
@@ -985,6 +1013,35 @@ tree, which was not kept:
   on the crystal.
 
 ``bad_lowest_apart`` is the committed bad input of ``crystal_lowest_apart``.
+
+Run of the restart scenario
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``restart_mid_frame`` fails on the final RTL of e99908b. The second BC0
+moves the count at 330.970 us while word 6 of the frame of event 77 leaves
+the pins, and the third at 419.910 us while word 8 of the frame of event 214
+leaves. Both frames are cut, so their slots carry no valid frame, and the
+first of the four errors is
+
+::
+
+    no output frame at 330816322.0 ps, the pairs stopped sending, 6.2 crossings from a move of the count by -1 crossings at 330.970 us
+
+The gap check does not fire, because the valid frames on either side of a
+cut slot start two frame periods apart, which it allows. The slots of the
+events in flight (78 and 215) carry the empty frame, and the other 236
+events equal the model at 11.326 crossings less the moves. The empty frame
+in the slot of event 78 carries crossing 2330 instead of 2468, and the
+number of an empty frame is not judged. The scenario
+takes 12 to 16 s of wall time for 438 us of simulated time, and
+``bad_restart_empty`` fails as it must.
+
+A trial change of the RTL, which was not kept, fed the output framer the
+processing reset alone and let the output side go to its own frames only at
+the end of a framer frame. The scenario then passed, and
+``bad_restart_empty`` failed on event 78 as it must. With the framer change
+alone the output side still cut both frames, because it goes to its own
+frames as soon as the schedule stops.
 
 Open points
 -----------

@@ -329,6 +329,8 @@ module tb_top;
   int    grid_shift_event;               // +grid_shift=E:crossings, the senders' train moves at event E
   int    grid_shift_crossings;
   int    shift_exact;                    // events after the move that must equal the model
+  bit    follow_bc0;                     // the grid and the latency follow a BC0 that moves the count
+  int    bc0_phase;                      // crossings from the first event's crossing to the first BC0, modulo 26
 
   // Splits a setting of the form first:second
   function automatic void split_setting(input string text, output int first, output real second);
@@ -428,6 +430,8 @@ module tb_top;
     if (!$value$plusargs("untimed_lanes=%h", untimed_lanes)) untimed_lanes = '0;
     if (!$value$plusargs("require_reference_changes=%d", require_reference_changes)) require_reference_changes = 0;
     if (!$value$plusargs("max_restarts=%d", max_restarts)) max_restarts = -1;
+    follow_bc0 = $test$plusargs("follow_bc0");
+    if (!$value$plusargs("bc0_phase=%d", bc0_phase)) bc0_phase = -1;
     host.verbose = $test$plusargs("host_verbose");
   end
 
@@ -1130,6 +1134,10 @@ module tb_top;
     // BC0_BX holds the number of every BC0 on the grid, so the first one
     // is placed far enough ahead for the write to land before it.
     crossing = longint'($ceil(($realtime - BUNCH_START) / CROSSING)) + BC0_MARGIN + bc0_delay;
+    // With +bc0_phase the BC0s keep one place against the event frames
+    // however long the configuration took.
+    if (bc0_phase >= 0)
+      while (((crossing - first_event_crossing) % 26 + 26) % 26 != longint'(bc0_phase)) crossing++;
     number = local_number(crossing);
     host.clear_operations(0);
     host.add_write(0, PROC_BASE + 4, 32'(number));
@@ -2380,7 +2388,8 @@ module tb_top;
   // step after the configuration. A change of the difference is a move of
   // the count by that many crossings. A move by one crossing shifts the
   // releases and the output frames with it, and with +crystal_move_loss it
-  // may cost the one event that it overruns.
+  // may cost the one event that it overruns. With +follow_bc0 the count is
+  // followed on the bunch clock as well, where a BC0 moves it.
   real move_time [$];
   int  move_size [$];
   bit  move_applied [$];                 // taken into the output grid
@@ -2393,7 +2402,7 @@ module tb_top;
   int  move_losses = 0;
 
   always @(posedge dut.clk_proc) begin
-    if (!crystal_held || config_done < 0.0 || dut.rst_proc !== 1'b0) begin
+    if (!(crystal_held || follow_bc0) || config_done < 0.0 || dut.rst_proc !== 1'b0) begin
       count_known = 1'b0;
     end else if (!count_known) begin
       if (count_last >= 0 && int'(dut.bx) == (count_last + 1) % ORBIT) begin
@@ -2413,8 +2422,8 @@ module tb_top;
         move_size.push_back(difference - count_offset);
         move_applied.push_back(1'b0);
         move_event.push_back(-1);
-        $display("COUNTER %0.3f us: the count moved by %0d crossings on the crystal", $realtime / 1.0e6,
-                 difference - count_offset);
+        $display("COUNTER %0.3f us: the count moved by %0d crossings %s", $realtime / 1.0e6,
+                 difference - count_offset, crystal_held ? string'("on the crystal") : string'("at a BC0"));
         count_offset = difference;
       end
     end
@@ -3703,6 +3712,55 @@ module tb_top;
     return event_last[event_index] + (latency_known ? latency_first : 12.0 * CROSSING);
   endfunction
 
+  // PIPELINE RESTART AT A BC0
+  // With +follow_bc0 a BC0 that moves the count by one crossing restarts
+  // deskew, sorter and output framer while events flow. The frame leaving
+  // at that moment must still go out whole. The move must meet it at least
+  // two words from either end, because a move at a frame boundary cuts
+  // nothing and the scenario would pass whatever the framer does.
+  // An event is in flight when its frame had not started at the move and
+  // its header reached the deskew no later than about three crossings after
+  // it. Such an event may be lost, and its slot must then carry the empty
+  // frame.
+  real latency_shift = 0.0;               // ps, moves of the count taken into the grid
+  int  restart_checked = 0;               // moves placed against the output frames
+  int  restart_empty = 0;                 // slots of lost events with the empty frame
+
+  always @(posedge dut.clk_proc)
+    if (follow_bc0 && grid_known && restart_checked < move_time.size()) begin
+      int index;
+      int word;
+      index = restart_checked;
+      restart_checked++;
+      if (move_by_one(index) && move_time[index] > event_first[0]) begin
+        word = int'($floor((move_time[index] - grid_start) / CROSSING));
+        word = (word % 26 + 26) % 26;
+        $display("RESTART %0.3f us: the count moved by %0d crossings while word %0d of an output frame left the pins",
+                 move_time[index] / 1.0e6, move_size[index], word);
+        if (word < 2 || word > 22)
+          fail($sformatf("the move of the count at %0.3f us met word %0d of an output frame, not the middle of one",
+                         move_time[index] / 1.0e6, word));
+      end
+    end
+
+  function automatic bit restart_lost(int event_index);
+    if (!follow_bc0) return 1'b0;
+    for (int index = 0; index < move_time.size(); index++)
+      if (move_by_one(index) && move_time[index] > event_first[0] &&
+          output_estimate(event_index) - T_OUT * CROSSING > move_time[index] - CROSSING &&
+          event_last[event_index] < move_time[index] + 29.0 * CROSSING)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit empty_frames(logic [311:0] frames [PAIRS]);
+    logic [311:0] empty [PAIRS];
+    dark_frames(int'(frame_word(frames[0], 8)), empty);
+    for (int pair = 0; pair < pair_total; pair++)
+      if (frames[pair] != empty[pair]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // End of the settling after processing reset i: two frames after its
   // end, or for a relock two frames after both the next BC0 and the lanes
   // locked again, because the schedule can only restart then.
@@ -4095,6 +4153,11 @@ module tb_top;
       return;
     end
 
+    if (!present && restart_lost(event_index)) begin
+      absent_count++;
+      return;
+    end
+
     if (!present && move_excuse(event_index, where, "is missing")) begin
       absent_count++;
       return;
@@ -4133,6 +4196,16 @@ module tb_top;
     for (int candidate = 0; candidate < candidate_count; candidate++) begin
       candidate_word = candidate_of(frames, candidate);
       if (!candidate_word[31]) affected = 1'b0;
+    end
+
+    // in flight at a restart: out whole or as the empty frame
+    if (restart_lost(event_index) && !exact) begin
+      if (empty_frames(frames))
+        restart_empty++;
+      else
+        fail($sformatf("%s, in flight at a move of the count, left neither equal to the model nor as the empty frame, flags %03h",
+                       where, flags));
+      return;
     end
 
     // Untouched events must equal the model. An event that overlaps a
@@ -4223,7 +4296,7 @@ module tb_top;
     if (exact && class_now != HIT && crystal_strict(event_index)) begin
       check_crystal_latency(event_index, start, where);
     end else if (exact && class_now != HIT) begin
-      latency = start - event_last[event_index];
+      latency = start - event_last[event_index] - latency_shift;
       if (!latency_known) begin
         int latest;
         bunch_present_latency = start - present_last(event_index, latest);
@@ -4397,10 +4470,10 @@ module tb_top;
           $display("GRID %0.3f us: back on the grid of the bunch clock", $realtime / 1.0e6);
         end
 
-        // A move of the count by one crossing on the held crystal shifts the
-        // releases, so the first frame that shows the shift takes the grid
-        // with it.
-        if (crystal_held) begin
+        // A move of the count by one crossing on the held crystal, or at a
+        // BC0 with +follow_bc0, shifts the releases, so the first frame that
+        // shows the shift takes the grid with it.
+        if (crystal_held || follow_bc0) begin
           real shift;
           shift = 0.0;
           for (int index = 0; index < move_time.size(); index++)
@@ -4411,6 +4484,7 @@ module tb_top;
             for (int index = 0; index < move_time.size(); index++)
               if (!move_applied[index] && move_by_one(index) && move_time[index] < start) move_applied[index] = 1'b1;
             grid_start += shift;
+            if (!crystal_held) latency_shift += shift;
             $display("GRID %0.3f us: the output grid moves by %0.0f ps with the count", $realtime / 1.0e6, shift);
           end
         end
@@ -4475,6 +4549,12 @@ module tb_top;
               fail($sformatf("event %0d (crossing %0d) is sent twice or after it was given up", event_index, crossing));
             else
               matched = 1'b1;
+          end else if (event_index >= 0 && event_index < events && restart_lost(event_index)) begin
+            if (empty_frames(frames))
+              restart_empty++;
+            else
+              fail($sformatf("output frame with crossing %0d and flags %03h at %0.1f ps, in the slot of event %0d in flight at a move of the count, is not the empty frame",
+                             crossing, flags, start, event_index));
           end else if (event_index >= 0 && event_index < events && !flags[0])
             fail($sformatf("output frame with crossing %0d at %0.1f ps stands where event %0d (crossing %0d) belongs and is not flagged",
                            crossing, start, event_index, event_crossing[event_index]));
@@ -4718,6 +4798,9 @@ module tb_top;
       $display("LATENCY %s on the crystal: %0.3f to %0.3f crossings after the last bit of the latest lane not missing, which drifted by %0.3f crossings",
                scenario, crystal_latency_min / CROSSING, crystal_latency_max / CROSSING,
                (crystal_wander_max - crystal_wander_min) / CROSSING);
+    if (follow_bc0)
+      $display("SUMMARY %s: %0d moves of the count by one crossing during the events, %0d slots with the empty frame after them, latency judged less %0.3f crossings of moves",
+               scenario, moves_in_events(), restart_empty, latency_shift / CROSSING);
     if (crystal_held && move_time.size() > 0)
       $display("SUMMARY %s: %0d moves of the count on the crystal after the configuration, %0d of one crossing during the events, %0d events lost or wrong at them",
                scenario, move_time.size(), moves_in_events(), move_losses);
