@@ -664,8 +664,8 @@ the request is high, and ends at most one bus cycle and three cycles of the
 domain clock after the request falls.
 
 Six resets drive most of the set/reset pins: ``rst_bus`` (4,446 pins in its
-own domain), ``rst_sclk_l`` and ``rst_sclk_r`` (3,190 each), the pipeline
-restart of ``proc_core`` (2,792), ``rst_proc`` (1,949) and the readout write
+own domain), ``rst_sclk_l`` and ``rst_sclk_r`` (3,190 each), ``rst_proc``
+(2,668), the pipeline restart of ``proc_core`` (2,177) and the readout write
 reset (991). The full-size flow puts the pins of each that lie in its own
 clock domain behind a DCCA on the global network (``flow/reset_globals.py``,
 run by nextpnr before packing), and leaves the pins in other domains on the
@@ -695,6 +695,10 @@ in reset:
   the side moves to the framer's grid through zero words after a complete
   own frame, never by cutting one. In the first 127 crossings of the clock
   loss mark, with the framer's position unknown, the side sends own frames.
+- A pipeline restart is not a reset of the processing domain. The framer
+  finishes the frame it is sending, and the output side, which sees only
+  the schedule stop, forwards that frame to its end before it sends own
+  frames.
 - A register bridge answers with an error while its domain is in reset, drops
   the held access with the domain reset and holds acknowledge equal to request
   until its synchronizer has settled, so no access is replayed.

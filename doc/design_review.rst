@@ -210,8 +210,9 @@ means the unit is not built yet and the test is only specified.
        schedule started earlier from lane labels on the old count, so no
        event was released again after a bunch-clock stop.
      - major
-     - A BC0 that moves the counter restarts deskew, sorter and output
-       framer as a processing reset does.
+     - A BC0 that moves the counter restarts deskew and sorter as a
+       processing reset does. The output framer drops the lists that wait
+       for their slot and finishes the frame it is sending.
      - Top-level testbench ``relock``: events are released again, but the
        scenario still fails because the output pairs are silent while the
        link PLLs relock without the clock supervisor.

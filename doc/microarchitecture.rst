@@ -119,11 +119,12 @@ count is kept as a pending move, which is made when ``deskew`` raises
 ``move_safe`` after ring 8 of a release. For 26 crossings after it
 ``shift_ahead`` or ``shift_behind`` tells ``output_framer`` to keep the old
 count. Any other numbering that moves the count raises ``bx_jump``, and
-``proc_core`` then resets deskew, sorter and output framer for one cycle,
-two cycles later. ``output_framer`` alternates the hold registers on a
-toggle of its own rather than on ``bx[0]``, so a renumbering never writes
-one register twice in a row. ``desync`` from ``deskew``
-does the same when the reference lane brings two ring 0s in a row with
+``proc_core`` then restarts the pipeline for one cycle, two cycles later,
+with ``rst_pipe``. It resets deskew and sorter, and only the list intake of
+``output_framer`` (Sorter and output below). ``output_framer`` alternates
+the hold registers on a toggle of its own rather than on ``bx[0]``, so a
+renumbering never writes one register twice in a row. ``desync`` from
+``deskew`` does the same when the reference lane brings two ring 0s in a row with
 labels that are not the next of a crystal schedule, which happens when a
 lower lane locks and becomes the reference or the lane relocks on other
 labels, and when a bunch-clock schedule releases an event with no lane
@@ -413,8 +414,8 @@ candidates take the reset at the clock edge, the ring-number register takes
 none, and the rest of the sorter is reset asynchronously. A pipeline restart
 that rises in cycle 3 therefore leaves ``list_cand`` of that cycle intact, so
 a list once announced is always followed by its candidates. This matters to the readout, which runs on
-``rst_proc`` and stores the list while the framer is restarted with the
-sorter.
+``rst_proc`` and stores the list, and to ``output_framer``, which sends a
+list that started in cycle 2 through a restart.
 
 The flags and the affected bit join as follows:
 
@@ -456,6 +457,20 @@ and the first bit leaves 1.33 crossings after the load, plus the phase
 offset of the right side clock. For word 0 of a list that nibble is the
 affected bit, taken from ``list_flags`` at the end of cycle 2 of ring 23,
 and bits 7 to 0 come from ``list_cand`` at the end of cycle 3.
+
+A pipeline restart reaches ``output_framer`` only through ``rst_intake``
+(``rst_pipe``). It drops a list that waits for its slot and holds
+``due_event`` and the last event of the window at 0xFFF, which no list
+carries, until the next phase 1 sets them from the crossing count again.
+This matters because the sorter's list registers take the restart at the
+clock edge, so a list can be announced in the restart cycle while its
+candidates are already cleared. The frame in progress, its list registers,
+the CRC and the hold registers run on ``rst_proc``, and the word count on
+``rst_count``. The frame being sent therefore ends with its alignment word
+and CRC, ``out_parity`` keeps alternating, and empty frames follow on the
+same grid. The first list of the new schedule starts in its own slot, as
+the first list after a start does, so after a restart that moved the count
+it moves the grid and cuts the empty frame in progress.
 
 Register bus
 ------------

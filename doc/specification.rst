@@ -241,8 +241,11 @@ the input register gets the number ``BC0_BX``. The crossing ticks of the
 sides are taken from the same reference, so a first BC0 that arrives after
 the sides are aligned moves neither them nor the read choice of the
 handoffs. A BC0 that moves the running count (the first one after a relock,
-or one that disagrees) restarts deskew, sorter and output framer as a
-processing reset does, so the events in flight are lost. A
+or one that disagrees) restarts deskew, sorter and output framer, so the
+events in flight are lost. Deskew and sorter restart as after a processing
+reset. The output framer drops the lists that wait for their slot, and the
+frame that it is sending at that moment goes out whole, with its alignment
+word and CRC. The slots of the lost events carry empty frames. A
 disagreeing BC0 also counts in BC0_ERRORS, except the first one after a
 relock or a board reset, which renumbers the count without counting.
 There are two processing cycles in every crossing, phase 0 and phase 1.
@@ -362,9 +365,8 @@ CRC. In crystal mode the rules of the next section apply instead.
 A schedule running on the bunch clock that releases an event with no lane
 taken, while some lane had a frame outside the window since the event
 before, restarts deskew, sorter and output framer as a moving BC0 does. The
-next schedule starts from a lane inside the window. The events in flight are
-lost and their slots carry empty frames. While no lane is inside the window
-no schedule runs, and the output pairs carry empty frames.
+next schedule starts from a lane inside the window. While no lane is inside
+the window no schedule runs, and the output pairs carry empty frames.
 
 Every frame that misses the window counts once in WINDOW_ERRORS of its lane:
 a ring 0 with a known label that is not taken while a schedule runs, a frame
@@ -482,9 +484,8 @@ The other rules of crystal mode:
   with the mark.
 - A numbering more than one crossing off the counter, the first one after a
   start among them, restarts deskew, sorter and output framer, as a moving
-  BC0 does on the bunch clock. The events in flight are lost, their slots
-  carry empty frames, and the schedule starts again from the next header of
-  the reference lane.
+  BC0 does on the bunch clock, and the schedule starts again from the next
+  header of the reference lane.
 - A reference lane whose ring 0 carries another label than the next of the
   schedule is missing like any other lane, and two such ring 0s in a row
   restart the pipeline, so that the next schedule starts from the reference

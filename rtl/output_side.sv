@@ -316,7 +316,11 @@ module output_side (
   // (its first event) is followed at once, so the event goes out whole.
   // With a mark set the side goes to its own frames instead, because marks
   // put on a grid that has moved would break the framer's frames.
+  // A schedule that stops outside a processing reset (a pipeline restart)
+  // leaves the framer sending, so the side forwards the frame in progress to
+  // its end and starts its own frames at the framer's next word 0.
   logic        own;                      // own frames are sent
+  logic        framer_finish;            // the framer's frame in progress goes out whole
   logic        own_started;              // the own frame in progress began at word 0
   logic        fill;                     // zero words up to the framer's word 0
   logic [4:0]  own_position;
@@ -362,6 +366,11 @@ module output_side (
   assign own_plus     = (own_position == 5'd25) ? '0 : own_position + 5'd1;
   assign own_upcoming = own_word(own_plus, own_number);
 
+  // Taken from framer_known and set_position rather than known_next, on
+  // which yosys-abc aborts in &mfs in the out-of-context synthesis. They
+  // differ only at a missed alignment word, where the frame is broken anyway.
+  assign framer_finish = !pipe_sync[1] && chosen && (framer_known || set_position) && !framer_at_end;
+
   always_comb begin
     own_next     = own;
     fill_next    = fill;
@@ -370,7 +379,7 @@ module output_side (
       started_next = 1'b1;
       fill_next    = known_next && !framer_at_end;
       own_next     = !fill_next && (untrusted || !known_next);
-    end else if (!own && (untrusted || (mark_any && !known_next))) begin
+    end else if (!own && (untrusted || (mark_any && !known_next)) && !framer_finish) begin
       started_next = framer_at_end;
       own_next     = 1'b1;
       fill_next    = 1'b0;

@@ -3,6 +3,7 @@ module output_framer (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_grid,       // rst_count, the frame grid survives rst
+  input  logic              rst_intake,     // rst_pipe, rst or a pipeline restart, list intake only
 
   input  logic              list_strobe,
   input  logic [11:0]       list_event,
@@ -111,16 +112,23 @@ module output_framer (
       delay_total <= 12'(OUTPUT_DELAY);
       due_sum     <= '0;
       window_sum  <= '0;
-      due_event   <= '0;
-      window_last <= '0;
     end else begin
       delay_total <= orbit_mod(14'(latency) + 14'(OUTPUT_DELAY));
       due_sum     <= 14'(bx) + due_base - 14'(delay_total);
       window_sum  <= 14'(bx) + window_base - 14'(delay_total);
-      if (!bx_strobe) begin
-        due_event   <= orbit_mod(due_sum);
-        window_last <= orbit_mod(window_sum);
-      end
+    end
+  end
+
+  // A restart parks both numbers on 0xFFF, which no list carries, so no
+  // list is taken until the next phase 1 sets them from the running sums.
+  // A list announced in the cycle of the restart has no candidates behind it.
+  always_ff @(posedge clk or posedge rst_intake) begin
+    if (rst_intake) begin
+      due_event   <= '1;
+      window_last <= '1;
+    end else if (!bx_strobe) begin
+      due_event   <= orbit_mod(due_sum);
+      window_last <= orbit_mod(window_sum);
     end
   end
 
@@ -167,22 +175,34 @@ module output_framer (
   assign pending_now    = frame_pending && (frame_event == due_event);
   assign start_list     = bx_strobe && (list_now || pending_now);
 
+  // A restart drops a waiting list, but the registers of a frame in
+  // progress keep their list, so the frame leaves whole.
+  always_ff @(posedge clk or posedge rst_intake) begin
+    if (rst_intake) begin
+      frame_pending <= 1'b0;
+      late_error    <= 1'b0;
+    end else begin
+      late_error <= list_strobe && !list_now && !list_later;
+      if (list_strobe)
+        frame_pending <= list_later;
+      else if (start_list || !pending_in_window)
+        frame_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      frame_pending      <= 1'b0;
       cand_due           <= 1'b0;
       frame_cand         <= '0;
       frame_event        <= '0;
       frame_flags        <= '0;
       frame_crc_mask     <= '0;
       frame_missing_mask <= '0;
-      late_error         <= 1'b0;
     end else begin
-      // Every list is stored, so that only the two flags below depend on
+      // Every list is stored, so that only the two flags above depend on
       // the window compare. A list that arrives while a frame still reads
       // its registers can only come from a broken schedule and is flagged.
-      late_error <= list_strobe && !list_now && !list_later;
-      cand_due   <= list_strobe;
+      cand_due <= list_strobe;
       if (cand_due)
         frame_cand <= list_cand;
       if (list_strobe) begin
@@ -191,10 +211,6 @@ module output_framer (
         frame_crc_mask     <= list_crc_mask;
         frame_missing_mask <= list_missing_mask;
       end
-      if (list_strobe)
-        frame_pending <= list_later;
-      else if (start_list || !pending_in_window)
-        frame_pending <= 1'b0;
     end
   end
 

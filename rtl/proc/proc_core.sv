@@ -96,9 +96,11 @@ module proc_core (
   // A renumbering that moves the counter (the first BC0 after a relock, one
   // that disagrees, or on the crystal a numbering more than a crossing off)
   // invalidates every schedule taken from the old count, so
-  // the deskew, the sorter and the output framer restart as after a
-  // processing reset. The cluster engine keeps running, because its rows
-  // carry their event and a reset would drop gain writes in flight.
+  // the deskew and the sorter restart as after a processing reset. The
+  // output framer only drops its waiting list and finishes the frame it is
+  // sending, because a cut frame would reach the pairs. The cluster engine
+  // keeps running, because its rows carry their event and a reset would
+  // drop gain writes in flight.
   logic [1:0] restart;
   logic       rst_pipe;
 
@@ -270,7 +272,7 @@ module proc_core (
 
   // OUTPUT FRAME
   output_framer u_output_framer (
-    .clk, .rst (rst_pipe), .rst_grid (rst_count),
+    .clk, .rst, .rst_grid (rst_count), .rst_intake (rst_pipe),
     .list_strobe, .list_event, .list_cand, .list_flags,
     .list_crc_mask, .list_missing_mask,
     .bx, .bx_strobe, .shift_ahead, .shift_behind, .latency (release_latency),

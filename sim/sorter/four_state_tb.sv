@@ -85,7 +85,7 @@ module four_state_tb;
   );
 
   output_framer u_output_framer (
-    .clk (clk_proc), .rst (rst_proc), .rst_grid (rst_proc),
+    .clk (clk_proc), .rst (rst_proc), .rst_grid (rst_proc), .rst_intake (rst_proc),
     .list_strobe, .list_event, .list_cand, .list_flags, .list_crc_mask, .list_missing_mask,
     .bx, .bx_strobe, .latency (12'd20),
     .out_hold_a, .out_hold_b, .out_parity, .late_error

@@ -80,7 +80,7 @@ module ooc_proc_top (
   );
 
   output_framer u_output_framer (
-    .clk, .rst (rst_q), .rst_grid (rst_q),
+    .clk, .rst (rst_q), .rst_grid (rst_q), .rst_intake (rst_q),
     .list_strobe, .list_event, .list_cand, .list_flags,
     .list_crc_mask, .list_missing_mask,
     .bx (bx_q), .bx_strobe (bx_strobe_q), .latency (latency_q),

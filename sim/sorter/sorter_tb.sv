@@ -378,7 +378,7 @@ module sorter_tb;
   );
 
   output_framer u_output_framer (
-    .clk (clk_proc), .rst (rst_proc), .rst_grid (rst_count),
+    .clk (clk_proc), .rst (rst_proc), .rst_grid (rst_count), .rst_intake (rst_proc),
     .list_strobe, .list_event, .list_cand, .list_flags,
     .list_crc_mask, .list_missing_mask,
     .bx, .bx_strobe, .latency (12'(latency)),
