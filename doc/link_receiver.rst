@@ -566,6 +566,16 @@ tracker_off_centre  after a link reset, one CRC bit flipped in the      pass, lo
                     (415 us) after its lock the rate stays 0, no move
                     by a unit interval, no frame flagged, damaged or
                     skipped, no CRC error counted
+tracker_narrow_eye  after a link reset, one CRC bit flipped in the      pass, lock at taps
+                    frames of the scan points 4 and 8 taps below the    25, 25 and 19, rate
+                    centre and in their retries on lanes 6, 8 and 11    0, one correction
+                    (eyes as in tracker_off_centre): every lane locks   per lane, 3 frames
+                    with status bit 6 and makes a correction, and in    flagged per lane,
+                    the 640 frames after its lock the rate stays 0, no  none after frame 5
+                    move by a unit interval, no loss of lock, at most
+                    9 frames flagged or CRC errors counted (probe,
+                    retry and return of three corrections), none after
+                    frame 30 (19.5 us)
 bad_input           a tower changed together with its CRC must be       caught
                     reported by the word check
 ==================  ==================================================  ====================
@@ -579,3 +589,12 @@ mostly at the sweeps. A damaged frame passes a CRC-12 with a probability of
 None of the 246 damaged frames passed its CRC. The CRC-12 of the specification
 has short codewords of weight four (errors at bits 0, 2, 9 and 13 of a frame
 give a zero remainder), so a burst in the first words after a probe can pass.
+
+In the tracker_narrow_eye test the failing second point ends the downward
+side of the scan, so lanes 6, 8 and 11 lock at taps 25, 25 and 19, 4 to 6 taps
+above the tracked centre, with status bit 6 set. The upper probe of each lane
+then fails together with its retry, and the correction of 4 taps flags those
+two frames and the return after them. A correction flags at most three
+frames, and the failing side is probed again five frames after it, so the
+three corrections that a narrow lock may make end within 15 frames of the
+lock. The test allows 9 flagged frames and no failing frame after frame 30.

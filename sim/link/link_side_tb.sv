@@ -22,6 +22,7 @@ class lane_model;
   bit          crc_flip_next;         // flip the same bit in the frame after it too
   int          crc_flip_bit;
   int          second_flip_frame;
+  bit          crc_flipped[int];      // frames whose CRC word was flipped
   bit          outside_eye[int];      // frames with a sample taken outside the eye
 
   // DELAYF
@@ -128,9 +129,11 @@ class lane_model;
     bit_index  = 11 - int'(index % 12);
     while (word_index >= words.size()) add_frame();
     // The frame is already built, so its CRC word is changed in place.
-    if (crc_flip_armed && word_index % 26 == 25 && bit_index == crc_flip_bit) begin
+    if (crc_flip_armed && word_index % 26 == 25 && bit_index == crc_flip_bit &&
+        !crc_flipped.exists(word_index / 26)) begin
       crc_flip_armed = 0;
-      flip_frame = word_index / 26;
+      crc_flipped[word_index / 26] = 1;
+      if (flip_frame < 0) flip_frame = word_index / 26;
       flip_word  = 25;
       flip_bit   = bit_index;
       word = words[word_index];
@@ -139,6 +142,7 @@ class lane_model;
     end else if (crc_flip_next && flip_frame >= 0 && second_flip_frame < 0 &&
                  word_index == (flip_frame + 1) * 26 + 25 && bit_index == crc_flip_bit) begin
       second_flip_frame = flip_frame + 1;
+      crc_flipped[second_flip_frame] = 1;
       word = words[word_index];
       word[bit_index] = !word[bit_index];
       words[word_index] = word;

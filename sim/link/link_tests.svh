@@ -342,6 +342,9 @@ task automatic run_test(string name);
     // two bad frames at the first eye-scan point after a link reset
     "tracker_off_centre": tracker_off_centre_test();
 
+    // four bad frames at the first two eye-scan points, a lock from a narrow run
+    "tracker_narrow_eye": tracker_narrow_eye_test();
+
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

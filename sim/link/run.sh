@@ -42,7 +42,7 @@ verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -DSY
 status=0
 for binary in obj obj_ram; do
   for test in offsets noise relock relock_all biterror errors drift reset tick_follow \
-              gear_restart early scan_biterror tracker_off_centre; do
+              gear_restart early scan_biterror tracker_off_centre tracker_narrow_eye; do
     name=$test
     [ $binary = obj_ram ] && name=ram_$test
     if "$build/$binary/Vlink_side_tb" +test=$test > "$build/$name.log" 2>&1 &&

@@ -15,7 +15,9 @@ localparam int SCAN_TOLERANCE = 2;
 
 bit  scan_watch = 1'b0;                 // from the second relock to the end of the window
 bit  scan_first_point [16];             // controller state of each lane: first point of the scan
+bit  scan_second_point [16];            // and its second point
 bit  flip_watch [16];                   // lanes whose first scan point gets a CRC error
+bit  narrow_watch [16];                 // lanes whose first two scan points get CRC errors
 int  scan_first_frame, scan_first_centre;
 int  scan_lock_centre;
 int  scan_unexpected, scan_moves, scan_rate_reports;
@@ -54,23 +56,36 @@ endfunction
 
 // CONTROLLER STATE OF THE LANES
 always @(posedge clk)
-  if (dut.u_control.write7)
-    scan_first_point[dut.u_control.lane7] <= dut.u_control.written.state == STATE_SCAN_DOWN &&
-                                             $signed(dut.u_control.written.offset) == -dut.u_control.SCAN_STEP &&
-                                             dut.u_control.written.pending == MOVE_NONE;
+  if (dut.u_control.write7) begin
+    scan_first_point[dut.u_control.lane7]  <= dut.u_control.written.state == STATE_SCAN_DOWN &&
+                                              $signed(dut.u_control.written.offset) == -dut.u_control.SCAN_STEP &&
+                                              dut.u_control.written.pending == MOVE_NONE;
+    scan_second_point[dut.u_control.lane7] <= dut.u_control.written.state == STATE_SCAN_DOWN &&
+                                              $signed(dut.u_control.written.offset) == -2 * dut.u_control.SCAN_STEP &&
+                                              dut.u_control.written.pending == MOVE_NONE;
+  end
 
 // The last bit of a frame is sampled at the next rising edge, and its report
 // takes the scan flag of the lane two cycles after that, so one more settle
 // tick can still set it. Flag and tick are read here, half a cycle ahead, and
 // the flip is armed only for a frame that will be reported as a scan point.
+// A lane under narrow_watch has every such frame of its first two points
+// flipped, retries included, up to NARROW_FLIPS frames.
+localparam int NARROW_FLIPS = 4;
+
 for (genvar l = 0; l < 16; l++) begin : g_scan_flip
+  bit counts;
   always @(negedge clk)
-    if (lane[l] != null)
-      lane[l].crc_flip_armed = flip_watch[l] && lane[l].flip_frame < 0 && scan_first_point[l] &&
-                               (dut.g_lane[l].u_receiver.scan_settled ||
-                                (!dut.g_lane[l].u_receiver.settling &&
-                                 dut.g_lane[l].u_receiver.settle == dut.g_lane[l].u_receiver.SCAN_COUNT &&
-                                 dut.settle_count != 2'd0));
+    if (lane[l] != null) begin
+      counts = dut.g_lane[l].u_receiver.scan_settled ||
+               (!dut.g_lane[l].u_receiver.settling &&
+                dut.g_lane[l].u_receiver.settle == dut.g_lane[l].u_receiver.SCAN_COUNT &&
+                dut.settle_count != 2'd0);
+      lane[l].crc_flip_armed = counts &&
+                               ((flip_watch[l] && lane[l].flip_frame < 0 && scan_first_point[l]) ||
+                                (narrow_watch[l] && lane[l].crc_flipped.size() < NARROW_FLIPS &&
+                                 (scan_first_point[l] || scan_second_point[l])));
+    end
 end
 
 // REPORTS OF THE LANE
@@ -238,6 +253,9 @@ int  pair_rate_min [16], pair_rate_max [16], pair_centre_min [16], pair_centre_m
 real pair_rate_time [16], pair_move_time [16];
 int  pair_moves [16];
 int  pair_failed [16][$];               // frames after the lock that failed their CRC
+int  pair_flip_offset [16][$];          // scan offset that each flipped frame served, 0 if none
+bit  pair_flip_failed [16][$];
+int  pair_last_centre [16], pair_centre_moves [16], pair_centre_frame [16];
 
 function automatic void pair_clear(int l);
   pair_first_frame[l]  = -1;
@@ -257,6 +275,11 @@ function automatic void pair_clear(int l);
   pair_move_time[l]    = -1.0;
   pair_moves[l]        = 0;
   pair_failed[l].delete();
+  pair_flip_offset[l].delete();
+  pair_flip_failed[l].delete();
+  pair_last_centre[l]      = -1;
+  pair_centre_moves[l] = 0;
+  pair_centre_frame[l] = -1;
 endfunction
 
 // REPORTS OF THE WATCHED LANES
@@ -284,10 +307,17 @@ always @(posedge clk)
       pair_retry_failed[l] = !dut.u_control.rep1.pass;
     end
 
+    if (lane[l].crc_flipped.exists(frame) && pair_lock_frame[l] < 0) begin
+      pair_flip_offset[l].push_back(state == STATE_SCAN_DOWN && dut.u_control.rep1.settled_scan ?
+                                    int'($signed(dut.u_control.st1.offset)) : 0);
+      pair_flip_failed[l].push_back(!dut.u_control.rep1.pass);
+    end
+
     if (state == STATE_CONFIRM && dut.u_control.rep1.locked && pair_lock_frame[l] < 0) begin
       pair_lock_frame[l]  = frame;
       pair_lock_centre[l] = centre;
       pair_lock_time[l]   = $realtime;
+      pair_last_centre[l] = centre;
     end
 
     // Rate and centre from the lock on. The centre may still be corrected,
@@ -300,6 +330,11 @@ always @(posedge clk)
       if (centre > pair_centre_max[l]) pair_centre_max[l] = centre;
       if (!dut.u_control.rep1.pass && frame > pair_lock_frame[l])
         pair_failed[l].push_back(frame - pair_lock_frame[l]);
+      if (centre != pair_last_centre[l]) begin
+        pair_centre_moves[l]++;
+        pair_centre_frame[l] = frame - pair_lock_frame[l];
+      end
+      pair_last_centre[l] = centre;
     end
   end
 
@@ -411,6 +446,132 @@ task automatic tracker_off_centre_test();
       fail($sformatf("lane %0d: %0d frames flagged, %0d damaged, %0d skipped, CRC failing at frames%0s after the lock",
                      l, frames_flagged[l], frames_corrupt[l], frames_skipped[l], list));
     end
+  end
+  for (int i = 0; i < 16; i++) if (!pair_watch[i]) require_clean(i);
+endtask
+
+
+// TWO FAILING SCAN POINTS AND A NARROW LOCK
+
+// A correction can flag its probe, the retry and the return frame, and a
+// lock from a narrow scan makes at most three before the rate moves. The
+// failing side is probed again five frames after each, so all three end
+// within 15 frames of the lock.
+localparam int NARROW_CORRECTIONS = 3;
+localparam int NARROW_FLAGGED     = 3 * NARROW_CORRECTIONS;
+localparam int NARROW_WINDOW      = 30;  // frames after the lock, 19.5 us
+
+// After a link reset the frames of the first two points of the downward scan
+// and their retries fail their CRC, so that side ends at the second point
+// and the lane locks in the middle of the upper part of its eye, with the
+// narrow eye bit set. Its first corrections must move the centre only, and
+// once they are made no frame may fail.
+task automatic tracker_narrow_eye_test();
+  int    l, first_lock [16], crc_count [16], loss_count [16];
+  bit    waiting, points_ok;
+  string points, failed;
+
+  for (int i = 0; i < 16; i++) place(i, i % 12, 0.15 * (i % 5));
+  place(6, 6, 0.278);
+  place(8, 9, 0.240);
+  place(11, 3, 0.320);
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    pair_clear(PAIR_LANE[i]);
+    pair_watch[PAIR_LANE[i]] = 1'b1;
+  end
+  start_gearing();
+  require_all_locked(4000);
+  wait_crossings(200);
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    first_lock[l] = pair_lock_centre[l];
+    $display("lane %0d first lock at tap %0d, eye open at taps %0s", l, first_lock[l], open_taps(l));
+  end
+
+  // LINK RESET WITH FOUR BAD FRAMES PER WATCHED LANE
+  @(posedge clk);
+  #100 rst = 1'b1;
+  repeat (10) @(posedge clk);
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    pair_clear(l);
+    crc_count[l]  = counter(l, 0);
+    loss_count[l] = counter(l, 2);
+    lane[l].crc_flip_bit = 0;
+    narrow_watch[l] = 1'b1;
+  end
+  #100 rst = 1'b0;
+  clear_rx();
+  require_all_locked(4000);
+
+  do begin
+    wait_crossings(26);
+    waiting = 1'b0;
+    for (int i = 0; i < PAIR_LANES; i++) begin
+      l = PAIR_LANE[i];
+      if (pair_lock_frame[l] >= 0 && lane[l].frames <= pair_lock_frame[l] + PAIR_FRAMES) waiting = 1'b1;
+    end
+  end while (waiting);
+  for (int i = 0; i < PAIR_LANES; i++) narrow_watch[PAIR_LANE[i]] = 1'b0;
+
+  report_lanes();
+  for (int i = 0; i < PAIR_LANES; i++) begin
+    l = PAIR_LANE[i];
+    points = "";
+    failed = "";
+    points_ok = pair_flip_offset[l].size() == NARROW_FLIPS;
+    foreach (pair_flip_offset[l][k]) begin
+      points = {points, $sformatf(" %0d", pair_flip_offset[l][k])};
+      if (pair_flip_offset[l][k] != -dut.u_control.SCAN_STEP * (1 + k / 2) || !pair_flip_failed[l][k])
+        points_ok = 1'b0;
+    end
+    foreach (pair_failed[l][k]) failed = {failed, $sformatf(" %0d", pair_failed[l][k])};
+    $display("lane %0d CRC bit flipped in %0d frames from frame %0d, at scan offsets%0s (centre %0d)",
+             l, lane[l].crc_flipped.size(), lane[l].flip_frame, points, pair_first_centre[l]);
+    $display("  lock at tap %0d (first lock %0d), status %08b, then rate %0d to %0d, centre %0d to %0d,",
+             pair_lock_centre[l], first_lock[l], lane_status[l], pair_rate_min[l], pair_rate_max[l],
+             pair_centre_min[l], pair_centre_max[l]);
+    $display("  %0d centre moves, the last %0d frames after the lock, CRC failing at frames%0s,",
+             pair_centre_moves[l], pair_centre_frame[l], failed);
+    $display("  %0d flagged, %0d damaged, %0d CRC errors counted, %0d moves by one unit interval",
+             frames_flagged[l], frames_corrupt[l], counter(l, 0) - crc_count[l], pair_moves[l]);
+
+    // the scenario itself
+    if (!points_ok)
+      fail($sformatf("lane %0d: the flipped frames served scan offsets%0s, not the failing points -4, -4, -8, -8",
+                     l, points));
+    if (pair_lock_frame[l] < 0) begin
+      fail($sformatf("lane %0d did not lock after the bad frames", l));
+      continue;
+    end
+    if (!lane_status[l][6])
+      fail($sformatf("lane %0d locked at tap %0d without the narrow eye bit", l, pair_lock_centre[l]));
+    if (pair_centre_moves[l] == 0)
+      fail($sformatf("lane %0d locked at tap %0d and made no correction", l, pair_lock_centre[l]));
+
+    // the tracker after the lock
+    if (pair_rate_min[l] != 0 || pair_rate_max[l] != 0)
+      fail($sformatf("lane %0d learned a drift rate of %0d to %0d, first %.1f us after its lock at tap %0d",
+                     l, pair_rate_min[l], pair_rate_max[l], (pair_rate_time[l] - pair_lock_time[l]) / 1.0e6,
+                     pair_lock_centre[l]));
+    if (pair_centre_moves[l] > NARROW_CORRECTIONS)
+      fail($sformatf("lane %0d moved its centre %0d times after its lock, against at most %0d corrections", l,
+                     pair_centre_moves[l], NARROW_CORRECTIONS));
+    if (pair_moves[l] != 0)
+      fail($sformatf("lane %0d made %0d moves by one unit interval, the first %.1f us after its lock", l,
+                     pair_moves[l], (pair_move_time[l] - pair_lock_time[l]) / 1.0e6));
+    if (!locked(l) || counter(l, 2) != loss_count[l] || frames_skipped[l] != 0)
+      fail($sformatf("lane %0d lost its lock after the relock", l));
+
+    // frames, only those of the corrections
+    if (pair_failed[l].size() > NARROW_FLAGGED ||
+        (pair_failed[l].size() != 0 && pair_failed[l][$] > NARROW_WINDOW))
+      fail($sformatf("lane %0d: CRC failing at frames%0s after the lock, allowed %0d up to frame %0d",
+                     l, failed, NARROW_FLAGGED, NARROW_WINDOW));
+    if (frames_flagged[l] > NARROW_FLAGGED || frames_corrupt[l] > frames_flagged[l] ||
+        counter(l, 0) - crc_count[l] > NARROW_FLAGGED)
+      fail($sformatf("lane %0d: %0d frames flagged, %0d damaged, %0d CRC errors counted, allowed %0d",
+                     l, frames_flagged[l], frames_corrupt[l], counter(l, 0) - crc_count[l], NARROW_FLAGGED));
   end
   for (int i = 0; i < 16; i++) if (!pair_watch[i]) require_clean(i);
 endtask
