@@ -555,6 +555,8 @@ restart_mid_frame       showers_pileup, 240 events            BC0 a crossing lat
                                                               event frame leave: every slot with a whole
                                                               frame, the events in flight absent or
                                                               empty, every other event equal to the model
+restart_earlier_count   showers_pileup, 240 events            as restart_mid_frame with the BC0s a crossing
+                                                              early, so the count moves ahead twice
 clock_stop              showers_pileup, 400 events            bunch clock stopped for good: switch within
                                                               80 ns, mark at the output side within
                                                               110 ns, lanes relock on the crystal, events
@@ -1014,34 +1016,32 @@ tree, which was not kept:
 
 ``bad_lowest_apart`` is the committed bad input of ``crystal_lowest_apart``.
 
-Run of the restart scenario
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Runs of the restart scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``restart_mid_frame`` fails on the final RTL of e99908b. The second BC0
-moves the count at 330.970 us while word 6 of the frame of event 77 leaves
-the pins, and the third at 419.910 us while word 8 of the frame of event 214
-leaves. Both frames are cut, so their slots carry no valid frame, and the
-first of the four errors is
+In ``restart_mid_frame`` the second BC0 moves the count back at 330.970 us
+while word 6 of the frame of event 77 leaves the pins, and the third at
+419.910 us while word 8 of the frame of event 214 leaves. Both frames leave
+whole, the slots of the events in flight (78 and 215) carry the empty frame,
+and the other 238 events equal the model at 11.326 crossings less the two
+moves. The empty frame in the slot of event 78 carries crossing 2330 instead
+of 2468, and the number of an empty frame is not judged. The gap check alone
+would not find a cut frame, because the valid frames on either side of one
+lost slot start two frame periods apart, which it allows, so the scenario
+checks every slot. It takes 12 to 16 s of wall time for 438 us of simulated
+time, and ``bad_restart_empty`` fails as it must.
 
-::
-
-    no output frame at 330816322.0 ps, the pairs stopped sending, 6.2 crossings from a move of the count by -1 crossings at 330.970 us
-
-The gap check does not fire, because the valid frames on either side of a
-cut slot start two frame periods apart, which it allows. The slots of the
-events in flight (78 and 215) carry the empty frame, and the other 236
-events equal the model at 11.326 crossings less the moves. The empty frame
-in the slot of event 78 carries crossing 2330 instead of 2468, and the
-number of an empty frame is not judged. The scenario
-takes 12 to 16 s of wall time for 438 us of simulated time, and
-``bad_restart_empty`` fails as it must.
-
-A trial change of the RTL, which was not kept, fed the output framer the
-processing reset alone and let the output side go to its own frames only at
-the end of a framer frame. The scenario then passed, and
-``bad_restart_empty`` failed on event 78 as it must. With the framer change
-alone the output side still cut both frames, because it goes to its own
-frames as soon as the schedule stops.
+``restart_earlier_count`` is the same scenario with the second and third BC0
+a crossing early, so the count moves ahead. It fails and is a listed miss.
+The frames in progress at both moves leave whole, but the first event of the
+new schedule is due one crossing before the end of the empty frame in
+progress, and the framer starts it there, so that empty frame loses its last
+word and one slot carries no valid frame (first error at 332.089 us, 46.8
+crossings after the move at 330.920 us). A grid that moves one crossing
+earlier leaves one slot short whichever frame gives way. After the third BC0
+the slot of event 216 carries the empty frame, which the scenario's
+estimate of the events in flight, made for moves to a later count, does not
+expect.
 
 Open points
 -----------
