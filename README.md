@@ -62,8 +62,10 @@ Tools: the OSS CAD tools on PATH (Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator
 
 Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
-e99908b (the deskew schedule start and the eye-scan retry; 5d69e6c before
-it); later commits change only tests, documents and records.
+cfe4030 (the deskew start window on one carry chain per lane, the eye-scan
+and tracker rules after bad scan frames, and the output framer across a
+pipeline restart; e99908b before it); later commits change only tests,
+documents and records.
 
 ### Met
 
@@ -127,22 +129,41 @@ it); later commits change only tests, documents and records.
   reset (`misnumbered_lane_reset`), and a sender train that moves by 13
   crossings is followed (`train_phase_jump`, 79 events after the move
   equal). The three fail on the RTL of 5d69e6c (record
-  `runs/2026-12-22-schedule-start-e99908b.md`).
-- A failing eye-scan point is judged once more on the next frame, so one bad
-  frame at the first scan point no longer ends the passing run. The link
-  unit test `scan_biterror` locks at tap 15 with and without that frame and
-  learns no drift in 600 frames; on the earlier controller it locked at tap
-  25, learned a rate of -4 and swept a unit interval with a corrupted frame.
-  Lock times grow by two frames (link receiver note).
+  `runs/2026-12-22-schedule-start-e99908b.md`) and pass on cfe4030, whose
+  lanes judge the window with one carry chain each instead of two
+  compares, the same rule checked over every bound and valid label (record
+  `runs/2026-12-25-deskew-window-7e8d441.md`).
+- A failing eye-scan point is judged once more on the next frame, and the
+  first point of a side ends it only when the next point fails too, so one
+  bad frame at a scan point, or two at the first one, no longer cut the
+  passing run. After a scan that found a narrow eye, the first three
+  counted probe failures of the locked lane move the centre without
+  changing the drift rate. Link unit tests: `scan_biterror` locks at tap 15
+  with and without one bad frame; `tracker_off_centre` (two bad frames at
+  the first point on lanes 6, 8 and 11) locks at taps 15, 15 and 13 as at
+  the first lock, with rate 0 and nothing flagged in 640 frames;
+  `tracker_narrow_eye` (four bad frames at the first two points) locks off
+  centre from a narrow run, makes one correction, keeps rate 0 and flags 3
+  frames per lane. On the controller of e99908b the last two learned a rate
+  of -4 and swept a unit interval 117 to 184 us after the lock.
+- A pipeline restart (a BC0 that moves the count, a crystal reference on
+  other labels, an empty bunch-clock schedule) no longer cuts the output
+  frame being sent: the framer takes the restart only on its list intake,
+  and the output side forwards the frame in progress to its end. In
+  `restart_mid_frame` two BC0s a crossing late restart the pipeline at
+  words 6 and 8 of an output frame, both frames leave whole, the slots of
+  the events in flight carry the empty frame and the other 238 events are
+  equal. `clock_stop_event`, which lost two slots this way, passes. Both
+  fail on the RTL of e99908b.
 - A lost bunch clock with the automatic switch-over off no longer makes the
   input handoff read a stopped side (`manual_clock_stop_1` to `_4`).
 - The MAC drops frames under 64 bytes (DROP_UNKNOWN) and counts a frame cut
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke` in CI, from the clean clone of
-  a7f6168, final RTL): 95 of 99 scenarios pass (a bad-input scenario
-  passes when it fails for its named reason), and the 4 that fail are
+- Short top-level run (`make sim-smoke`, tree of cfe4030 before the
+  scenario `restart_earlier_count` was added): 98 of 101 scenarios pass (a bad-input scenario
+  passes when it fails for its named reason), and the 3 that fail are
   listed in `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
@@ -158,13 +179,13 @@ it); later commits change only tests, documents and records.
   use the installed Yosys models, DP16KD and MULT18X18D the project's own.
   A few checks that read internal names are left out of the netlist run
   (testbench note).
-- Full run (`make sim-full` on the final RTL of e99908b, record
-  `runs/2026-12-22-sim-full-e99908b.md`): every one of 20,000 events equal
+- Full run (`make sim-full` on the final RTL of cfe4030, record
+  `runs/2026-12-25-sim-full-cfe4030.md`): every one of 20,000 events equal
   to the model, latency 282,551.4 ps (11.326 crossings) on every event
   against the limit of 12, and 1,000 L1As with 1,000 readout records equal
-  to their events. The same run then takes every other scenario (102 of 106
+  to their events. The same run then takes every other scenario (105 of 109
   pass, the four listed misses fail with their listed failures), and the
-  line coverage of the whole testbench is 96.5 % (5,363 of 5,555 RTL lines)
+  line coverage of the whole testbench is 96.5 % (5,358 of 5,550 RTL lines)
   against 90 %.
 - The flash update region (identification, page read, erase and program of
   the user slot, refusals outside it, the refused bit, reboot key), the
@@ -176,9 +197,9 @@ it); later commits change only tests, documents and records.
 - LATENCY is taken into the release logic only while the processing domain
   is in reset, as the interface note says (`latency_running`, which lost all
   40 events when the deskew and framer read it in every cycle).
-- Four-state run (`make xcheck`, Icarus 13, on the final RTL of e99908b,
-  226 s, record `runs/2026-12-22-sim-full-e99908b.md`): no unknown value on
-  any output in 205,842 samples from 0.2 us to 200 us after the board reset,
+- Four-state run (`make xcheck`, Icarus 13, on the final RTL of cfe4030,
+  306 s, record `runs/2026-12-25-sim-full-cfe4030.md`): no unknown value on
+  any output in 205,854 samples from 0.2 us to 200 us after the board reset,
   every domain out of reset and every lane locked; a forced unknown is
   caught.
 - Readout rate (`make rate`, commit 811dacf, whose MAC, readout and rate
@@ -214,7 +235,8 @@ it); later commits change only tests, documents and records.
   reboot, and the golden 2 MiB stays byte for byte unchanged. The
   configuration engine's fallback to the golden image is not simulated.
 - Out of context at a third above their clocks (107 MHz processing, 160 MHz
-  link, 167 MHz bus), on seed 1 and at least one other:
+  link, 167 MHz bus), on seed 1 and at least one other, except the link
+  side and the deskew, which miss (known issues):
 
   | Unit | Seeds 1 to 4, MHz | Commit |
   |---|---|---|
@@ -223,14 +245,14 @@ it); later commits change only tests, documents and records.
   | spy and playback | 107.42, 111.37, 103.70, 107.04 | cd64a77 |
   | readout, clk_proc | 121.79, 106.83, 112.47, 120.99 | d5851d1 |
   | readout, clk_bus | 181.49, 214.00, 206.44, 212.81 | d5851d1 |
-  | link side (160) | 175.56, 174.25, 166.20, 171.03 | b158de3 |
+  | link side (160) | 158.10, 158.96, 152.86, 167.20 | cfe4030 |
   | output side (160) | 165.62, 175.59, 168.78, 171.59 | b4f4729 |
-  | deskew | 108.90, 103.50, 102.73, 103.51 | e99908b |
+  | deskew | 104.29, 101.52, 102.19, 104.30 | 7e8d441 |
 
   The figures before the size reduction and the equivalence runs of each
   change are in `runs/2026-12-21-area-b158de3.md`.
 
-- Memories: 108 of 208 block RAMs (plan 112, synthesis of e99908b). The
+- Memories: 108 of 208 block RAMs (plan 112, synthesis of cfe4030). The
   readout uses 27 DP16KD, within the budget of review fault R9 (28), the
   deskew buffers 16, the link receivers 30 and the spy buffers 32.
 
@@ -251,14 +273,14 @@ pass, fails the target.
   after a clock loss, and the deskew restarts it once: the schedule that
   lane 3 started is never numbered, so lane 0, which becomes the reference
   as it locks, gives two stray ring 0s in a row (known issues).
-- `clock_stop_event` finds two output slots without a frame (356.668 to
-  358.614 us) in the relock on the crystal after the clock stop. With the
-  eye-scan retry every lane locks two frames later, the reference moves
-  through lanes 26, 5, 3 and 0 (26, 5 and 0 before), lane 0's ring 0s carry
-  other labels and two in a row restart the pipeline as specified, and the
-  testbench allows a gap only around an output or PLL reset. Why the slot
-  before the restart carries no frame is not yet known. It passes with the
-  deskew change alone and fails with the controller change alone.
+- `restart_earlier_count` restarts the pipeline with two BC0s a crossing
+  early. The frames in progress leave whole, but the count has moved one
+  crossing ahead, so the first event of the new schedule starts one
+  crossing before the end of the empty frame in progress, which loses its
+  last word, and one slot carries no valid frame. After the second move the
+  slot of event 216 carries the empty frame, which the scenario does not
+  expect; whether its estimate of the events in flight or the RTL is wrong
+  there is not yet known.
 
 ## Known issues
 
@@ -293,15 +315,14 @@ Missed targets and failing tests:
   `sample_fall` (1.735 against 1.5). Placement for wire length is what makes
   the design route at all, and it costs timing; timing closure has been
   missed by eight full-size runs with different fixes.
-- Size. Synthesis of commit e99908b gives 63,819 LUT4 equivalents (76.3 %
-  of the device; 65,380 in the hierarchical netlist, whose unit figures
-  follow), 48,424 flip-flops and 108 block RAMs, against 51,000 LUT4
+- Size. Synthesis of commit cfe4030 gives 62,995 LUT4 equivalents (75.3 %
+  of the device; 64,703 in the hierarchical netlist, whose unit figures
+  follow), 48,357 flip-flops and 108 block RAMs, against 51,000 LUT4
   equivalents in the plan. By unit (hierarchical, LUT4 equivalents, plan in
-  brackets): link receiver 10,942 (9,600), spy and playback 6,002 (2,600),
-  deskew 6,635 (3,500; 4,937 before the schedule start window, whose two
-  12-bit compares per lane take most of the growth), cluster engine 17,383
-  (21,000), sorter and output 11,220 (6,000), readout 4,309 (2,500),
-  Ethernet and register bus 6,494 (4,000), monitoring 1,695 (1,800). The
+  brackets): link receiver 10,908 (9,600), spy and playback 5,998 (2,600),
+  deskew 5,949 (3,500), cluster engine 17,437 (21,000), sorter and output
+  11,185 (6,000), readout 4,324 (2,500), Ethernet and register bus 6,507
+  (4,000), monitoring 1,695 (1,800). The
   sorter's stages each run once per ring in back-to-back cycles, so its
   multiplexers cannot be shared without a further processing cycle, which
   would add a crossing to the latency (`runs/2026-12-21-area-b158de3.md`).
@@ -310,14 +331,21 @@ Missed targets and failing tests:
   register bus 151.13 and 154.25 MHz on two seeds and the monitor 157.46
   and 166.78 MHz (commit b158de3) against 167. The spy misses 107 MHz on seed 3 (103.70)
   and the readout on seed 2 (106.83); each passes its script on seed 1 and
-  another seed. The link side lost 6 to 12 MHz on seeds 2 to 4 with its
-  size reduction and still meets 160 MHz on all four. The deskew meets 107
-  MHz only on seed 1 (108.90) and reaches 102.73 to 103.51 on seeds 2 to 4
-  (commit e99908b; 3 of 4 seeds met it on 370ad72). Its critical path is
-  the lanes' acceptance path, from the header register to the block RAM
-  enable in seven LUT levels; the schedule start, judged in phase 0 and
-  made in phase 1, is off it. A start on the window compare in one cycle
-  reached only 76 to 86 MHz.
+  another seed. The link side (commit cfe4030) reaches 158.10, 158.96,
+  152.86 and 167.20 MHz against 160, so seed 1 misses; with the tracker
+  change alone, before the eye-scan first-point rule, a copy met 160 on all
+  four seeds (167.28 to 184.95), and the paths that miss are the controller's
+  stage 1 and stage 6 arithmetic. The deskew (commit 7e8d441, RTL of
+  cfe4030) reaches 104.29, 101.52, 102.19 and 104.30 MHz against 107 on
+  seeds 1 to 4. Its critical path runs from the input handoff's parity
+  register through the lane word multiplexer, the window carry chain and a
+  range test that ABC maps in four LUT levels, to `header_inside`
+  (`runs/2026-12-25-deskew-window-7e8d441.md`).
+- After a pipeline restart that moves the count one crossing ahead, the
+  first event of the new schedule moves the output grid one crossing
+  earlier and cuts the last word of the empty frame in progress, so one slot
+  carries no valid frame (`restart_earlier_count`, a listed miss). The
+  frame in progress at the restart itself leaves whole.
 - A locked lane can still learn a false drift rate on a static link when
   sender bit errors hit a probe frame and its retry on the same side: the
   counted failure changes the rate by the gain of 4, and nothing takes it
