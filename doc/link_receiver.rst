@@ -488,9 +488,8 @@ Size and timing
 
 One side out of context takes 5,264 LUT4 equivalents with ``synth_ecp5
 -nowidelut`` as in the project flow (5,474 logic cells after packing, commit
-cfe4030), about
-343 per lane including the lane's share of the controller, and thirteen
-DP16KD. Before the controller was shared it took 16,540 cells, 1,034 per lane.
+cfe4030), about 343 per lane including the lane's share of the controller,
+and thirteen DP16KD. Before the controller was shared it took 16,540 cells, 1,034 per lane.
 ``sim/link/ooc.sh`` places and routes one side at 160 MHz on four seeds and
 fails unless seed 1 and one other meet it. On the controller of cfe4030 it
 reached 158.10, 158.96, 152.86 and 167.20 MHz, so the script fails; the
