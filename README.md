@@ -36,9 +36,9 @@ synthesizes the whole design, checks that every clock crossing of the
 netlist is listed and starts on a register, packs it for the device with
 nextpnr and runs the planted-bug check. `build/` may be a link to a cache
 folder, and every stage is keyed on the content of its inputs. On this
-machine `.ci/run` passed in 12 minutes (738 s) from a clean clone of
-commit a7f6168 with an empty HOME, while four place-and-route runs shared
-the machine.
+machine `.ci/run` passed in 12 minutes (715 s) from a clean clone of
+commit 6ee00b5 with an empty HOME, while four place-and-route runs and a
+netlist simulation build shared the machine.
 
 Outside CI:
 
