@@ -173,7 +173,7 @@ documents and records.
   each domain reset (left, right, processing, readout, bus, RGMII receive)
   pass.
 - Smoke test on the synthesized netlist (`make sim-netlist`, final RTL of
-  e99908b, record `runs/2026-12-22-netlist-smoke-e99908b.md`): all 40
+  cfe4030, record `runs/2026-12-25-netlist-smoke-cfe4030.md`): all 40
   events equal to the model at the latency of the RTL run (11.326
   crossings), and the bad expectation fails as it must. The fabric cells
   use the installed Yosys models, DP16KD and MULT18X18D the project's own.
