@@ -161,9 +161,9 @@ documents and records.
   by a stopped receive clock once (DROP_OVERFLOW); the spy region judges the
   whole written word; a flash read leaves the refused bit. Each has a unit
   test that fails on the earlier RTL.
-- Short top-level run (`make sim-smoke`, tree of cfe4030 before the
-  scenario `restart_earlier_count` was added): 98 of 101 scenarios pass (a bad-input scenario
-  passes when it fails for its named reason), and the 3 that fail are
+- Short top-level run (`make sim-smoke` in CI, from the clean clone of
+  6ee00b5, final RTL): 98 of 102 scenarios pass (a bad-input scenario
+  passes when it fails for its named reason), and the 4 that fail are
   listed in `tests/known_misses.txt` with the failure each must show, which
   `tools/check_misses.py` compares. The clock switch scenarios pass: the
   board switches to the crystal, marks every affected event at the output
