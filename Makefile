@@ -3,8 +3,8 @@ BUILD ?= build
 TOP := trigger_top
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/trigger.lpf
-SEED ?= 1
-EXTRA_SEEDS ?= 2 3 4
+SEED ?= 3
+EXTRA_SEEDS ?= 1 2 4
 
 # RTL folders, listed by name. sim/top/run.sh keeps the same list.
 RTL_DIRS := rtl rtl/common rtl/link rtl/proc rtl/spy rtl/monitor rtl/eth rtl/bus rtl/readout

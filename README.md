@@ -64,7 +64,8 @@ Each figure names the commit or run it comes from, and each run that decided
 something has its record in `runs/`. The final RTL is that of commit
 cfe4030 (the deskew start window on one carry chain per lane, the eye-scan
 and tracker rules after bad scan frames, and the output framer across a
-pipeline restart; e99908b before it); later commits change only tests,
+pipeline restart; e99908b before it); later commits change only the
+committed seed (3, the seed of the final RTL that routed), tests,
 documents and records.
 
 ### Met
@@ -213,12 +214,12 @@ documents and records.
   its budget in `flow/crossings.csv` and starts on a register (`make
   crossings` in CI on the final tree). The register bridges now take the bus
   reset register into a synchronizer of their own and join it with the
-  domain reset on the domain clock. On the routed design of 5d69e6c, the
-  last that routed (record
-  `runs/2026-12-22-full-5d69e6c.md`) the bridge half resets (1.8 to 3.2 ns
-  against 8.0), the side and processing resets, both marks, both input
-  holds (2.5 to 3.4 ns against 4.0) and the processing state into the
-  output side (1.8 to 2.4 ns against 8.0) pass on all four seeds. The
+  domain reset on the domain clock. On the routed seed 3 of the final RTL
+  (record `runs/2026-12-25-full-cfe4030.md`) every row passes except the
+  two CLKOS2 rows below, among them the bridge half resets (4.2 ns against
+  8.0), the side and processing resets, both marks, both input holds (2.6
+  and 3.4 ns against 4.0), the output hold (2.4 ns against 3.0) and the
+  processing state into the output side (1.6 ns against 8.0). The
   crossing references are judged on the SDF: the routed net alone against
   1.5 ns, and the CLKOS2 routing to the toggle against 1.0 ns. Rows that
   fail are under known issues.
@@ -286,35 +287,32 @@ pass, fails the target.
 
 Missed targets and failing tests:
 
-- The final RTL of e99908b has no routed layout. `make -j4 full` on
-  a7f6168 placed all four seeds, but after about 14,400 s of router1 they
-  still had 35,805, 73,031, 95,779 and 73,664 of 289,012 arcs left when the
-  run was stopped (record `runs/2026-12-22-full-e99908b.md`), so its
-  crossing-net and hold checks, timing and bitstream were not run. The
-  design grew by 1,700 LUT4 equivalents (76.3 % of the device), nearly all
-  in the deskew's start window compares beside the congested block RAM
-  row; a cheaper window check is needed before the next layout. The
-  figures below are those of the last routed layout.
+- The layout of the final RTL routed on one seed only. `make -j4 full` on
+  cfe4030 and runs of seeds 5 to 11 on the same netlist placed every seed,
+  and seed 3 routed in 11,633 s of router1; the others still had
+  21,258 to 83,707 of 286,627 arcs left when the runs were stopped (record
+  `runs/2026-12-25-full-cfe4030.md`). So the layout has no second routed
+  seed, and the bitstream is that of seed 3. The deskew window costs 880
+  LUT4 equivalents over 5d69e6c (62,995 against 62,115, 75.3 % of the
+  device), beside the congested block RAM row.
 - Full-device timing is not met, and the crossing-net check fails on the
-  routed design. The layout of the RTL of 5d69e6c (`make -j4 full` on
-  6398d67; record `runs/2026-12-22-full-5d69e6c.md`) routed on all
-  four seeds in 4,244 to 5,892 s of router1: clk_proc 43.64 to 53.04 MHz
-  against 80.16, clk_bus 70.01 to 78.03 against 125, sclk_l 90.19 to
-  100.32 and sclk_r 53.75 to 57.81 against 120.24. Hold is met everywhere
-  and the bitstream packs. The crossing-net check fails on every seed: the
-  fabric routing of CLKOS2 to the crossing reference toggle is 1.026 to
-  1.214 ns against 1.0 on the right side of every seed and the left side
-  of seeds 2 and 3 (0.781 and 0.887 on the others), although the toggle
-  stays 4 to 8 tiles from its PLL; this routing is part of the delay `D`
-  that decides the divider phase. The output hold registers miss on seeds
-  2 to 4 (3.296, 3.581, 3.395 against 3.0; 2.989 on seed 1), because the
-  framer's hold registers share their LUT between the A and B words and the
-  output side registers found no free tile of their clock nearer; a
-  placement step that makes room for them (commit dd1871e) was not routed
-  and is reverted. Seed 2 also misses the right reference's routed net to
-  `sample_fall` (1.735 against 1.5). Placement for wire length is what makes
-  the design route at all, and it costs timing; timing closure has been
-  missed by eight full-size runs with different fixes.
+  routed design. Seed 3 of the final RTL reaches clk_proc 38.24 MHz against
+  80.16, clk_bus 67.78 against 125, sclk_l 86.65 and sclk_r 56.68 against
+  120.24. clk_proc, clk_bus and sclk_l are slower than on every seed of
+  5d69e6c (43.64 to 53.04, 70.01 to 78.03 and 90.19 to 100.32 MHz; sclk_r
+  53.75 to 57.81, record `runs/2026-12-22-full-5d69e6c.md`). The clk_proc
+  critical path is now the deskew window check, from the right handoff's
+  parity register through the playback multiplexer, a lane's carry chain
+  and range test to its `header_inside` register (26.15 ns, 23.18 ns of it
+  routing across the die). Hold is met everywhere and the bitstream packs.
+  The crossing-net check fails on the CLKOS2 routing to both crossing
+  reference toggles, 2.646 ns on the left (toggle at X5/Y41) and 1.491 ns
+  on the right, against 1.0; this routing is part of the delay `D` that
+  decides the divider phase. On 5d69e6c it was 0.781 to 1.214 ns, and the
+  output hold registers missed on seeds 2 to 4 (3.296 to 3.581 against
+  3.0), which seed 3 now meets (2.384). Placement for wire length is what
+  makes the design route at all, and it costs timing; timing closure has
+  been missed by nine full-size runs with different fixes.
 - Size. Synthesis of commit cfe4030 gives 62,995 LUT4 equivalents (75.3 %
   of the device; 64,703 in the hierarchical netlist, whose unit figures
   follow), 48,357 flip-flops and 108 block RAMs, against 51,000 LUT4
