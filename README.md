@@ -65,7 +65,7 @@ something has its record in `runs/`. The final RTL is that of commit
 cfe4030 (the deskew start window on one carry chain per lane, the eye-scan
 and tracker rules after bad scan frames, and the output framer across a
 pipeline restart; e99908b before it); later commits change only the
-committed seed (3, the seed of the final RTL that routed), tests,
+committed seed (3, the first seed of the final RTL that routed), tests,
 documents and records.
 
 ### Met
@@ -214,12 +214,13 @@ documents and records.
   its budget in `flow/crossings.csv` and starts on a register (`make
   crossings` in CI on the final tree). The register bridges now take the bus
   reset register into a synchronizer of their own and join it with the
-  domain reset on the domain clock. On the routed seed 3 of the final RTL
-  (record `runs/2026-12-25-full-cfe4030.md`) every row passes except the
-  two CLKOS2 rows below, among them the bridge half resets (4.2 ns against
-  8.0), the side and processing resets, both marks, both input holds (2.6
-  and 3.4 ns against 4.0), the output hold (2.4 ns against 3.0) and the
-  processing state into the output side (1.6 ns against 8.0). The
+  domain reset on the domain clock. On the routed seeds 3, 2 and 6 of the
+  final RTL (record `runs/2026-12-25-full-cfe4030.md`) every row passes
+  except the CLKOS2 rows and, on seed 6, the processing crossing reference
+  (known issues), among them both input holds (2.6 to 3.8 ns against 4.0),
+  the output hold (2.4 to 2.8 ns against 3.0) and, on seed 3, the bridge
+  half resets (4.2 ns against 8.0) and the processing state into the output
+  side (1.6 ns against 8.0). The
   crossing references are judged on the SDF: the routed net alone against
   1.5 ns, and the CLKOS2 routing to the toggle against 1.0 ns. Rows that
   fail are under known issues.
@@ -287,30 +288,30 @@ pass, fails the target.
 
 Missed targets and failing tests:
 
-- The layout of the final RTL routed on one seed only. `make -j4 full` on
-  cfe4030 and runs of seeds 5 to 11 on the same netlist placed every seed,
-  and seed 3 routed in 11,633 s of router1; the others still had
-  21,258 to 83,707 of 286,627 arcs left when the runs were stopped (record
-  `runs/2026-12-25-full-cfe4030.md`). So the layout has no second routed
-  seed, and the bitstream is that of seed 3. The deskew window costs 880
-  LUT4 equivalents over 5d69e6c (62,995 against 62,115, 75.3 % of the
-  device), beside the congested block RAM row.
-- Full-device timing is not met, and the crossing-net check fails on the
-  routed design. Seed 3 of the final RTL reaches clk_proc 38.24 MHz against
-  80.16, clk_bus 67.78 against 125, sclk_l 86.65 and sclk_r 56.68 against
-  120.24. clk_proc, clk_bus and sclk_l are slower than on every seed of
-  5d69e6c (43.64 to 53.04, 70.01 to 78.03 and 90.19 to 100.32 MHz; sclk_r
-  53.75 to 57.81, record `runs/2026-12-22-full-5d69e6c.md`). The clk_proc
-  critical path is now the deskew window check, from the right handoff's
+- The layout of the final RTL routes, but slower than that of 5d69e6c.
+  `make -j4 full` on cfe4030 and runs of seeds 5 to 11 on the same netlist
+  placed every seed; seeds 3 (the committed seed), 6 and 2 routed in
+  11,633, 10,440 and 14,003 s of router1, with hold met and the bitstream
+  packed, and the others still had 18,378 to 75,795 of 286,627 arcs left
+  when the runs were stopped (record `runs/2026-12-25-full-cfe4030.md`).
+  Timing is missed: clk_proc 38.24, 39.24 and 45.53 MHz against 80.16,
+  clk_bus 67.78, 65.68 and 64.18 against 125, sclk_l 86.65, 94.40 and 80.33
+  and sclk_r 56.68, 56.01 and 68.77 against 120.24 (seeds 3, 2, 6). clk_bus
+  is slower than on every seed of 5d69e6c (70.01 to 78.03), clk_proc on
+  seeds 3 and 2 (43.64 to 53.04) and sclk_l on seeds 3 and 6 (90.19 to
+  100.32; sclk_r 53.75 to 57.81, record `runs/2026-12-22-full-5d69e6c.md`). On seeds 3 and
+  2 the clk_proc critical path is the deskew window check, from a handoff
   parity register through the playback multiplexer, a lane's carry chain
-  and range test to its `header_inside` register (26.15 ns, 23.18 ns of it
-  routing across the die). Hold is met everywhere and the bitstream packs.
-  The crossing-net check fails on the CLKOS2 routing to both crossing
-  reference toggles, 2.646 ns on the left (toggle at X5/Y41) and 1.491 ns
-  on the right, against 1.0; this routing is part of the delay `D` that
-  decides the divider phase. On 5d69e6c it was 0.781 to 1.214 ns, and the
-  output hold registers missed on seeds 2 to 4 (3.296 to 3.581 against
-  3.0), which seed 3 now meets (2.384). Placement for wire length is what
+  and range test to its `header_inside` register (26.15 and 25.48 ns,
+  mostly routing across the die). The window check costs 880 LUT4
+  equivalents over 5d69e6c (62,995 against 62,115, 75.3 % of the device).
+- The crossing-net check fails on every routed seed: the CLKOS2 routing to
+  the crossing reference toggles is 1.056 to 2.646 ns on the left and 1.491
+  to 2.889 ns on the right against 1.0 (0.781 to 1.214 on 5d69e6c), and on
+  seed 6 the processing crossing reference is 4.111 ns against 3.0. This
+  routing is part of the delay `D` that decides the divider phase. The
+  output hold registers, which missed on seeds 2 to 4 of 5d69e6c, pass on
+  all three (2.384 to 2.766 against 3.0). Placement for wire length is what
   makes the design route at all, and it costs timing; timing closure has
   been missed by nine full-size runs with different fixes.
 - Size. Synthesis of commit cfe4030 gives 62,995 LUT4 equivalents (75.3 %
