@@ -114,7 +114,7 @@ documents and records.
   of the senders against the crystal moves the count by one crossing
   without a restart: no event lost with senders 100 ppm slow, one with
   senders 100 ppm fast, latency 10.873 to 11.826 and 10.906 to 11.895
-  crossings (`crystal_slip_slow`, `crystal_slip_fast`, run of e99908b). Records
+  crossings (`crystal_slip_slow`, `crystal_slip_fast`, run of cfe4030). Records
   `runs/2026-12-21-crystal-811dacf.md` and
   `runs/2026-12-22-crystal-early.md`.
 - WINDOW_ERRORS counts every frame outside the deskew window
